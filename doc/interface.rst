@@ -1,0 +1,127 @@
+Rosella-DLS interface
+=====================
+
+Rosella-DLS has two input streams and two output streams on ``clk_pix``, and a
+register ring on ``clk_ring``. All ports are sampled or driven on the rising
+edge of their clock. The top module is ``rosella_dls`` with the parameters
+``ITERATIONS`` (K, default 4, 3 to 6) and ``RING_NODE`` (default 0, 0 to 15).
+
+Ports
+-----
+
+===================  =====  ====  =========  ===============================================
+port                 dir    bits  clock      function
+===================  =====  ====  =========  ===============================================
+clk_pix              in     1     --         pixel-pair clock, 1.188 GHz
+clk_ring             in     1     --         ring clock, 50 MHz
+rst_pix_n            in     1     async      pixel-side reset, active low
+rst_ring_n           in     1     async      ring-side reset, active low
+la_valid             in     1     clk_pix    lookahead pair valid
+la_sol               in     1     clk_pix    first pair of a line (with la_valid)
+la_sof               in     1     clk_pix    first pair of a frame (with la_valid)
+la_data              in     72    clk_pix    lookahead pixel pair
+dp_valid             in     1     clk_pix    display pair valid
+dp_sol               in     1     clk_pix    first pair of a line (with dp_valid)
+dp_sof               in     1     clk_pix    first pair of a frame (with dp_valid)
+dp_data              in     72    clk_pix    display pixel pair
+front_valid          out    1     clk_pix    front pair valid
+front_sol            out    1     clk_pix    first pair of a line
+front_sof            out    1     clk_pix    first pair of a frame
+front_data           out    72    clk_pix    front values of the pair
+rear_valid           out    1     clk_pix    rear pair valid, equal to front_valid
+rear_sol             out    1     clk_pix    equal to front_sol
+rear_sof             out    1     clk_pix    equal to front_sof
+rear_data            out    24    clk_pix    floored rear levels of the pair
+ring_in_valid        in     1     clk_ring   ring word valid
+ring_in_write        in     1     clk_ring   1 for a write, 0 for a read
+ring_in_ack          in     1     clk_ring   word already served
+ring_in_addr         in     8     clk_ring   node (7:4) and register (3:0)
+ring_in_data         in     16    clk_ring   write data or read result
+ring_out_valid       out    1     clk_ring   ring word valid
+ring_out_write       out    1     clk_ring   as ring_in_write
+ring_out_ack         out    1     clk_ring   word served
+ring_out_addr        out    8     clk_ring   as ring_in_addr
+ring_out_data        out    16    clk_ring   write data or read result
+scan_en              in     1     --         scan shift enable, 0 in functional mode
+test_mode            in     1     --         test mode, 0 in functional mode
+scan_in              in     16    --         scan chain inputs
+scan_out             out    16    --         scan chain outputs
+===================  =====  ====  =========  ===============================================
+
+A pair carries pixel 0 (the left one, even x) in bits 35:0 and pixel 1 in bits
+71:36. Within a pixel, R is bits 11:0, G bits 23:12 and B bits 35:24.
+``front_data`` has the same layout. ``rear_data`` carries the floored rear level
+of pixel 0 in bits 11:0 and of pixel 1 in bits 23:12.
+
+``sol`` and ``sof`` are read only when their valid is high. The outputs follow a
+processed display pair by exactly 16 cycles, with the input's ``sol`` and ``sof``.
+``front_*`` and ``rear_*`` hold their last value while their valid is low.
+
+Scan chain i (0 .. 14) runs on ``clk_pix`` from ``scan_in[i]`` to
+``scan_out[i]``, and chain 15 on ``clk_ring``. In the RTL ``scan_out`` is tied low
+and ``scan_in`` is unread; the chains are stitched after placement.
+
+Register ring
+-------------
+
+The ring passes every word from ``ring_in_*`` to ``ring_out_*`` through one
+register stage, one word a cycle. A word whose ``ring_in_addr[7:4]`` equals
+``RING_NODE`` is served:
+
+* a write updates the register at ``ring_in_addr[3:0]``, keeps the data field
+  and sets ``ring_out_ack``;
+* a read replaces the data field with the register's value and sets
+  ``ring_out_ack``.
+
+Words for other nodes pass unchanged. A word for this node is served whatever
+its ``ring_in_ack``. Writes to read-only or unmapped addresses change nothing and
+are acknowledged, and reads of unmapped addresses return 0. While ``rst_ring_n``
+acts, ``ring_out_valid`` is low and arriving words are dropped.
+
+A read and a write in consecutive cycles to one register see each other in
+order: a read sampled in the cycle after a write returns the written value.
+Register values reach the pixel side by snapshot, and a frame uses the values
+of the last snapshot applied before its lookahead start of frame.
+
+Registers
+---------
+
+=======  ==========  ======  ====  ====================================================
+address  name        bits    rst   function
+=======  ==========  ======  ====  ====================================================
+0x0      WIDTH       8:0     480   active width in blocks (W/16), clamped to 16 .. 480
+0x1      HEIGHT      8:0     270   active height in block rows (H/16), clamped to
+                                   K+3 .. 270
+0x2      GRAD_STEP   9:0     16    gradient step s in code units
+0x3      REAR_FLOOR  11:0    64    rear floor F in channel units
+0x4      STATUS      0       0     alignment flag, sticky, write 1 to clear
+0x5      INFO        7:0     K     ITERATIONS, read only
+=======  ==========  ======  ====  ====================================================
+
+Bits above the stated fields read as 0 and are ignored on writes. Clamping acts
+when a frame record is latched, and the register keeps the written value.
+
+The alignment flag is set when a display start of frame finds no matching record,
+when a lookahead start of frame finds the record queue full, and when a lookahead
+step falls due during a flush step. A clearing write and a new event in the same
+ring cycle leave the flag set.
+
+Shared resources
+----------------
+
+===============================  ==============================================
+meeting                          outcome
+===============================  ==============================================
+ring word during rst_ring_n      dropped, ring_out_valid low
+register write during a frame    applies from the next lookahead start of frame
+                                 after its snapshot
+upsampler SRAM, read and write   display read first, the write waits in a
+                                 one-word holding register
+display start of frame with no   frame not processed, outputs invalid until the
+matching record                  next display start of frame, flag set
+lookahead start of frame with    oldest record dropped, flag set
+full record queue
+flush step and lookahead step    flush step abandoned, flag set
+streams during rst_pix_n or      ignored until the next start of frame after the
+before the first snapshot        first snapshot
+===============================  ==============================================

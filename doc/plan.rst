@@ -1,0 +1,363 @@
+Rosella-DLS specification
+=========================
+
+Rosella-DLS splits every pixel pair of an LCD frame into a rear-panel level and a
+front-panel value for a dual-cell panel. A lookahead copy of the frame builds a
+coarse map of block maxima, dilates it and smooths it over ``ITERATIONS`` (K)
+stages. The display copy of the same frame, K+3 block rows later, reads that map
+back, interpolates a rear level for every pixel and divides the pixel by it, so
+that front times rear reproduces the target. The block is hardened flat in ASAP7
+at 1.188 GHz (SS, 0.63 V, 100 C) with K = 4, and sustains two pixels per cycle
+at any K from 3 to 6.
+
+Port, register and ring-word details are in the interface description
+(``doc/interface.rst``). This document gives the function, the arithmetic, the
+timing of the block-row steps, resets, workloads, floorplan and clocking.
+
+Frame geometry
+--------------
+
+Both streams carry the same frame, two pixels a cycle. A frame is W pixels wide
+and H lines high, both multiples of 16, with
+
+* 256 <= W <= 7680, so a line holds ``NB = W/16`` blocks (16 to 480);
+* 16(K+3) <= H <= 4320, so a frame holds ``NR = H/16`` block rows (K+3 to 270).
+
+The lookahead stream leads the display stream by ``LEAD = 16(K+3)`` lines
+(112 at K = 4). A pixel pair never straddles a block, since blocks start at
+multiples of 16. Pixels are numbered x = 0 .. W-1 and lines y = 0 .. H-1, and
+block (i, j) covers pixels 16i .. 16i+15 of lines 16j .. 16j+15.
+
+The active size is programmed through the WIDTH and HEIGHT registers in blocks
+and block rows. Values below the minimum or above the maximum are clamped when a
+frame record is latched.
+
+A stream must be well formed: ``sof`` on the first pair of a frame (with ``sol``,
+which ``sof`` implies), ``sol`` on the first pair of every line, exactly W/2
+valid pairs per line and H lines per frame. Pairs beyond W/2 in a line and lines
+beyond H are not processed. Valid may be low in any cycle, inside or between
+lines (horizontal and vertical blanking of any length, zero included). Data of a
+malformed frame is unspecified, and the next ``sof`` restarts both streams.
+
+Number formats
+--------------
+
+All arithmetic follows the conventions of the IEEE fixed-point package (VHDL
+``fixed_pkg``, "fixed_generic_pkg" declarations): a format is written
+``ufixed(high downto low)``, a sum of ``ufixed(a downto b)`` and
+``ufixed(c downto d)`` is ``ufixed(max(a,c)+1 downto min(b,d))``, a product is
+``ufixed(a+c+1 downto b+d)``, and a narrowing resize rounds to nearest with ties
+to even and saturates. Every narrowing step below is such a resize and is named
+as ``round(x)`` to the stated format. In integer terms ``round(v / 2^n)`` keeps
+``v >> n`` and adds one when the dropped bits exceed half an LSB, or equal half
+an LSB and the kept LSB is one.
+
+========================  ==========================  =================================
+quantity                  format                      integer range
+========================  ==========================  =================================
+channel (R, G, B)         ufixed(-1 downto -12)       0 .. 4095
+block code c              ufixed(-1 downto -10)       0 .. 1023
+block level 4c+3          ufixed(-1 downto -12)       3 .. 4095
+gradient step s           ufixed(-1 downto -10)       0 .. 1023
+weight (2u+1)/32          ufixed(-1 downto -5)        1 .. 31, odd
+rear level R, floor F     ufixed(-1 downto -12)       0 .. 4095
+normalized rear m         ufixed(0 downto -11)        2048 .. 4095
+seed y0                   ufixed(-1 downto -10)       514 .. 1016
+reciprocal y1             ufixed(-1 downto -16)       0 .. 65535
+front value               ufixed(-1 downto -12)       0 .. 4095
+========================  ==========================  =================================
+
+Block maximum
+-------------
+
+For every pixel the largest of R, G and B is taken, and for every 16 x 16 block
+the largest of those, ``m``. The block is stored as the 10-bit code
+``c = floor(m / 4)``. When a code is widened again it stands for the level
+``4c + 3``, so the level never falls below any target of the block, and a white
+block (4095) keeps its full level. Ceiling to 10 bits is not used because
+``ceil(4095/4) = 1024`` needs an eleventh bit.
+
+Dilation
+--------
+
+The dilated code of block (i, j) is the largest code in the 3 x 3 blocks around
+it. Outside the frame the nearest edge block is used (edge replication), both at
+the sides and at the first and last block rows of a frame. Maximum commutes with
+the code rule, so the dilation works on codes.
+
+Iteration stages
+----------------
+
+Stage k (1 .. K) computes ``I_k`` from ``I_(k-1)``, with ``I_0 = D``, the dilated
+codes. For every block
+
+``I_k = max(D, blur(I_(k-1)), grad(I_(k-1)))``
+
+* blur is the 3 x 3 binomial filter with weights 1 2 1 / 2 4 2 / 1 2 1. The
+  weighted sum of codes is ``ufixed(3 downto -10)`` (at most 16 x 1023) and the
+  result is ``round(sum / 16)`` to ``ufixed(-1 downto -10)``.
+* grad is ``max(n - s, 0)``, where n is the largest code of the eight neighbours
+  and s is the GRAD_STEP register. It is formed by a compare, ``n > s ? n - s : 0``,
+  because an unsigned difference of the package wraps.
+
+Neighbours outside the frame are edge-replicated as in the dilation. The final
+code of a block is ``I_K``, and its level is ``4 I_K + 3``.
+
+Rear level
+----------
+
+The display reads the final levels back and interpolates a rear level for every
+pixel. Block centres lie at 16i + 7.5. For pixel x,
+
+* ``i = floor((x - 8) / 16)`` (so i = -1 for x < 8) and ``u = x - 8 - 16i``
+  (0 .. 15);
+* the left and right blocks are ``clamp(i, 0, NB-1)`` and ``clamp(i+1, 0, NB-1)``;
+* the right weight is ``(2u+1)/32`` and the left weight ``(31-2u)/32``.
+
+Lines use the same rule with y, giving rows ``j``, ``j+1`` (clamped to 0 .. NR-1)
+and the weight ``(2v+1)/32``. With the levels A (j, left), B (j, right),
+C (j+1, left) and Dv (j+1, right):
+
+* ``top = A (31-2u) + B (2u+1)`` and ``bottom = C (31-2u) + Dv (2u+1)``, each a sum
+  of two ``ufixed(-1 downto -17)`` products, ``ufixed(0 downto -17)``, exact;
+* ``full = top (31-2v) + bottom (2v+1)``, ``ufixed(1 downto -22)``, exact;
+* ``R = round(full / 1024)`` to ``ufixed(-1 downto -12)``.
+
+R is a weighted mean of four levels, each at least the largest channel of the
+pixel's block (the four blocks lie inside its 3 x 3 neighbourhood), and rounding
+to nearest cannot go below an integer lower bound, so R never falls below the
+pixel's largest channel.
+
+The floored rear level is ``Rf = max(R, F)``, where F is the REAR_FLOOR of the
+frame. ``rear_data`` carries Rf, the same value that the reciprocal uses, so that
+front times rear reproduces the target also where the floor acts.
+
+Division
+--------
+
+Every pixel is divided by Rf, one pixel a cycle in each of two lanes.
+
+1. Normalization. Rf is at least 3. Let p be the position of its leading one
+   (1 .. 11) and ``m = Rf << (11 - p)``, a 12-bit value with bit 11 set,
+   read as ``ufixed(0 downto -11)``.
+2. Seed. ``y0 = SEED[m[10:5]]``, from a 64-entry table with
+   ``SEED[i] = round(131072 / (129 + 2i))``, the reciprocal of the interval's
+   midpoint ``1 + (2i+1)/128`` to ``ufixed(-1 downto -10)``. No entry is a tie.
+   The table starts 1016, 1001, 986, 971 and ends 526, 522, 518, 514.
+3. Newton step.
+
+   * ``P = m * y0``, ``ufixed(0 downto -21)``, exact;
+   * ``E = 2 - P``, formed exactly as ``2^22 - P`` (``ufixed(2 downto -21)``,
+     no wrap since P < 2), then ``t = round(E / 64)`` to ``ufixed(0 downto -15)``;
+   * ``Y = y0 * t``, ``ufixed(0 downto -25)``, then ``y1 = round(Y / 512)`` to
+     ``ufixed(-1 downto -16)``.
+
+4. Channel products. For each channel value T, ``Q = T * y1``,
+   ``ufixed(-1 downto -28)``, exact.
+5. Denormalization. ``front = round(Q / 2^(p+4))``, saturated to 4095.
+
+The front value approximates ``4096 T / Rf`` and saturates at full scale where
+T equals Rf.
+
+Display path latency
+--------------------
+
+The latency from the display inputs to both outputs is exactly 16 cycles: a pair
+sampled at rising edge n of ``clk_pix`` drives ``front_*`` and ``rear_*`` from
+edge n+16 until edge n+17. Both outputs belong to the same pair in the same
+cycle, and hold their last value while their valid is low. The stage plan is:
+
+=====  ==============================================================
+cycle  stage
+=====  ==============================================================
+1      input register
+2      block position, weights, prefetched block levels
+3-4    horizontal products
+5-6    vertical products, rounding to R
+7      rear floor, leading-one position, normalization
+8      seed table
+9-10   P and t
+11-12  Y and y1
+13-14  channel products
+15     denormalization, rounding, saturation
+16     output register
+=====  ==============================================================
+
+Every multiplier takes its operands from registers behind a clock gate enabled
+by that stage's valid, so its operands hold while the stage carries no pixel.
+
+Block-row steps
+---------------
+
+The units from the dilation to the writer of the upsampler move together, one
+block row per step. Block rows are numbered in one sequence across frames, and
+each unit outputs one row per step: the row before the one it receives. A step
+carries the blocks of one row, 0 .. NB-1, at most one block every 8 cycles, and
+each unit passes a block on as soon as the rows above and below it are known.
+
+* A lookahead step starts when the lookahead stream begins the last line of a
+  block row (line 16j+15). On that line the accumulator passes every finished
+  block code straight to the dilation instead of writing it back, so the 256x32
+  has one user.
+* The dilation receives block row j and outputs dilated row j-1. Stage k receives
+  ``I_(k-1)`` and D of row j and outputs ``I_k`` and D of row j-1. The upsampler
+  writes the final row it receives into its ring of four rows, at slot
+  ``n mod 4`` for sequence number n.
+* A unit that holds the last row of a frame outputs it in the next step, with
+  the edge replicated below, whatever the step brings. A unit that receives the
+  first row of a frame outputs nothing of that frame in that step. A unit that
+  ends one frame and starts the next in the same step does both in one
+  read-modify-write of its SRAM word.
+
+After the last lookahead step of a frame, K+1 final rows of it are owed. The
+next frame's lookahead steps push them out. Where those come too late, the
+scheduler starts flush steps, which carry no new row:
+
+* At the start of each display line y of a processed display frame, a flush step
+  starts if a final row r of that frame is owed, ``y >= 16r - 17``, no step is
+  running, and the lookahead is not on line 16j+14 or 16j+15 of an active frame.
+* A flush step issues the blocks 0 .. NB-1 of the frame, one every 8 cycles.
+
+Final row r of a frame is first read at display line 16r-8, and its ring slot is
+free once row r-4 was last read at display line 16r-41. In steady state the step
+that writes row r starts at display line 16r-17, and a flush step starts no
+later, which leaves about 7 lines for the step to cross the K+2 units. With
+W >= 256 a flush step ends before the lookahead can reach the next step line.
+
+A lookahead step that falls due while a flush step runs cannot occur with well
+formed streams inside the record window below. If it does, the flush step is
+abandoned and the alignment flag is set.
+
+Frame records
+-------------
+
+At the lookahead's start of frame, the register values (width, height, gradient
+step, rear floor) and the frame's first ring slot are latched into a frame
+record. The first ring slot of a frame is that of the previous frame plus its
+number of block rows, modulo 4, and 0 after a pixel-side reset. All steps of the
+frame, flush steps included, use that record even after the next frame has
+started.
+
+Records are handed to the display through a queue of two. Each record has an
+age: the number of lookahead lines that have started since its start of frame,
+not counting that line, counted across later frames and saturating at 8191.
+A lookahead line that starts in the same cycle as a display start of frame is
+counted first. At a display start of frame:
+
+* the oldest record whose age lies in ``LEAD - 4 .. LEAD + 16`` is taken for the
+  frame, and it and every older record leave the queue;
+* if no record matches, the display frame is not processed (its outputs stay
+  invalid until the next display start of frame) and the alignment flag is set.
+
+A lookahead start of frame that finds the queue full drops the oldest record and
+sets the alignment flag. So a display frame that the reader drops costs one
+frame, and the next one takes its own record again. The rear floor of the record
+travels with each display pair.
+
+Registers and snapshot
+----------------------
+
+The register file sits on ``clk_ring`` and is reached by the register ring. Every
+write is followed by a snapshot of all registers to ``clk_pix`` under a four-phase
+handshake: the ring side captures the values into a holding register and raises
+its request, the pixel side loads the holding register once the synchronized
+request is high and raises its acknowledge, and both then return to low. The
+holding register is stable while the request is high. Writes that arrive during a
+transfer set a pending flag and are sent by the next one. A snapshot applied
+before a lookahead start of frame takes effect for that frame. A write word
+reaches ``ring_out`` one ring cycle after it is sampled, and its snapshot is
+applied on the pixel side within 10 ring cycles after that.
+
+The pixel side keeps a request level high from its reset until it has applied a
+snapshot. The ring side answers that level with a snapshot, and also starts one
+after its own reset.
+
+The alignment flag is a sticky bit of STATUS. Each alignment event toggles a
+pixel-side level that crosses to ``clk_ring`` through a two-flop synchronizer,
+where a change sets the bit. Writing one clears it.
+
+Resets
+------
+
+``rst_pix_n`` and ``rst_ring_n`` are active low and asynchronous at the pins.
+Each passes a two-flop synchronizer in its own domain and then acts
+synchronously, since the ASAP7 scan flops have no asynchronous reset. Only
+control registers are reset. Each reset must be held low for at least
+4 cycles of its own clock, so that the synchronizer and one synchronous cycle see
+it. The handshake and the ring need no longer reset, since either side recovers
+on its own as described below.
+
+``rst_pix_n`` alone clears both streams' counters, the step scheduler, the
+record queue, the units' row tags and every valid in the display path. While it
+acts, and until the first snapshot after it has been applied, both streams are
+ignored and ``front_valid`` and ``rear_valid`` are low. Both streams are then
+accepted from their next start of frame. The first display frame usually finds
+no record and is not processed, which sets the alignment flag. Registers on the
+ring side keep their values, and the new snapshot carries them.
+
+``rst_ring_n`` alone returns the registers to their reset values, clears STATUS
+and empties the ring stage. While it acts, ``ring_out_valid`` is low and words
+arriving on ``ring_in`` are dropped. A word sampled in the first cycle after the
+reset ends is served. The ring side then sends a snapshot of the reset values,
+which takes effect at the next lookahead start of frame. The pixel side keeps
+running.
+
+Both resets together give the state after power-up, once both have ended and the
+first snapshot has been applied.
+
+Workloads
+---------
+
+The power figures and the throughput come from testbench runs on short
+programmed frames (W = 256, H = 128 at K = 4, gradient step 16, rear floor 64).
+
+* Full load: continuous valid pixels, frames back to back with no blanking,
+  on a fixed textured image. Channel c (0 = R, 1 = G, 2 = B) of pixel (x, y) in
+  block (i, j) is ``min(4095, 256 ((5i + 3j) mod 15) + ((29x + 17y + 11c) mod 256))``.
+* Idle: clock running, all valids low, all data inputs zero.
+* Partial load: 30 Hz variable refresh on the same clock. Every frame of the full
+  load is followed by a blank of the same length, so about half the cycles are
+  valid.
+
+Sustained throughput is two pixels a cycle at any K, and K moves only the
+lookahead distance.
+
+Memories
+--------
+
+==================  =========  =====================================================
+unit                macro      content
+==================  =========  =====================================================
+block maximum       256x32     codes of the current block row, 2 blocks a word,
+                               240 words
+dilation            256x64     codes of two rows, 2 blocks a word (40 bits used)
+iteration stage k   256x64     ``I_(k-1)`` of two rows and D of the delayed row,
+                               2 blocks a word (60 bits used)
+upsampler           256x128    four final rows, 12 blocks a word, 40 words a row
+==================  =========  =====================================================
+
+The SRAMs are single-port. Every SRAM output goes straight into a register and
+every input comes straight from one. Where a display read and a write of the
+upsampler meet on its port, the read wins and the write waits in a one-word
+holding register, since the display never stalls. RTL assertions check that no
+SRAM gets two accesses in a cycle and that every final row is written before it
+is first read.
+
+Clocks and modes
+----------------
+
+==========  ========================  ==========================================
+clock       functional mode           scan shift mode
+==========  ========================  ==========================================
+clk_pix     1.188 GHz (841.7 ps)      100 MHz
+clk_ring    50 MHz, asynchronous      100 MHz
+==========  ========================  ==========================================
+
+Setup uncertainty is 25 ps on ``clk_pix`` and 0.4 ns on ``clk_ring``, hold
+uncertainty 8 ps, and hold is also met at FF. Every crossing between the clocks
+is bounded by ``set_max_delay -ignore_clock_latency`` of at most 0.8 ns with
+``set_false_path -hold``.
+
+The block has full scan (16 chains, 15 on ``clk_pix`` and one on ``clk_ring``)
+and clock gates of about 64 flops each on every register group that holds data,
+through an ICG wrapper whose test enable is ``scan_en``.
