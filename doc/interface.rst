@@ -76,7 +76,9 @@ register stage, one word a cycle. A word whose ``ring_in_addr[7:4]`` equals
 Words for other nodes pass unchanged. A word for this node is served whatever
 its ``ring_in_ack``. Writes to read-only or unmapped addresses change nothing and
 are acknowledged, and reads of unmapped addresses return 0. While ``rst_ring_n``
-acts, ``ring_out_valid`` is low and arriving words are dropped.
+acts, ``ring_out_valid`` is low and arriving words are dropped. The reset acts
+until two ``clk_ring`` cycles after ``rst_ring_n`` rises, and a word sampled in
+the next cycle is served.
 
 A read and a write in consecutive cycles to one register see each other in
 order: a read sampled in the cycle after a write returns the written value.

@@ -284,7 +284,8 @@ Each passes a two-flop synchronizer in its own domain and then acts
 synchronously, since the ASAP7 scan flops have no asynchronous reset. Only
 control registers are reset. Each reset must be held low for at least
 4 cycles of its own clock, so that the synchronizer and one synchronous cycle see
-it. The handshake and the ring need no longer reset, since either side recovers
+it. The internal reset follows the pin by two cycles of its clock at both edges,
+so a reset is taken to end two cycles after its pin rises. The handshake and the ring need no longer reset, since either side recovers
 on its own as described below.
 
 ``rst_pix_n`` alone clears both streams' counters, the step scheduler, the
@@ -361,3 +362,41 @@ is bounded by ``set_max_delay -ignore_clock_latency`` of at most 0.8 ns with
 The block has full scan (16 chains, 15 on ``clk_pix`` and one on ``clk_ring``)
 and clock gates of about 64 flops each on every register group that holds data,
 through an ICG wrapper whose test enable is ``scan_en``.
+
+Timing plan
+-----------
+
+A stage of ``clk_pix`` has about 650 ps of logic at SS. From the 841.7 ps period
+we take 25 ps of setup uncertainty, 24 ps of scan-flop setup and about 15 ps of
+OCV on the uncommon part of the clock, divide by the 5% late derate and take
+85 ps of scan-flop clock-to-output, which leaves 655 ps. Every multiplier is
+split over two stages, and the single-cycle stages (floor and normalization,
+denormalization and rounding) are checked against that figure first.
+
+The input ports arrive 380 ps into the cycle, which leaves about 410 ps to the
+input registers, so those sit at the west edge and decide the stream counters
+from registered state. The SRAMs' clock-to-output of 218 ps, 240 ps with the 10%
+derate of their typical-only view, feeds a register directly.
+
+==================  ==========  ==========================================
+interface           budget      remark
+==================  ==========  ==========================================
+la_*, dp_*          in 380 ps   reader adjacent on the west edge
+front_*             out 340 ps  east edge
+rear_*              out 420 ps  east edge, the rear path crosses the die
+ring_*              8 ns        north edge, on clk_ring
+==================  ==========  ==========================================
+
+Budgets count from the mean clock arrival at the registers. Every port is driven
+by ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF.
+
+Power
+-----
+
+Only the input registers, the valid chains, counters, synchronizers and the ring
+pass-through run on the free clock, about 5% of the flops. The lookahead units
+are gated off outside their steps, which take about one line in 16, and the SRAM
+clocks and chip enables are active only in cycles with an access. Idle power is
+then mostly the clock tree above the gates, the gates' own clock pins and
+leakage. The targets are idle at most 15% and partial load at most 60% of full
+load standard-cell power, and at least 92% of the flops behind clock gates.

@@ -29,16 +29,35 @@ made the file there).
 ``ring.txt``
   Ring words and resets in time order, ``CYCLE WHAT ...`` with CYCLE in decimal
   ``clk_pix`` cycles. ``W ADDR DATA`` and ``R ADDR EXPECT`` present one ring word
-  at the first ``clk_ring`` edge after that cycle (EXPECT is ``-`` for a read
-  whose answer is not checked). ``PIXRESET N`` and ``RINGRESET N`` pull the reset
-  low for N cycles of its own clock.
+  at the first ``clk_ring`` edge after that cycle. EXPECT is the value that a
+  read of this node must return, and ``-`` where the answer is not checked. A
+  word for another node is not checked against EXPECT, since it comes back
+  unchanged with whatever data and ack the bench drove. Words lie at least 30
+  ``clk_pix`` cycles apart, so no two share a ring cycle.
+  ``PIXRESET N`` holds ``rst_pix_n`` low in stimulus cycles CYCLE to CYCLE+N-1.
+  ``RINGRESET N`` holds ``rst_ring_n`` low for N ``clk_ring`` cycles from the
+  first ``clk_ring`` edge after CYCLE. A word listed right after a ``RINGRESET``
+  with the same CYCLE is presented in the first ring cycle after that reset
+  ends, which is the third ``clk_ring`` edge with ``rst_ring_n`` high, once the
+  synchronizer has released the ring logic.
 
 ``case.txt``
   ``key value`` lines: ``iterations``, ``width``, ``height``, ``cycles`` (the
   run's length), ``ring_period_ns``, and a free ``about`` line.
 
+Cycle 0 follows the bench's initial reset of both domains, synchronizers
+included, so ring words are served from cycle 0 on. A ``sof`` always comes with
+``sol`` (control digit 7).
+
 The model takes a write as applied on the pixel side at most 600 ``clk_pix``
 cycles after its cycle, and the generator keeps every lookahead start of frame
 and every reset end away from that window, so the frame that a write reaches is
 never in doubt. After a ``PIXRESET`` the same margin holds before the next start
-of frame of either stream.
+of frame of either stream, except for a start of frame within 16 cycles after
+the reset ends, which always meets the pixel side before its first snapshot and
+is ignored. The display stream carries no valid pair in the 24 cycles before a
+``PIXRESET``, so that no output near the reset is in doubt.
+
+A STATUS read is checked only where no alignment event, clearing write or ring
+reset lies within 600 ``clk_pix`` cycles of the read or of the last clear before
+it. A reset of either side is not an alignment event.
