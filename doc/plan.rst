@@ -163,8 +163,9 @@ Display path latency
 --------------------
 
 The latency from the display inputs to both outputs is exactly 16 cycles: a pair
-sampled at rising edge n of ``clk_pix`` drives ``front_*`` and ``rear_*`` from
-edge n+16 until edge n+17. Both outputs belong to the same pair in the same
+sampled at rising edge n of ``clk_pix`` passes 16 register stages and drives
+``front_*`` and ``rear_*`` from edge n+15 until edge n+16. The latency figure
+counts the edges from n to n+15, both included. Both outputs belong to the same pair in the same
 cycle, and hold their last value while their valid is low. The stage plan is:
 
 =====  ==============================================================

@@ -23,7 +23,8 @@ made the file there).
 ``expected.hex``
   One line for every cycle in which ``front_valid`` must be high:
   ``CYCLE CTRL FRONT REAR``, with CYCLE in decimal (the stimulus cycle of the
-  output, which is the input cycle plus 16), CTRL as ``{sof, sol, 1}``, FRONT 18
+  output, which is the input cycle plus 15, since the cycle of a line is the edge
+  that samples it and the output registers load 15 edges later), CTRL as ``{sof, sol, 1}``, FRONT 18
   digits and REAR 6 digits. In every other cycle both valids must be low.
 
 ``ring.txt``
@@ -54,8 +55,8 @@ cycles after its cycle, and the generator keeps every lookahead start of frame
 and every reset end away from that window, so the frame that a write reaches is
 never in doubt. After a ``PIXRESET`` the same margin holds before the next start
 of frame of either stream, except for a start of frame within 16 cycles after
-the reset ends, which always meets the pixel side before its first snapshot and
-is ignored. The display stream carries no valid pair in the 24 cycles before a
+a reset that has no write or reset within 600 cycles before it. That start of
+frame always meets the pixel side before its first snapshot and is ignored. The display stream carries no valid pair in the 24 cycles before a
 ``PIXRESET``, so that no output near the reset is in doubt.
 
 A STATUS read is checked only where no alignment event, clearing write or ring

@@ -1,0 +1,639 @@
+import argparse
+import pathlib
+import sys
+from dataclasses import dataclass
+
+import numpy as np
+
+from rosella_model import (GRAD_STEP, HEIGHT, INFO, LATENCY, REAR_FLOOR, RESET_QUIET, STATUS, WIDTH,
+                           Block, Reset, RingWord, lead_lines, pack_pair)
+
+COMMAND = "python3 model/make_cases.py --out tests/cases"
+RING_PERIOD_NS = 20
+FIRST_SLOT = 1000
+RING_SPACING = 30
+TAIL = 100
+
+
+# IMAGES
+
+def texture(width, height):
+    """The full-load image: blocks of differing brightness with a fine texture."""
+    y, x, channel = np.meshgrid(np.arange(height), np.arange(width), np.arange(3), indexing="ij")
+    block_level = 256 * ((5 * (x // 16) + 3 * (y // 16)) % 15)
+    return np.minimum(4095, block_level + (29 * x + 17 * y + 11 * channel) % 256)
+
+
+def random_blocks(width, height, generator):
+    """Mostly dim blocks of random brightness, a few bright ones, each with a random texture."""
+    image = np.zeros((height, width, 3), dtype=np.int64)
+    for row in range(height // 16):
+        for column in range(width // 16):
+            chance = generator.random()
+            if chance < 0.05:
+                top = int(generator.choice([2047, 2048, 3000, 4093, 4094, 4095]))
+            elif chance < 0.1:
+                top = int(generator.choice([0, 3, 4]))
+            else:
+                top = int(generator.integers(0, 700))
+            spread = int(generator.integers(0, top // 2 + 2))
+            block = np.maximum(top - generator.integers(0, spread + 1, size=(16, 16, 3)), 0)
+            block[generator.integers(0, 16), generator.integers(0, 16), generator.integers(0, 3)] = top
+            image[16 * row:16 * row + 16, 16 * column:16 * column + 16] = block
+    return image
+
+
+def dark_left(image, generator):
+    """Dark left five blocks and no bright block in the five after them, so that the rear floor shows."""
+    image[:, :160] = np.minimum(image[:, :160], 700)
+    image[:, :80] = generator.integers(0, 61, size=(image.shape[0], 80, 3))
+    return image
+
+
+def single_block(width, height, column, row, generator):
+    image = np.zeros((height, width, 3), dtype=np.int64)
+    block = generator.integers(0, 4096, size=(16, 16, 3))
+    block[5, 9, 1] = 4095
+    image[16 * row:16 * row + 16, 16 * column:16 * column + 16] = block
+    return image
+
+
+def extreme_blocks(width, height, generator):
+    """White, near-white and black blocks side by side."""
+    kinds = ["white", "near", "black", "4094", "4093", "dark"]
+    image = np.zeros((height, width, 3), dtype=np.int64)
+    for row in range(height // 16):
+        for column in range(width // 16):
+            kind = kinds[(column + 2 * row + (column * row) % 3) % len(kinds)]
+            if kind == "white":
+                block = np.full((16, 16, 3), 4095)
+            elif kind == "near":
+                block = generator.integers(4093, 4096, size=(16, 16, 3))
+            elif kind == "black":
+                block = np.zeros((16, 16, 3), dtype=np.int64)
+            elif kind == "dark":
+                block = generator.integers(0, 4, size=(16, 16, 3))
+            else:
+                block = np.full((16, 16, 3), int(kind))
+            image[16 * row:16 * row + 16, 16 * column:16 * column + 16] = block
+    return image
+
+
+# TIMELINE
+
+@dataclass
+class Frame:
+    image: np.ndarray
+    blank_before: int = 0          # idle line periods before the lookahead frame
+    lookahead_lines: int = None    # lines sent on the lookahead stream
+    display: bool = True           # False when the reader drops the display frame
+    display_delay: int = 0         # line periods beyond the lead
+    display_shift: int = 0         # clk_pix cycles beyond the line period
+    display_lines: int = None      # lines sent on the display stream
+    first_slot: int = 0
+
+
+@dataclass
+class Line:
+    frame: int
+    y: int
+    pairs: int
+
+
+def contiguous(pairs, generator):
+    return list(range(pairs)), pairs
+
+
+class Timeline:
+    """One reader timeline: the display stream repeats the lookahead stream LEAD line periods later."""
+
+    def __init__(self, iterations, pattern=contiguous, seed=1, blank_pairs=128, start=FIRST_SLOT):
+        self.start = start
+        self.iterations = iterations
+        self.lead = lead_lines(iterations)
+        self.frames = []
+        self.pattern = pattern
+        self.generator = np.random.default_rng(seed)
+        self.blank_pairs = blank_pairs
+        self.quiet = []
+
+    def add(self, image, **options):
+        frame = Frame(image, **options)
+        if frame.lookahead_lines is None:
+            frame.lookahead_lines = image.shape[0]
+        if frame.display_lines is None:
+            frame.display_lines = image.shape[0]
+        previous = self.frames[-1] if self.frames else None
+        frame.first_slot = frame.blank_before
+        if previous:
+            frame.first_slot += previous.first_slot + previous.lookahead_lines
+        self.frames.append(frame)
+        return len(self.frames) - 1
+
+    def build(self):
+        if hasattr(self, "end"):
+            return
+        lookahead = {}
+        display = {}
+        for index, frame in enumerate(self.frames):
+            pairs = frame.image.shape[1] // 2
+            for y in range(frame.lookahead_lines):
+                lookahead[frame.first_slot + y] = Line(index, y, pairs)
+            if frame.display:
+                for y in range(frame.display_lines):
+                    display[frame.first_slot + self.lead + frame.display_delay + y] = Line(index, y, pairs)
+        self.lookahead_slots = lookahead
+        self.display_slots = display
+
+        slot_count = max(list(lookahead) + list(display)) + 1
+        self.slot_start = []
+        self.slot_offsets = []
+        cycle = self.start
+        for slot in range(slot_count):
+            needed = max([line.pairs for line in (lookahead.get(slot), display.get(slot)) if line]
+                         or [self.blank_pairs])
+            offsets, length = self.pattern(needed, self.generator)
+            self.slot_start.append(cycle)
+            self.slot_offsets.append(offsets)
+            cycle += length
+        self.end = cycle
+
+    def cycle(self, slot, offset=0):
+        return self.slot_start[slot] + offset
+
+    def lookahead_sof(self, frame):
+        return self.slot_start[self.frames[frame].first_slot]
+
+    def display_sof(self, frame):
+        plan = self.frames[frame]
+        return self.slot_start[plan.first_slot + self.lead + plan.display_delay] + plan.display_shift
+
+    def line_cycle(self, frame, y, display=False):
+        plan = self.frames[frame]
+        slot = plan.first_slot + y
+        if display:
+            return self.slot_start[slot + self.lead + plan.display_delay] + plan.display_shift
+        return self.slot_start[slot]
+
+    def keep_display_quiet(self, cycle):
+        self.quiet.append((cycle - RESET_QUIET, cycle))
+
+    def stimulus(self, cycles):
+        controls = np.zeros((cycles, 2), dtype=np.int64)
+        data = [[0, 0] for _ in range(cycles)]
+        for stream, lines in enumerate((self.lookahead_slots, self.display_slots)):
+            for slot, line in lines.items():
+                plan = self.frames[line.frame]
+                shift = plan.display_shift if stream else 0
+                for pair in range(line.pairs):
+                    cycle = self.slot_start[slot] + self.slot_offsets[slot][pair] + shift
+                    if stream and any(start <= cycle < end for start, end in self.quiet):
+                        continue
+                    assert controls[cycle, stream] == 0, f"two pairs in cycle {cycle}"
+                    control = 1
+                    if pair == 0:
+                        control |= 2 | (4 if line.y == 0 else 0)
+                    controls[cycle, stream] = control
+                    pixels = plan.image[line.y, 2 * pair:2 * pair + 2]
+                    data[cycle][stream] = pack_pair([[int(value) for value in pixel] for pixel in pixels])
+        return [(int(controls[cycle, 0]), data[cycle][0], int(controls[cycle, 1]), data[cycle][1])
+                for cycle in range(cycles)]
+
+
+# RING TRAFFIC
+
+class Ring:
+    def __init__(self):
+        self.words = []
+        self.resets = []
+
+    def write(self, cycle, address, data):
+        self.words.append(RingWord(cycle, True, address, data))
+        return cycle + RING_SPACING
+
+    def read(self, cycle, address, check=False):
+        self.words.append(RingWord(cycle, False, address, check=check))
+        return cycle + RING_SPACING
+
+    def reset(self, cycle, domain, length=4):
+        self.resets.append(Reset(cycle, domain, length))
+
+    def setup(self, cycle, blocks, rows, step=None, floor_level=None):
+        cycle = self.write(cycle, WIDTH, blocks)
+        cycle = self.write(cycle, HEIGHT, rows)
+        if step is not None:
+            cycle = self.write(cycle, GRAD_STEP, step)
+        if floor_level is not None:
+            cycle = self.write(cycle, REAR_FLOOR, floor_level)
+        return cycle
+
+    def check_spacing(self):
+        reset_cycles = {reset.cycle for reset in self.resets if reset.domain == "ring"}
+        cycles = sorted(word.cycle for word in self.words)
+        for before, after in zip(cycles, cycles[1:]):
+            assert after - before >= RING_SPACING or after in reset_cycles or before in reset_cycles, \
+                f"ring words at {before} and {after} too close"
+
+
+@dataclass
+class Case:
+    name: str
+    iterations: int
+    width: int
+    height: int
+    about: str
+    timeline: Timeline
+    ring: Ring
+    extra: int = 0
+
+
+# RUNS
+
+def run_workload(iterations=4, height=128, frames=4):
+    timeline = Timeline(iterations)
+    image = texture(256, height)
+    for _ in range(frames):
+        timeline.add(image)
+    timeline.add(image, lookahead_lines=timeline.lead, display=False)
+    ring = Ring()
+    ring.setup(8, 16, height // 16, 16, 64)
+    about = (f"full load, {frames} textured 256x{height} frames back to back and no blanking, "
+             f"gradient step 16, rear floor 64")
+    return Case("workload" if iterations == 4 else f"k{iterations}_workload",
+                iterations, 256, height, about, timeline, ring)
+
+
+def run_idle():
+    timeline = Timeline(4)
+    timeline.add(texture(256, 128))
+    ring = Ring()
+    ring.setup(8, 16, 8, 16, 64)
+    about = "one textured frame pair, then idle with every valid low and all data zero"
+    return Case("idle", 4, 256, 128, about, timeline, ring, extra=4000)
+
+
+def run_partial():
+    timeline = Timeline(4)
+    image = texture(256, 128)
+    timeline.add(image)
+    timeline.add(image, blank_before=128, display_lines=16)
+    ring = Ring()
+    ring.setup(8, 16, 8, 16, 64)
+    about = ("partial load, textured frames each followed by a blank of the same length, "
+             "the second frame's display cut short at the end of the run")
+    return Case("partial", 4, 256, 128, about, timeline, ring)
+
+
+class RandomBlanking:
+    """Random gaps inside lines and horizontal blanking that runs through every remainder modulo 16."""
+
+    def __init__(self):
+        self.remainders = []
+
+    def __call__(self, pairs, generator):
+        if not self.remainders:
+            self.remainders = list(generator.permutation(16))
+        blanking = int(self.remainders.pop()) + 16 * int(generator.choice([0, 0, 1, 3]))
+        offsets = []
+        cycle = 0
+        for pair in range(pairs):
+            if pair and generator.random() < 0.01:
+                cycle += int(generator.integers(1, 40))
+            offsets.append(cycle)
+            cycle += 1
+        return offsets, cycle + blanking
+
+
+def run_blanking():
+    generator = np.random.default_rng(4)
+    timeline = Timeline(4, pattern=RandomBlanking(), seed=4)
+    timeline.add(random_blocks(256, 128, generator))
+    timeline.add(dark_left(random_blocks(256, 128, generator), generator), blank_before=13, display_lines=64)
+    timeline.add(random_blocks(256, 128, generator), lookahead_lines=48, display=False)
+    ring = Ring()
+    ring.setup(8, 16, 8, 80, 200)
+    about = ("random blocks, step 80, random horizontal blanking through every remainder modulo 16, "
+             "13 lines of vertical blanking, then none")
+    return Case("blanking", 4, 256, 128, about, timeline, ring)
+
+
+def run_resets():
+    generator = np.random.default_rng(5)
+    timeline = Timeline(4, seed=5)
+    for _ in range(5):
+        timeline.add(dark_left(random_blocks(256, 128, generator), generator))
+    timeline.add(dark_left(random_blocks(256, 128, generator), generator), display_lines=32)
+    timeline.build()
+    ring = Ring()
+    ring.setup(8, 16, 8, 48, 300)
+
+    # pixel side alone, display frame 0 line 38
+    cycle = timeline.cycle(150, 64)
+    ring.reset(cycle, "pix")
+    timeline.keep_display_quiet(cycle)
+    ring.read(cycle + 5, REAR_FLOOR)
+    ring.read(timeline.display_sof(1) + 700, STATUS, check=True)
+
+    # ring side alone, after the lookahead start of frame 2
+    cycle = timeline.cycle(270, 50)
+    ring.reset(cycle, "ring")
+    ring.read(cycle, WIDTH)
+    after = ring.write(cycle + 200, WIDTH, 16)
+    after = ring.write(after, HEIGHT, 8)
+    after = ring.read(after, REAR_FLOOR)
+    after = ring.read(after, GRAD_STEP)
+    after = ring.read(after, WIDTH)
+    ring.read(cycle + 800, STATUS, check=True)
+
+    # pixel side alone, display frame 2 line 3, with no display frame missed after it
+    cycle = timeline.cycle(371, 40)
+    ring.reset(cycle, "pix")
+    timeline.keep_display_quiet(cycle)
+    ring.read(cycle + 5, HEIGHT)
+    ring.read(cycle + 700, STATUS, check=True)
+
+    # pixel side alone, ending 6 cycles before the lookahead start of frame 4,
+    # which comes before any snapshot and is ignored
+    cycle = timeline.lookahead_sof(4) - 10
+    ring.reset(cycle, "pix")
+    timeline.keep_display_quiet(cycle)
+
+    # both sides together, display frame 3 line 34
+    cycle = timeline.cycle(530, 70)
+    ring.reset(cycle, "pix")
+    ring.reset(cycle, "ring")
+    timeline.keep_display_quiet(cycle)
+    ring.read(cycle, REAR_FLOOR)
+    after = ring.write(cycle + 200, WIDTH, 16)
+    after = ring.write(after, HEIGHT, 8)
+    after = ring.write(after, REAR_FLOOR, 500)
+    ring.write(after, GRAD_STEP, 40)
+    ring.read(timeline.display_sof(4) + 700, STATUS, check=True)
+
+    about = ("PIXRESET alone three times, RINGRESET alone and both together, each 4 cycles long "
+             "in mid-traffic, with ring words and a lookahead start of frame right after")
+    return Case("resets", 4, 256, 128, about, timeline, ring)
+
+
+def run_ring():
+    generator = np.random.default_rng(6)
+    timeline = Timeline(4, seed=6, start=2600)
+    timeline.add(dark_left(random_blocks(256, 128, generator), generator))
+    timeline.add(dark_left(random_blocks(320, 128, generator), generator))
+    timeline.add(dark_left(random_blocks(264, 120, generator), generator))
+    timeline.build()
+    ring = Ring()
+
+    # every register, other nodes and unmapped addresses
+    cycle = 8
+    for address, value in ((WIDTH, 0xFFFF), (HEIGHT, 0xFFFF), (GRAD_STEP, 0xFFFF), (REAR_FLOOR, 0xFFFF)):
+        cycle = ring.read(cycle, address)
+        cycle = ring.write(cycle, address, value)
+        cycle = ring.read(cycle, address)
+    cycle = ring.read(cycle, STATUS, check=True)
+    cycle = ring.write(cycle, STATUS, 0xFFFF)
+    cycle = ring.read(cycle, STATUS, check=True)
+    cycle = ring.read(cycle, INFO)
+    cycle = ring.write(cycle, INFO, 0x0007)
+    cycle = ring.read(cycle, INFO)
+    for address in (0x06, 0x09, 0x0F):
+        cycle = ring.write(cycle, address, 0x5555)
+        cycle = ring.read(cycle, address)
+    cycle = ring.write(cycle, 0x13, 0x0123)
+    cycle = ring.read(cycle, 0x13)
+    cycle = ring.write(cycle, 0xF0, 0x0456)
+    cycle = ring.read(cycle, 0xF4)
+    cycle = ring.read(cycle, REAR_FLOOR)
+    cycle = ring.read(cycle, WIDTH)
+    cycle = ring.setup(cycle, 16, 8, 16, 64)
+    for address in (WIDTH, HEIGHT, GRAD_STEP, REAR_FLOOR):
+        cycle = ring.read(cycle, address)
+    assert cycle + 600 < timeline.lookahead_sof(0)
+
+    # between the lookahead and display starts of frame 0: width 320, new step and floor
+    cycle = timeline.cycle(40, 20)
+    for address, value in ((WIDTH, 20), (GRAD_STEP, 40), (REAR_FLOOR, 900)):
+        cycle = ring.write(cycle, address, value)
+        cycle = ring.read(cycle, address)
+
+    # between the starts of frame 1: height 2 and width 5, clamped to 7 and 16
+    cycle = timeline.cycle(170, 20)
+    for address, value in ((HEIGHT, 2), (WIDTH, 5), (GRAD_STEP, 1023), (REAR_FLOOR, 0)):
+        cycle = ring.write(cycle, address, value)
+        cycle = ring.read(cycle, address)
+    ring.read(timeline.display_sof(2) + 1000, STATUS, check=True)
+
+    about = ("register reads and writes, other nodes and unmapped addresses, width 256 to 320, "
+             "height 128 to 112 by clamping, step and floor changes between the two starts of frame, "
+             "pairs and lines beyond the active size")
+    return Case("ring", 4, 256, 128, about, timeline, ring)
+
+
+def run_misaligned():
+    generator = np.random.default_rng(7)
+    timeline = Timeline(4, seed=7)
+    images = [random_blocks(256, 128, generator) for _ in range(6)]
+    timeline.add(images[0], display_delay=16, display_shift=8)
+    timeline.add(images[1], display=False)
+    timeline.add(images[2], display_delay=-4)
+    timeline.add(images[3], display_delay=17, display_shift=8)
+    timeline.add(images[4], display=False)
+    timeline.add(images[5], lookahead_lines=112, display_delay=-5, display_lines=8)
+    timeline.build()
+    ring = Ring()
+    ring.setup(8, 16, 8, 120, 64)
+    ring.read(timeline.display_sof(2) + 700, STATUS, check=True)
+
+    # display start of frame 3 at age 129
+    cycle = timeline.display_sof(3) + 700
+    cycle = ring.read(cycle, STATUS, check=True)
+    cycle = ring.write(cycle, STATUS, 0x0001)
+    ring.read(cycle, STATUS, check=True)
+
+    # lookahead start of frame 5 with a full queue
+    cycle = timeline.lookahead_sof(5) + 700
+    cycle = ring.read(cycle, STATUS, check=True)
+    cycle = ring.write(cycle, STATUS, 0x0000)
+    cycle = ring.read(cycle, STATUS, check=True)
+    cycle = ring.write(cycle, STATUS, 0x0001)
+    ring.read(cycle, STATUS, check=True)
+
+    # display start of frame 5 at age 107
+    ring.read(timeline.display_sof(5) + 700, STATUS, check=True)
+
+    about = ("display start of frame at ages 128, 108, 129 and 107, two dropped display frames, "
+             "a lookahead start of frame with a full queue, STATUS write-1-to-clear")
+    return Case("misaligned", 4, 256, 128, about, timeline, ring)
+
+
+def run_gradient():
+    generator = np.random.default_rng(9)
+    timeline = Timeline(4, seed=9)
+    timeline.add(single_block(256, 112, 7, 3, generator))
+    timeline.add(single_block(256, 112, 0, 0, generator))
+    timeline.add(single_block(256, 112, 15, 0, generator), display_lines=48)
+    timeline.add(np.zeros((112, 256, 3), dtype=np.int64), lookahead_lines=48, display=False)
+    timeline.build()
+    ring = Ring()
+    ring.setup(8, 16, 7, 0, 0)
+    ring.write(timeline.lookahead_sof(0) + 2000, GRAD_STEP, 1)
+    ring.write(timeline.lookahead_sof(1) + 2000, GRAD_STEP, 1023)
+    about = ("single bright block on black at gradient steps 0, 1 and 1023 (centre and two corners), "
+             "rear floor 0, 256x112 frames")
+    return Case("gradient", 4, 256, 112, about, timeline, ring)
+
+
+def halves(width, height, generator):
+    """White and near-white blocks on the left, black and near-black blocks on the right."""
+    image = extreme_blocks(width, height, generator)
+    dark = generator.integers(0, 4, size=(height, width // 2, 3))
+    dark[:, : width // 4] = 0
+    image[:, width // 2:] = dark
+    bright = image[:, : width // 2]
+    bright[bright < 4093] = 4095
+    return image
+
+
+def run_extremes():
+    generator = np.random.default_rng(8)
+    timeline = Timeline(4, seed=8)
+    timeline.add(halves(256, 128, generator))
+    timeline.add(halves(256, 128, generator), display_lines=32)
+    timeline.add(np.zeros((128, 256, 3), dtype=np.int64), lookahead_lines=16, display=False)
+    timeline.build()
+    ring = Ring()
+    ring.setup(8, 16, 8, 1023, 0)
+    cycle = ring.write(timeline.lookahead_sof(0) + 2000, GRAD_STEP, 0)
+    ring.write(cycle, REAR_FLOOR, 4095)
+    about = ("white, near-white 4093 to 4095, black and near-black blocks; "
+             "step 1023 with floor 0, then step 0 with floor 4095")
+    return Case("extremes", 4, 256, 128, about, timeline, ring)
+
+
+def dark_with_bright_blocks(width, height, generator):
+    """A dark frame, so that the rear floor shows, with two bright blocks."""
+    image = generator.integers(0, 41, size=(height, width, 3))
+    for column, row, top in ((2, 0, 2000), (14, 6, 3000)):
+        block = generator.integers(0, top + 1, size=(16, 16, 3))
+        block[7, 7, 0] = top
+        image[16 * row:16 * row + 16, 16 * column:16 * column + 16] = block
+    return image
+
+
+SNAPSHOT_TESTS = [
+    # writes before the reset, reset offset after the last write, new floor, new step
+    (2, 500, 1000, 100),
+    (1, 8, 333, None),
+    (2, 60, 2500, 3),
+    (1, 130, 17, None),
+]
+
+
+def run_snapshot():
+    generator = np.random.default_rng(10)
+    timeline = Timeline(4, seed=10)
+    for _ in range(len(SNAPSHOT_TESTS)):
+        timeline.add(dark_with_bright_blocks(256, 128, generator))
+    timeline.add(dark_with_bright_blocks(256, 128, generator), display_lines=4)
+    timeline.build()
+    ring = Ring()
+    ring.setup(8, 16, 8, 16, 64)
+
+    for frame, (writes, offset, floor_level, step) in enumerate(SNAPSHOT_TESTS):
+        cycle = timeline.line_cycle(frame, 2, display=True) + 10
+        if writes == 2:
+            cycle = ring.write(cycle, GRAD_STEP, step)
+        ring.write(cycle, REAR_FLOOR, floor_level)
+        reset = cycle + offset
+        ring.reset(reset, "pix")
+        timeline.keep_display_quiet(reset)
+    ring.read(timeline.display_sof(len(SNAPSHOT_TESTS)) + 700, STATUS, check=True)
+
+    about = ("PIXRESET after one or two writes, at offsets from 8 to 500 cycles into the snapshot, "
+             "each frame after it with a new rear floor")
+    return Case("snapshot", 4, 256, 128, about, timeline, ring)
+
+
+def generate(case, folder):
+    timeline = case.timeline
+    timeline.build()
+    ring = case.ring
+    ring.check_spacing()
+    last_ring = max([word.cycle for word in ring.words] + [reset.cycle for reset in ring.resets])
+    cycles = max(timeline.end + LATENCY, last_ring + 4 * 24) + TAIL + case.extra
+    stimulus = timeline.stimulus(cycles)
+
+    block = Block(case.iterations)
+    result = block.walk(stimulus, ring.words, ring.resets)
+
+    folder.mkdir(parents=True, exist_ok=True)
+    header = f"# {COMMAND}\n"
+    with open(folder / "stimulus.hex", "w") as handle:
+        handle.write(header)
+        handle.writelines(f"{la_control:x} {la_data:018x} {dp_control:x} {dp_data:018x}\n"
+                          for la_control, la_data, dp_control, dp_data in stimulus)
+    with open(folder / "expected.hex", "w") as handle:
+        handle.write(header)
+        for cycle, control, front, rear in result.outputs:
+            assert cycle < cycles
+            handle.write(f"{cycle} {control:x} {front:018x} {rear:06x}\n")
+
+    lines = []
+    for reset in ring.resets:
+        name = "PIXRESET" if reset.domain == "pix" else "RINGRESET"
+        lines.append((reset.cycle, 0, f"{reset.cycle} {name} {reset.length}"))
+    for word in ring.words:
+        if word.write:
+            text = f"{word.cycle} W {word.address:02x} {word.data:04x}"
+        else:
+            expect = "-" if word.expect is None else f"{word.expect:04x}"
+            text = f"{word.cycle} R {word.address:02x} {expect}"
+        lines.append((word.cycle, 1, text))
+    with open(folder / "ring.txt", "w") as handle:
+        handle.write(header)
+        handle.writelines(text + "\n" for _, _, text in sorted(lines, key=lambda item: item[:2]))
+
+    with open(folder / "case.txt", "w") as handle:
+        handle.write(header)
+        handle.write(f"iterations {case.iterations}\n")
+        handle.write(f"width {case.width}\n")
+        handle.write(f"height {case.height}\n")
+        handle.write(f"cycles {cycles}\n")
+        handle.write(f"ring_period_ns {RING_PERIOD_NS}\n")
+        handle.write(f"about {case.about}\n")
+    return cycles, result
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--only", nargs="*")
+    arguments = parser.parse_args()
+    for name, build in CASES.items():
+        if arguments.only and name not in arguments.only:
+            continue
+        case = build()
+        cycles, result = generate(case, pathlib.Path(arguments.out) / name)
+        processed = sum(1 for frame in result.display_frames if frame.record)
+        print(f"{name}: {cycles} cycles, {len(result.outputs)} outputs, "
+              f"{processed} display frames processed, {len(result.events)} alignment events")
+
+
+CASES = {
+    "workload": run_workload,
+    "idle": run_idle,
+    "partial": run_partial,
+    "blanking": run_blanking,
+    "resets": run_resets,
+    "ring": run_ring,
+    "misaligned": run_misaligned,
+    "extremes": run_extremes,
+    "gradient": run_gradient,
+    "snapshot": run_snapshot,
+    "k3_workload": lambda: run_workload(3, 128, 1),
+    "k5_workload": lambda: run_workload(5, 128, 1),
+    "k6_workload": lambda: run_workload(6, 160, 1),
+}
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,237 @@
+import numpy as np
+import pytest
+
+import make_cases
+from rosella_model import (SEED, Block, blur, block_code, block_max, code_level, dilate, front_value,
+                           gradient, iterate, rear_level, rear_levels, reciprocal, split_frame)
+
+
+def single_block_codes(column=7, row=3, blocks=16, rows=8, maximum=4095):
+    frame = np.zeros((16 * rows, 16 * blocks, 3), dtype=np.int64)
+    frame[16 * row + 4, 16 * column + 11, 2] = maximum
+    return block_max(frame, blocks, rows)
+
+
+# BLOCK MAXIMUM
+
+def test_white_and_near_white_keep_full_level():
+    for maximum in (4095, 4094, 4093):
+        assert block_code(maximum) == 1023
+        assert code_level(block_code(maximum)) == 4 * 1023 + 3 == 4095
+    for maximum in range(4):
+        assert block_code(maximum) == 0
+        assert code_level(0) == 3
+
+    white = np.full((128, 256, 3), 4095)
+    front, rear = split_frame(white, 16, 8, 16, 0, 4)
+    assert (rear == 4095).all()
+    assert (front == 4095).all()
+
+
+# GRADIENT
+
+def test_gradient_term_does_not_wrap():
+    # step 512/1024 against a largest neighbour of 256/1024
+    assert gradient(256, 512) == 0
+    assert gradient(512, 512) == 0
+    assert gradient(513, 512) == 1
+
+    # one block of code 256 (pixel 1024) on black; two blocks to its right the
+    # blur sees one column of 256 with weights 1, 2, 1: 4 * 256 / 16 = 64
+    codes = single_block_codes(maximum=1024)
+    stage = iterate(dilate(codes), 512, 1)
+    assert stage[3][9] == 64
+    assert stage[3][10] == 0
+
+
+def test_single_bright_block_by_hand():
+    dilated = dilate(single_block_codes())
+    for row in (2, 3, 4):
+        assert dilated[row][6:9] == [1023, 1023, 1023]
+    assert dilated[3][9] == 0
+
+    # step 0: the largest neighbour passes unchanged
+    first = iterate(dilated, 0, 1)
+    assert first[3][9] == 1023
+    assert first[3][10] == 0
+    assert iterate(dilated, 0, 2)[3][10] == 1023
+    assert iterate(dilated, 0, 4)[3][12] == 1023
+    assert iterate(dilated, 0, 4)[3][13] < 1023
+
+    # step 1: 1023 - 1 next to the dilated block, then 1022 - 1 one further;
+    # the blur there, (1022 + 2 * 1022 + 1022) / 16 = 255.5, stays below it
+    first = iterate(dilated, 1, 1)
+    assert first[3][9] == 1022
+    assert first[2][9] == 1022
+    assert iterate(dilated, 1, 2)[3][10] == 1021
+
+    # step 1023: blur only. Column 8 of D with weights 1, 2, 1 gives
+    # 4092 / 16 = 255.75 -> 256 in row 3, 3069 / 16 = 191.8 -> 192 in row 2,
+    # and the corner tap alone 1023 / 16 = 63.9 -> 64 in row 5
+    first = iterate(dilated, 1023, 1)
+    assert first[3][9] == 256
+    assert first[2][9] == 192
+    assert first[5][9] == 64
+    assert first[3][10] == 0
+
+    # (192 + 2 * 256 + 192) / 16 = 56
+    assert iterate(dilated, 1023, 2)[3][10] == 56
+
+
+# DIVISION
+
+def test_seed_table():
+    assert len(SEED) == 64
+    assert SEED[:4] == [1016, 1001, 986, 971]
+    assert SEED[-4:] == [526, 522, 518, 514]
+    for index in range(64):
+        divisor = 129 + 2 * index
+        assert 2 * (131072 % divisor) != divisor
+        assert abs(SEED[index] - 131072 / divisor) < 0.5
+
+
+def test_blur_rounds_ties_to_even():
+    # centre weight 4: 4 * 10 / 16 = 2.5 -> 2
+    grid = [[0] * 3 for _ in range(3)]
+    grid[1][1] = 10
+    assert blur(grid, 1, 1) == 2
+
+    # 4 * 1022 / 16 = 255.5 -> 256
+    grid = [[1022, 0, 0, 0] for _ in range(3)]
+    assert blur(grid, 1, 1) == 256
+
+    # 4 * 1018 / 16 = 254.5 -> 254
+    grid = [[1018, 0, 0, 0] for _ in range(3)]
+    assert blur(grid, 1, 1) == 254
+
+
+def test_denormalization_rounds_ties_to_even():
+    # Rf = 31: p = 4, m = 31 << 7 = 3968, index (3968 >> 5) & 63 = 60,
+    # y0 = 526, P = 2087168, E = 2^22 - P = 2107136, t = E / 64 = 32924,
+    # Y = 526 * 32924 = 17318024, y1 = round(Y / 512) = 33824
+    assert SEED[60] == 526
+    assert reciprocal(31) == (4, 33824)
+
+    # Q / 2^8 with Q = 4 * 33824 = 528.5 * 256 and Q = 12 * 33824 = 1585.5 * 256
+    assert front_value(4, 31) == 528
+    assert front_value(12, 31) == 1586
+
+
+def test_front_times_rear_reproduces_target():
+    for target, floored in ((1000, 2000), (64, 256), (1, 3), (3, 3), (2047, 2048), (2134, 2143),
+                            (100, 3000), (4000, 4001), (4095, 4095), (17, 4095), (0, 77)):
+        front = front_value(target, floored)
+        assert abs(front * floored / 4096 - target) < 1
+        assert abs(front - min(4096 * target / floored, 4095)) < 1
+
+    generator = np.random.default_rng(2)
+    for _ in range(5000):
+        floored = int(generator.integers(3, 4096))
+        target = int(generator.integers(0, floored + 1))
+        assert abs(front_value(target, floored) - min(4096 * target / floored, 4095)) < 1
+
+
+# REAR LEVEL
+
+def test_bilinear_rear_level_by_hand():
+    # x = 13: u = 5, weights 21/32 left and 11/32 right; y = 18: v = 10,
+    # weights 11/32 upper and 21/32 lower.
+    # top = 1003 * 21 + 2027 * 11 = 43360, bottom = 3 * 21 + 4095 * 11 = 45108,
+    # full = 43360 * 11 + 45108 * 21 = 1424228, 1424228 / 1024 = 1390.85 -> 1391
+    assert rear_level([[1003, 2027], [3, 4095]], 13, 18) == 1391
+
+    # x = 8, y = 9: top = 3 * 31 + 4095 = 4188, bottom = 131 * 31 + 4095 = 8156,
+    # full = 4188 * 29 + 8156 * 3 = 145920 = 142.5 * 1024 -> 142
+    assert rear_level([[3, 4095], [131, 4095]], 8, 9) == 142
+
+
+@pytest.mark.parametrize("seed", range(4))
+def test_rear_never_below_largest_channel(seed):
+    generator = np.random.default_rng(seed)
+    iterations = 3 + seed
+    rows = iterations + 3 + seed % 2
+    if seed % 2:
+        frame = make_cases.random_blocks(256, 16 * rows, generator)
+    else:
+        frame = generator.integers(0, 4096, size=(16 * rows, 256, 3)) >> int(generator.integers(0, 12))
+    step = int(generator.choice([0, 16, 1023]))
+    codes = iterate(dilate(block_max(frame, 16, rows)), step, iterations)
+    rear = np.array(rear_levels(codes, 256, 16 * rows))
+    assert (rear >= frame.max(axis=2)).all()
+
+
+def test_rear_floor_review_case():
+    frame = np.full((128, 256, 3), 64)
+    codes = iterate(dilate(block_max(frame, 16, 8)), 16, 4)
+    assert codes[0][0] == 16
+    assert rear_levels(codes, 256, 128)[40][40] == 67
+
+    front, rear = split_frame(frame, 16, 8, 16, 256, 4)
+    assert (rear == 256).all()
+    assert (front == 1024).all()
+
+
+def test_edges_replicated_on_all_four_sides():
+    # 16 x 16 blocks, one bright block in the middle of each side in turn.
+    # Replication: every blur tap at the block is 1023, and two blocks along
+    # the side the outer tap of the column repeats the edge: 4 * 1023 / 16 -> 256.
+    # Zero padding would give 767 and 192 instead.
+    for row, column, along in ((0, 8, (0, 1)), (15, 8, (0, 1)), (8, 0, (1, 0)), (8, 15, (1, 0))):
+        codes = [[0] * 16 for _ in range(16)]
+        codes[row][column] = 1023
+        stage = iterate(dilate(codes), 1023, 1)
+        assert stage[row][column] == 1023
+        assert stage[row + 2 * along[0]][column + 2 * along[1]] == 256
+        assert stage[row - 2 * along[0]][column - 2 * along[1]] == 256
+
+    # corners: the pixels of the outer half block read their own block only
+    generator = np.random.default_rng(3)
+    levels = [[code_level(int(code)) for code in row] for row in generator.integers(0, 1024, size=(16, 16))]
+    for x, y, row, column in ((0, 0, 0, 0), (255, 0, 0, 15), (0, 255, 15, 0), (255, 255, 15, 15),
+                              (7, 7, 0, 0), (248, 248, 15, 15)):
+        assert rear_level(levels, x, y) == levels[row][column]
+
+
+# STREAMS AND RECORDS
+
+def walk(case):
+    case.timeline.build()
+    cycles = case.timeline.end + 2000
+    block = Block(case.iterations)
+    return block.walk(case.timeline.stimulus(cycles), case.ring.words, case.ring.resets)
+
+
+def test_record_window_edges():
+    # K = 4, LEAD = 112: display starts of frame at ages 128 (taken), none
+    # (dropped), 108 (taken, the older record of the dropped frame is skipped),
+    # 129 (missed), none (dropped, the full queue then loses its oldest) and 107 (missed)
+    result = walk(make_cases.run_misaligned())
+    taken = [frame.record.age if frame.record else None for frame in result.display_frames]
+    assert taken == [128, 108, None, None]
+    reasons = [reason for _, reason in result.events]
+    assert reasons == ["display start of frame with no record",
+                       "lookahead start of frame with a full queue",
+                       "display start of frame with no record"]
+
+
+def test_registers_clamped_at_record_latch():
+    case = make_cases.run_ring()
+    result = walk(case)
+    assert [(record.blocks, record.rows, record.step, record.floor_level) for record in result.records] == \
+        [(16, 8, 16, 64), (20, 8, 40, 900), (16, 7, 1023, 0)]
+
+    # pairs beyond W/2 and lines beyond H of the last frame are not processed
+    assert len(result.display_frames[2].pairs) == 112 * 128
+    reads = {(word.cycle, word.address): word.expect for word in case.ring.words if not word.write}
+    assert [expect for (_, address), expect in sorted(reads.items()) if address in (0x00, 0x01)][:4] == \
+        [480, 511, 270, 511]
+
+
+def test_outputs_pass_sixteen_register_stages():
+    # The sampling edge is stage 1, so the output registers load 15 edges later.
+    case = make_cases.run_idle()
+    result = walk(case)
+    start = case.timeline.display_sof(0)
+    assert result.outputs[0][:2] == (start + 15, 7)
+    assert result.outputs[1][:2] == (start + 16, 1)
+    assert result.outputs[128][:2] == (case.timeline.line_cycle(0, 1, display=True) + 15, 3)

@@ -1,0 +1,320 @@
+// Row state, row SRAM and column fetch shared by the dilation and the iteration stages.
+module dls_row_window
+  import dls_pkg::*;
+#(
+  parameter bit DILATED = 1'b0                  // keep D of the newer row in the word
+) (
+  input  logic          clk,
+  input  logic          rst,
+  input  logic          scan_en,
+  input  step_token_t   token_in,
+  output logic          column_valid,           // token at stage 4
+  output logic          column_block,
+  output token_kind_t   column_kind,            // held 8 cycles
+  output logic [8:0]    column_index,           // output block, slot minus one, held 8 cycles
+  output logic          column_inside,          // output block lies in the output row
+  output logic          column_left_edge,       // output block is column 0
+  output logic          column_right_edge,      // output block is the last column
+  output logic [9:0]    column_upper,           // column of the slot, edges replicated
+  output logic [9:0]    column_middle,
+  output logic [9:0]    column_lower,
+  output logic [9:0]    column_dilated,         // D of the newer row
+  output row_info_t     output_row              // present is 0 when no row is output
+);
+
+  // INPUT DECODE
+  logic          input_head;
+  logic          input_block;
+  logic          input_end;
+
+  assign input_head  = token_in.valid && token_in.kind == TOKEN_HEAD;
+  assign input_block = token_in.valid && token_in.kind == TOKEN_BLOCK;
+  assign input_end   = token_in.valid && token_in.kind == TOKEN_END;
+
+  // SRAM ACCESS DECISION
+  // Word w is read at slot 2w and written back at slot 2w+1, so one slot
+  // never carries two accesses.
+  logic [8:0]    access_limit;                  // blocks covered by this step
+  row_info_t     received_row;                  // row C of this step
+  logic [8:0]    word_start;
+  logic          read_next;
+  logic          write_next;
+
+  assign word_start = {token_in.block[8:1], 1'b0};
+  assign read_next  = input_block && !token_in.block[0] && token_in.block < access_limit;
+  assign write_next = input_block && token_in.block[0] && word_start < access_limit && received_row.present;
+
+  // STAGE 1 CONTROL
+  logic          head_1;
+  logic          block_1;
+  logic          end_1;
+  logic          read_1;
+  logic          write_1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_1  <= 1'b0;
+      block_1 <= 1'b0;
+      end_1   <= 1'b0;
+      read_1  <= 1'b0;
+      write_1 <= 1'b0;
+    end else begin
+      head_1  <= input_head;
+      block_1 <= input_block;
+      end_1   <= input_end;
+      read_1  <= read_next;
+      write_1 <= write_next;
+    end
+  end
+
+  // STAGE 1 DATA
+  token_kind_t   kind_1;
+  row_info_t     row_1;
+  logic [8:0]    slot_1;
+  logic [9:0]    code_1;
+  logic [9:0]    dilated_1;
+  logic          clk_input;
+
+  dls_clock_gate u_input_gate (
+    .clk       (clk),
+    .enable    (token_in.valid),
+    .scan_en   (scan_en),
+    .gated_clk (clk_input)
+  );
+
+  always_ff @(posedge clk_input) begin
+    kind_1    <= token_in.kind;
+    row_1     <= token_in.row;
+    slot_1    <= token_in.block;
+    code_1    <= token_in.code;
+    dilated_1 <= token_in.dilated;
+  end
+
+  // ROW STATE
+  // Row A (older) and row B (newer) of the rows received so far.
+  logic          older_present;
+  logic          newer_present;
+  logic          newer_done;
+  logic [1:0]    older_frame;
+  logic          older_parity;
+  row_info_t     newer_row;
+  logic          clk_state;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      older_present <= 1'b0;
+      newer_present <= 1'b0;
+      newer_done    <= 1'b0;
+    end else if (end_1) begin
+      if (received_row.present) begin
+        older_present <= newer_present;
+        newer_present <= 1'b1;
+        newer_done    <= 1'b0;
+      end else if (output_row.present) begin
+        newer_done    <= 1'b1;
+      end
+    end
+  end
+
+  dls_clock_gate u_state_gate (
+    .clk       (clk),
+    .enable    (end_1),
+    .scan_en   (scan_en),
+    .gated_clk (clk_state)
+  );
+
+  always_ff @(posedge clk_state) begin
+    if (received_row.present) begin
+      older_frame  <= newer_row.frame;
+      older_parity <= newer_row.slot[0];
+      newer_row    <= received_row;
+    end
+  end
+
+  // STEP DECISION
+  // The newer row is output when the received row follows it in its frame,
+  // or when it closes its frame.
+  logic          next_in_frame;
+  logic          output_active;
+  logic          upper_from_older;
+  logic [8:0]    newer_extent;
+  logic [8:0]    received_extent;
+  logic [8:0]    limit_next;
+  row_info_t     output_row_next;
+
+  assign next_in_frame    = row_1.present && newer_present && row_1.frame == newer_row.frame && !newer_row.last;
+  assign output_active    = newer_present && !newer_done && (next_in_frame || newer_row.last);
+  assign upper_from_older = older_present && older_frame == newer_row.frame && !newer_row.first;
+  assign newer_extent     = newer_present ? newer_row.width : 9'd0;
+  assign received_extent  = row_1.present ? row_1.width : 9'd0;
+
+  always_comb begin
+    limit_next = 9'd0;
+    if (output_active || row_1.present) begin
+      limit_next = newer_extent > received_extent ? newer_extent : received_extent;
+    end
+  end
+
+  always_comb begin
+    output_row_next = newer_row;
+    output_row_next.present = 1'b1;
+    if (!output_active) begin
+      output_row_next = '0;
+    end
+  end
+
+  // STEP REGISTERS
+  logic          upper_select;                  // row above from row A
+  logic          lower_select;                  // row below from row C
+  logic          upper_parity;
+  logic          clk_step_output;
+  logic          clk_step_received;
+
+  dls_clock_gate u_step_output_gate (
+    .clk       (clk),
+    .enable    (head_1),
+    .scan_en   (scan_en),
+    .gated_clk (clk_step_output)
+  );
+
+  always_ff @(posedge clk_step_output) begin
+    output_row   <= output_row_next;
+    upper_select <= upper_from_older;
+    lower_select <= next_in_frame;
+    upper_parity <= older_parity;
+  end
+
+  dls_clock_gate u_step_received_gate (
+    .clk       (clk),
+    .enable    (head_1),
+    .scan_en   (scan_en),
+    .gated_clk (clk_step_received)
+  );
+
+  always_ff @(posedge clk_step_received) begin
+    received_row <= row_1;
+    access_limit <= limit_next;
+  end
+
+  // STAGES 2 TO 4
+  // Tokens come at least 8 cycles apart and every unit forwards them within 8,
+  // so the stage 1 registers still hold a token when its later stages use it.
+  logic          valid_2;
+  logic          block_2;
+  logic          valid_3;
+  logic          block_3;
+  logic          valid_4;
+  logic          block_4;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_2 <= 1'b0;
+      block_2 <= 1'b0;
+      valid_3 <= 1'b0;
+      block_3 <= 1'b0;
+      valid_4 <= 1'b0;
+      block_4 <= 1'b0;
+    end else begin
+      valid_2 <= head_1 || block_1 || end_1;
+      block_2 <= block_1;
+      valid_3 <= valid_2;
+      block_3 <= block_2;
+      valid_4 <= valid_3;
+      block_4 <= block_3;
+    end
+  end
+
+  assign column_valid = valid_4;
+  assign column_block = block_4;
+  assign column_kind  = kind_1;
+
+  // PREVIOUS BLOCK
+  // Codes of slot 2w, written back together with slot 2w+1.
+  logic [9:0]    code_2;
+  logic [9:0]    dilated_2;
+  logic          clk_previous;
+
+  dls_clock_gate u_previous_gate (
+    .clk       (clk),
+    .enable    (block_1),
+    .scan_en   (scan_en),
+    .gated_clk (clk_previous)
+  );
+
+  always_ff @(posedge clk_previous) begin
+    code_2    <= code_1;
+    dilated_2 <= dilated_1;
+  end
+
+  // OUTPUT POSITION
+  assign column_index      = slot_1 - 9'd1;
+  assign column_inside     = output_row.present && column_index < output_row.width;
+  assign column_left_edge  = column_index == 9'd0;
+  assign column_right_edge = slot_1 == output_row.width;
+
+  // ROW SRAM
+  // Word w holds blocks 2w and 2w+1 of two rows, in bits 19:0 for the row of
+  // even sequence number and 39:20 for the odd one, block 2w in the lower
+  // half. The iteration stages keep D of the newer row in bits 59:40. The
+  // received row takes the field of row A, which it replaces.
+  logic [63:0]   read_word;
+  logic [63:0]   write_word;
+  logic [19:0]   received_pair;
+  logic [19:0]   dilated_pair;
+
+  assign received_pair = {code_1, code_2};
+  assign dilated_pair  = {dilated_1, dilated_2};
+
+  always_comb begin
+    write_word = read_word;
+    if (received_row.slot[0]) begin
+      write_word[39:20] = received_pair;
+    end else begin
+      write_word[19:0] = received_pair;
+    end
+    write_word[63:40] = '0;
+    if (DILATED) begin
+      write_word[59:40] = dilated_pair;
+    end
+  end
+
+  dls_sram_256x64 u_sram (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .request    (read_1 || write_1),
+    .write      (write_1),
+    .address    (slot_1[8:1]),
+    .write_data (write_word),
+    .read_data  (read_word)
+  );
+
+  // COLUMN SELECT
+  // The word read at slot 2w is held by the SRAM wrapper through slot 2w+1.
+  logic [19:0]   newer_field;
+  logic [19:0]   older_field;
+  logic [9:0]    older_code;
+
+  assign newer_field    = output_row.slot[0] ? read_word[39:20] : read_word[19:0];
+  assign older_field    = upper_parity ? read_word[39:20] : read_word[19:0];
+  assign column_middle  = slot_1[0] ? newer_field[19:10] : newer_field[9:0];
+  assign older_code     = slot_1[0] ? older_field[19:10] : older_field[9:0];
+  assign column_upper   = upper_select ? older_code : column_middle;
+  assign column_lower   = lower_select ? code_1 : column_middle;
+  assign column_dilated = slot_1[0] ? read_word[59:50] : read_word[49:40];
+
+  // ASSERTIONS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(read_1 && write_1));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && token_in.valid) begin
+      assert (!$past(token_in.valid, 1) && !$past(token_in.valid, 2) && !$past(token_in.valid, 3)
+              && !$past(token_in.valid, 4) && !$past(token_in.valid, 5) && !$past(token_in.valid, 6)
+              && !$past(token_in.valid, 7));
+    end
+  end
+
+endmodule
