@@ -8,6 +8,7 @@
     "rtl/dls_dilation.sv",
     "rtl/dls_display_path.sv",
     "rtl/dls_division_lane.sv",
+    "rtl/dls_input_register.sv",
     "rtl/dls_interpolator.sv",
     "rtl/dls_iteration.sv",
     "rtl/dls_record_queue.sv",

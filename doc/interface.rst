@@ -54,7 +54,7 @@ A pair carries pixel 0 (the left one, even x) in bits 35:0 and pixel 1 in bits
 of pixel 0 in bits 11:0 and of pixel 1 in bits 23:12.
 
 ``sol`` and ``sof`` are read only when their valid is high. The outputs follow a
-processed display pair by exactly 16 cycles, with the input's ``sol`` and ``sof``.
+processed display pair by exactly 17 cycles, with the input's ``sol`` and ``sof``.
 ``front_*`` and ``rear_*`` hold their last value while their valid is low.
 
 Scan chain i (0 .. 14) runs on ``clk_pix`` from ``scan_in[i]`` to

@@ -162,27 +162,33 @@ T equals Rf.
 Display path latency
 --------------------
 
-The latency from the display inputs to both outputs is exactly 16 cycles: a pair
-sampled at rising edge n of ``clk_pix`` passes 16 register stages and drives
-``front_*`` and ``rear_*`` from edge n+15 until edge n+16. The latency figure
-counts the edges from n to n+15, both included. Both outputs belong to the same pair in the same
-cycle, and hold their last value while their valid is low. The stage plan is:
+The latency from the display inputs to both outputs is exactly 17 cycles: a pair
+sampled at rising edge n of ``clk_pix`` passes 17 register stages and drives
+``front_*`` and ``rear_*`` from edge n+16 until edge n+17. The latency figure
+counts the edges from n to n+16, both included. Both outputs belong to the same
+pair in the same cycle, and hold their last value while their valid is low. The
+stage plan is:
 
 =====  ==============================================================
 cycle  stage
 =====  ==============================================================
-1      input register
-2      block position, weights, prefetched block levels
-3-4    horizontal products
-5-6    vertical products, rounding to R
-7      rear floor, leading-one position, normalization
-8      seed table
-9-10   P and t
-11-12  Y and y1
-13-14  channel products
-15     denormalization, rounding, saturation
-16     output register
+1      input register, nothing but flops behind the pins
+2      framing: pair and line counters, record match, processed flag
+3      block position, weights, prefetched block levels
+4-5    horizontal products
+6-7    vertical products, rounding to R
+8      rear floor, leading-one position
+9      normalization, seed table
+10-11  P and t
+12-13  Y and y1
+14-15  channel products
+16     denormalization, rounding, saturation
+17     output register
 =====  ==============================================================
+
+The plan started from 16 stages with four in reserve. The framing decision took
+one reserve cycle, because the input ports arrive 380 ps into the cycle and the
+record match with its fanout did not fit in the remaining 410 ps at placement.
 
 Every multiplier takes its operands from registers behind a clock gate enabled
 by that stage's valid, so its operands hold while the stage carries no pixel.

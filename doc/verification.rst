@@ -23,8 +23,8 @@ made the file there).
 ``expected.hex``
   One line for every cycle in which ``front_valid`` must be high:
   ``CYCLE CTRL FRONT REAR``, with CYCLE in decimal (the stimulus cycle of the
-  output, which is the input cycle plus 15, since the cycle of a line is the edge
-  that samples it and the output registers load 15 edges later), CTRL as ``{sof, sol, 1}``, FRONT 18
+  output, which is the input cycle plus 16, since the cycle of a line is the edge
+  that samples it and the output registers load 16 edges later), CTRL as ``{sof, sol, 1}``, FRONT 18
   digits and REAR 6 digits. In every other cycle both valids must be low.
 
 ``ring.txt``

@@ -35,7 +35,7 @@ RESET_EARLY_SOF = 16
 
 RING_CYCLE = 24                 # clk_pix cycles per clk_ring cycle, rounded up
 
-LATENCY = 16                    # register stages from the input pins to the outputs
+LATENCY = 17                    # register stages from the input pins to the outputs
 
 
 def lead_lines(iterations):

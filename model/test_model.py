@@ -227,11 +227,11 @@ def test_registers_clamped_at_record_latch():
         [480, 511, 270, 511]
 
 
-def test_outputs_pass_sixteen_register_stages():
-    # The sampling edge is stage 1, so the output registers load 15 edges later.
+def test_outputs_pass_seventeen_register_stages():
+    # The sampling edge is stage 1, so the output registers load 16 edges later.
     case = make_cases.run_idle()
     result = walk(case)
     start = case.timeline.display_sof(0)
-    assert result.outputs[0][:2] == (start + 15, 7)
-    assert result.outputs[1][:2] == (start + 16, 1)
-    assert result.outputs[128][:2] == (case.timeline.line_cycle(0, 1, display=True) + 15, 3)
+    assert result.outputs[0][:2] == (start + 16, 7)
+    assert result.outputs[1][:2] == (start + 17, 1)
+    assert result.outputs[128][:2] == (case.timeline.line_cycle(0, 1, display=True) + 16, 3)

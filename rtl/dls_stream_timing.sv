@@ -51,10 +51,29 @@ module dls_stream_timing #(
 
   import dls_pkg::*;
 
-  // INPUT REGISTERS
-  // These run free, since the pins arrive too late for a gate enable.
-  always_ff @(posedge clk) begin
-    la1_data  <= la_data;
+  // DATA REGISTERS
+  logic clk_la_data;
+  logic clk_dp_data;
+
+  dls_clock_gate u_la_data_gate (
+    .clk       (clk),
+    .enable    (la_valid),
+    .scan_en   (scan_en),
+    .gated_clk (clk_la_data)
+  );
+
+  dls_clock_gate u_dp_data_gate (
+    .clk       (clk),
+    .enable    (dp_valid),
+    .scan_en   (scan_en),
+    .gated_clk (clk_dp_data)
+  );
+
+  always_ff @(posedge clk_la_data) begin
+    la1_data <= la_data;
+  end
+
+  always_ff @(posedge clk_dp_data) begin
     pix1_data <= dp_data;
   end
 

@@ -151,6 +151,46 @@ module rosella_dls #(
   row_info_t       la_row;
   logic            la_near_step;
 
+  // INPUT REGISTERS
+  // The pins feed plain registers only, since they arrive 380 ps into the
+  // cycle and the framing decisions need most of one.
+  logic        la0_valid;
+  logic        la0_sol;
+  logic        la0_sof;
+  logic [71:0] la0_data;
+  logic        dp0_valid;
+  logic        dp0_sol;
+  logic        dp0_sof;
+  logic [71:0] dp0_data;
+
+  dls_input_register u_la_input (
+    .clk     (clk_pix),
+    .rst     (rst_pix),
+    .scan_en (scan_en),
+    .valid   (la_valid),
+    .sol     (la_sol),
+    .sof     (la_sof),
+    .data    (la_data),
+    .valid_q (la0_valid),
+    .sol_q   (la0_sol),
+    .sof_q   (la0_sof),
+    .data_q  (la0_data)
+  );
+
+  dls_input_register u_dp_input (
+    .clk     (clk_pix),
+    .rst     (rst_pix),
+    .scan_en (scan_en),
+    .valid   (dp_valid),
+    .sol     (dp_sol),
+    .sof     (dp_sof),
+    .data    (dp_data),
+    .valid_q (dp0_valid),
+    .sol_q   (dp0_sol),
+    .sof_q   (dp0_sof),
+    .data_q  (dp0_data)
+  );
+
   dls_stream_timing #(
     .ITERATIONS (ITERATIONS)
   ) u_stream_timing (
@@ -162,14 +202,14 @@ module rosella_dls #(
     .height            (snap_height),
     .grad_step         (snap_grad_step),
     .rear_floor        (snap_rear_floor),
-    .la_valid          (la_valid),
-    .la_sol            (la_sol),
-    .la_sof            (la_sof),
-    .la_data           (la_data),
-    .dp_valid          (dp_valid),
-    .dp_sol            (dp_sol),
-    .dp_sof            (dp_sof),
-    .dp_data           (dp_data),
+    .la_valid          (la0_valid),
+    .la_sol            (la0_sol),
+    .la_sof            (la0_sof),
+    .la_data           (la0_data),
+    .dp_valid          (dp0_valid),
+    .dp_sol            (dp0_sol),
+    .dp_sof            (dp0_sof),
+    .dp_data           (dp0_data),
     .la1_valid         (la1_valid),
     .la1_data          (la1_data),
     .la1_block         (la1_block),

@@ -2,7 +2,7 @@
 
 module rosella_dls_tb;
 
-  localparam int LATENCY = 16;
+  localparam int LATENCY = 17;
   localparam int HISTORY = 64;
   localparam int MAX_REPORTS = 10;
   localparam int MAX_EVENTS = 4096;
