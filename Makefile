@@ -1,0 +1,152 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := place
+
+# SETTINGS
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 8
+design = $(shell $(PYTHON) -c 'import json; v = json.load(open("design.json"))$(1); print(" ".join(v) if isinstance(v, list) else (v or ""))')
+TOP := $(call design,["top"])
+RTL_FILES ?= $(or $(call design,["files"]),$(sort $(wildcard rtl/*.sv)))
+FLOW_SDC := $(call design,["flow"]["sdc"])
+SDC_FILES := $(wildcard constraints/*.sdc)
+TOP_PARAMETERS ?=
+ABC_PERIOD_PS ?= 800
+
+FLOW ?= build/flow
+export FLOW_HOME THREADS TOP RTL_FILES FLOW_SDC TOP_PARAMETERS ABC_PERIOD_PS
+export FLOW_DIR := $(FLOW)
+export FLOW_SCRIPTS := flow
+export TMPDIR := /tmp
+
+OPENROAD := openroad -no_init -exit
+STAMP := flow/stamp.sh
+SETUP := flow/setup.tcl
+
+# Runs one stage, keeps its log, and prints its summary and run time
+define run_stage
+@echo "$(2): running"
+@start=$$(date +%s); \
+$(1) > $(FLOW)/$(2).log 2>&1 || { tail -40 $(FLOW)/$(2).log; echo "$(2): failed, see $(FLOW)/$(2).log"; exit 1; }; \
+grep -h "^$(2):" $(FLOW)/$(2).log || true; \
+echo "$(2): $$(( $$(date +%s) - start )) s at $(THREADS) threads"
+endef
+
+.PHONY: synth floorplan scan grid global place ci check-flow-ci check-signoff-ci \
+	model-test cases bench bench-k function \
+	check-flow check-flow-fails check-floorplan check-floorplan-fails early report picture clean-flow FORCE
+
+synth: $(FLOW)/1_synth.v
+floorplan: $(FLOW)/2_floorplan.odb
+scan: $(FLOW)/3_scan.odb
+grid: $(FLOW)/4_grid.odb
+global: $(FLOW)/5_global.odb
+place: $(FLOW)/6_placed.odb
+
+# STAGES
+# Each stage hangs on a stamp of its inputs' contents, so a fresh
+# checkout with new file dates reruns nothing.
+$(FLOW)/1_synth.stamp: FORCE
+	@$(STAMP) $@ $(RTL_FILES) flow/synth.tcl flow/abc.script -- $(TOP) $(TOP_PARAMETERS) $(ABC_PERIOD_PS) $(RTL_FILES)
+
+$(FLOW)/1_synth.v: $(FLOW)/1_synth.stamp
+	$(call run_stage,yosys -c flow/synth.tcl,1_synth)
+	@awk '/cells$$/ && !done { print "1_synth: " $$0; done = 1 } /Chip area/ { print "1_synth: " $$0 }' $(FLOW)/synth_stat.txt
+
+$(FLOW)/2_floorplan.stamp: FORCE
+	@$(STAMP) $@ $(SETUP) flow/floorplan.tcl
+
+$(FLOW)/2_floorplan.odb: $(FLOW)/1_synth.v $(FLOW)/2_floorplan.stamp
+	$(call run_stage,$(OPENROAD) flow/floorplan.tcl,2_floorplan)
+
+$(FLOW)/3_scan.stamp: FORCE
+	@$(STAMP) $@ $(SETUP) flow/scan.tcl
+
+$(FLOW)/3_scan.odb: $(FLOW)/2_floorplan.odb $(FLOW)/3_scan.stamp
+	$(call run_stage,$(OPENROAD) flow/scan.tcl,3_scan)
+
+$(FLOW)/4_grid.stamp: FORCE
+	@$(STAMP) $@ $(SETUP) flow/grid.tcl
+
+$(FLOW)/4_grid.odb: $(FLOW)/3_scan.odb $(FLOW)/4_grid.stamp
+	$(call run_stage,$(OPENROAD) flow/grid.tcl,4_grid)
+
+$(FLOW)/5_global.stamp: FORCE
+	@$(STAMP) $@ $(SETUP) flow/stitch.tcl flow/place.tcl $(SDC_FILES) -- $(FLOW_SDC)
+
+$(FLOW)/5_global.odb: $(FLOW)/4_grid.odb $(FLOW)/5_global.stamp
+	$(call run_stage,$(OPENROAD) flow/place.tcl,5_global)
+
+$(FLOW)/6_placed.stamp: FORCE
+	@$(STAMP) $@ $(SETUP) flow/detail.tcl $(SDC_FILES) -- $(FLOW_SDC)
+
+$(FLOW)/6_placed.odb: $(FLOW)/5_global.odb $(FLOW)/6_placed.stamp
+	$(call run_stage,$(OPENROAD) flow/detail.tcl,6_placed)
+
+# CHECKS
+check-flow: $(FLOW)/6_placed.odb
+	$(call run_stage,$(OPENROAD) flow/check.tcl,check_flow)
+
+check-floorplan: $(FLOW)/6_placed.odb
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+# The flow check must fail on constraints that name a missing register
+check-flow-fails: $(FLOW)/6_placed.odb
+	@printf '%s\n' 'source constraints/flow.sdc' 'set_false_path -to [get_pins u_missing_register/D]' > $(FLOW)/bad_names.sdc
+	@if FLOW_SDC=$(FLOW)/bad_names.sdc $(OPENROAD) flow/check.tcl > $(FLOW)/check_flow_bad.log 2>&1; then \
+		echo "check_flow passed a constraint that matches nothing"; exit 1; fi
+	@grep "FAIL flow_sdc_names" $(FLOW)/check_flow_bad.log || { tail -20 $(FLOW)/check_flow_bad.log; exit 1; }
+	@echo "check_flow fails a constraint that matches nothing, as it must"
+
+# The floorplan check must fail on a layout whose block-maximum SRAM
+# turns its pins to the west edge
+check-floorplan-fails: $(FLOW)/6_placed.odb
+	@printf '%s\n' \
+		'read_db $(FLOW)/6_placed.odb' \
+		'foreach inst [[ord::get_db_block] getInsts] {' \
+		'    if {[[$$inst getMaster] getName] eq "fakeram7_256x32"} { $$inst setPlacementStatus PLACED; $$inst setOrient R0 }' \
+		'}' \
+		'write_db $(FLOW)/bad_orientation.odb' > $(FLOW)/bad_orientation.tcl
+	@$(OPENROAD) $(FLOW)/bad_orientation.tcl > $(FLOW)/bad_orientation.log 2>&1
+	@if CHECK_ODB=$(FLOW)/bad_orientation.odb $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW)/check_floorplan_bad.log 2>&1; then \
+		echo "check_floorplan passed a flipped SRAM"; exit 1; fi
+	@grep "FAIL macro_orientation" $(FLOW)/check_floorplan_bad.log || { tail -20 $(FLOW)/check_floorplan_bad.log; exit 1; }
+	@echo "check_floorplan fails a flipped SRAM, as it must"
+
+report: $(FLOW)/6_placed.odb
+	$(call run_stage,$(OPENROAD) flow/report.tcl,report)
+	@grep -h "^func:" $(FLOW)/report.log
+	@grep -h "GRT-0096\|Total  " $(FLOW)/report.log || true
+
+picture: $(FLOW)/6_placed.odb
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(abspath $(FLOW)) $(OPENROAD) -no_splash -gui flow/picture.tcl > $(FLOW)/picture.log 2>&1
+	@echo "picture: $(FLOW)/6_placed.png"
+
+early: $(FLOW)/6_placed.odb
+	signoff run signoff/rosella_dls.toml --early $(FLOW)/6_placed.odb --out $(FLOW)/early -j $(THREADS)
+
+# FUNCTION
+# The model's own tests, the cases it writes, and signoff's function checks
+# on the RTL with the bench
+model-test:
+	$(PYTHON) -m pytest -q model
+
+cases:
+	$(PYTHON) model/make_cases.py --out tests/cases
+
+function:
+	signoff run signoff/rosella_dls.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
+
+# CI
+check-flow-ci: check-flow check-flow-fails check-floorplan check-floorplan-fails
+
+check-signoff-ci: early
+
+ci: model-test function check-signoff-ci check-flow-ci
+
+clean-flow:
+	rm -rf $(FLOW)/*.odb $(FLOW)/*.stamp $(FLOW)/*.log $(FLOW)/1_synth.v
+
+FORCE:
