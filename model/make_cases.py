@@ -1,7 +1,7 @@
 import argparse
 import pathlib
 import sys
-from dataclasses import dataclass
+from dataclasses import dataclass, field
 
 import numpy as np
 
@@ -79,6 +79,18 @@ def extreme_blocks(width, height, generator):
     return image
 
 
+def random_codes(width, height, generator):
+    """Blocks of uniformly random codes, each with a random texture below its maximum."""
+    image = np.zeros((height, width, 3), dtype=np.int64)
+    for row in range(height // 16):
+        for column in range(width // 16):
+            top = int(generator.integers(0, 4096))
+            block = generator.integers(0, top + 1, size=(16, 16, 3))
+            block[generator.integers(0, 16), generator.integers(0, 16), generator.integers(0, 3)] = top
+            image[16 * row:16 * row + 16, 16 * column:16 * column + 16] = block
+    return image
+
+
 # TIMELINE
 
 @dataclass
@@ -90,6 +102,7 @@ class Frame:
     display_delay: int = 0         # line periods beyond the lead
     display_shift: int = 0         # clk_pix cycles beyond the line period
     display_lines: int = None      # lines sent on the display stream
+    lookahead_shifts: dict = field(default_factory=dict)   # line y: clk_pix cycles into its line period
     first_slot: int = 0
 
 
@@ -107,8 +120,9 @@ def contiguous(pairs, generator):
 class Timeline:
     """One reader timeline: the display stream repeats the lookahead stream LEAD line periods later."""
 
-    def __init__(self, iterations, pattern=contiguous, seed=1, blank_pairs=128, start=FIRST_SLOT):
+    def __init__(self, iterations, pattern=contiguous, seed=1, blank_pairs=128, start=FIRST_SLOT, late_period=0):
         self.start = start
+        self.late_period = late_period      # least line period of a lookahead line that starts late
         self.iterations = iterations
         self.lead = lead_lines(iterations)
         self.frames = []
@@ -135,10 +149,13 @@ class Timeline:
             return
         lookahead = {}
         display = {}
+        periods = {}
         for index, frame in enumerate(self.frames):
             pairs = frame.image.shape[1] // 2
             for y in range(frame.lookahead_lines):
-                lookahead[frame.first_slot + y] = Line(index, y, pairs)
+                lookahead[frame.first_slot + y] = Line(index, y, pairs + frame.lookahead_shifts.get(y, 0))
+                if y in frame.lookahead_shifts:
+                    periods[frame.first_slot + y] = self.late_period
             if frame.display:
                 for y in range(frame.display_lines):
                     display[frame.first_slot + self.lead + frame.display_delay + y] = Line(index, y, pairs)
@@ -153,6 +170,7 @@ class Timeline:
             needed = max([line.pairs for line in (lookahead.get(slot), display.get(slot)) if line]
                          or [self.blank_pairs])
             offsets, length = self.pattern(needed, self.generator)
+            length = max(length, periods.get(slot, 0))
             self.slot_start.append(cycle)
             self.slot_offsets.append(offsets)
             cycle += length
@@ -173,7 +191,7 @@ class Timeline:
         slot = plan.first_slot + y
         if display:
             return self.slot_start[slot + self.lead + plan.display_delay] + plan.display_shift
-        return self.slot_start[slot]
+        return self.slot_start[slot] + plan.lookahead_shifts.get(y, 0)
 
     def keep_display_quiet(self, cycle):
         self.quiet.append((cycle - RESET_QUIET, cycle))
@@ -184,8 +202,8 @@ class Timeline:
         for stream, lines in enumerate((self.lookahead_slots, self.display_slots)):
             for slot, line in lines.items():
                 plan = self.frames[line.frame]
-                shift = plan.display_shift if stream else 0
-                for pair in range(line.pairs):
+                shift = plan.display_shift if stream else plan.lookahead_shifts.get(line.y, 0)
+                for pair in range(plan.image.shape[1] // 2):
                     cycle = self.slot_start[slot] + self.slot_offsets[slot][pair] + shift
                     if stream and any(start <= cycle < end for start, end in self.quiet):
                         continue
@@ -245,6 +263,7 @@ class Case:
     timeline: Timeline
     ring: Ring
     extra: int = 0
+    events: list = field(default_factory=list)    # alignment events that the stream walk does not see
 
 
 # RUNS
@@ -379,7 +398,7 @@ def run_ring():
     generator = np.random.default_rng(6)
     timeline = Timeline(4, seed=6, start=2600)
     timeline.add(dark_left(random_blocks(256, 128, generator), generator))
-    timeline.add(dark_left(random_blocks(320, 128, generator), generator))
+    timeline.add(dark_left(random_blocks(368, 128, generator), generator))
     timeline.add(dark_left(random_blocks(264, 120, generator), generator))
     timeline.build()
     ring = Ring()
@@ -410,9 +429,9 @@ def run_ring():
         cycle = ring.read(cycle, address)
     assert cycle + 600 < timeline.lookahead_sof(0)
 
-    # between the lookahead and display starts of frame 0: width 320, new step and floor
+    # between the lookahead and display starts of frame 0: width 368, new step and floor
     cycle = timeline.cycle(40, 20)
-    for address, value in ((WIDTH, 20), (GRAD_STEP, 40), (REAR_FLOOR, 900)):
+    for address, value in ((WIDTH, 23), (GRAD_STEP, 40), (REAR_FLOOR, 900)):
         cycle = ring.write(cycle, address, value)
         cycle = ring.read(cycle, address)
 
@@ -423,47 +442,95 @@ def run_ring():
         cycle = ring.read(cycle, address)
     ring.read(timeline.display_sof(2) + 1000, STATUS, check=True)
 
-    about = ("register reads and writes, other nodes and unmapped addresses, width 256 to 320, "
+    about = ("register reads and writes, other nodes and unmapped addresses, width 256 to 368, "
              "height 128 to 112 by clamping, step and floor changes between the two starts of frame, "
              "pairs and lines beyond the active size")
     return Case("ring", 4, 256, 128, about, timeline, ring)
 
 
-def run_misaligned():
-    generator = np.random.default_rng(7)
-    timeline = Timeline(4, seed=7)
-    images = [random_blocks(256, 128, generator) for _ in range(6)]
-    timeline.add(images[0], display_delay=16, display_shift=8)
-    timeline.add(images[1], display=False)
-    timeline.add(images[2], display_delay=-4)
-    timeline.add(images[3], display_delay=17, display_shift=8)
-    timeline.add(images[4], display=False)
-    timeline.add(images[5], lookahead_lines=112, display_delay=-5, display_lines=8)
-    timeline.build()
-    ring = Ring()
-    ring.setup(8, 16, 8, 120, 64)
-    ring.read(timeline.display_sof(2) + 700, STATUS, check=True)
+MISALIGNED_ORDER = "LMLLNmSAE"
+MISALIGNED_STEPS = {1: 268, 3: 40, 5: 700, 7: 120}
 
-    # display start of frame 3 at age 129
-    cycle = timeline.display_sof(3) + 700
-    cycle = ring.read(cycle, STATUS, check=True)
+
+def run_misaligned():
+    """Display starts of frame across the record window, with the lookahead steps at shifting phases.
+
+    L: age 128, after the next lookahead start of frame, so that the older of
+    two queued records is taken. M: age 129, no record. N: no display frame.
+    m: age 107, no record. S: age 108 with a lookahead line starting in the
+    same cycle, while an older record waits. A: age 110 with display lines
+    that start 124 cycles into the lookahead line. E: age 111, as the
+    lookahead stream ends with its frame.
+    """
+    generator = np.random.default_rng(7)
+    timeline = Timeline(4, seed=7, late_period=192)
+    options = {
+        "L": {"display_delay": 16, "display_shift": 8},
+        "M": {"display_delay": 17, "display_shift": 8, "display_lines": 8},
+        "N": {"display": False},
+        "m": {"display_delay": -5, "display_lines": 8},
+        "S": {"display_delay": -4},
+        "A": {"display_delay": -2, "display_shift": 124, "display_lines": 24},
+        "E": {"display_lines": 40},
+    }
+
+    for index, kind in enumerate(MISALIGNED_ORDER):
+        image = random_codes(256, 112, generator) if index % 2 == 0 else random_blocks(256, 112, generator)
+        timeline.add(image, **options[kind])
+
+    # A step line that is followed by a display line starts 18 to 33 cycles
+    # into a longer line period, plus the display shift, so that final-row
+    # writes of the upsampler meet its display reads at every phase. Steps
+    # during the display of frame A, the one that abandons its flush step
+    # included, start on time.
+    count = 0
+    for plan in timeline.frames:
+        for y in range(15, plan.lookahead_lines, 16):
+            slot = plan.first_slot + y + 1
+            shown = [other for other in timeline.frames if other.display
+                     and 0 <= slot - other.first_slot - timeline.lead - other.display_delay < other.display_lines]
+            if shown and shown[0].display_shift < 64:
+                plan.lookahead_shifts[y] = 18 + count % 16 + shown[0].display_shift
+                count += 1
+    timeline.build()
+
+    # Row 2 of frame A is due at display line 15, during lookahead line 13 of
+    # frame E, and a flush step of 16 blocks cannot end before line 15 of
+    # frame E starts. The display of frame A stops before row 2 is read.
+    abandoned = timeline.line_cycle(len(MISALIGNED_ORDER) - 1, 15)
+
+    ring = Ring()
+    ring.setup(8, 16, 7, 120, 64)
+    for frame, step in MISALIGNED_STEPS.items():
+        ring.write(timeline.line_cycle(frame, 60), GRAD_STEP, step)
+
+    # age 129
+    cycle = ring.read(timeline.display_sof(1) + 700, STATUS, check=True)
     cycle = ring.write(cycle, STATUS, 0x0001)
     ring.read(cycle, STATUS, check=True)
 
-    # lookahead start of frame 5 with a full queue
-    cycle = timeline.lookahead_sof(5) + 700
-    cycle = ring.read(cycle, STATUS, check=True)
+    # full queue, the record of display frame 2 waiting
+    cycle = ring.read(timeline.lookahead_sof(3) + 700, STATUS, check=True)
     cycle = ring.write(cycle, STATUS, 0x0000)
     cycle = ring.read(cycle, STATUS, check=True)
     cycle = ring.write(cycle, STATUS, 0x0001)
     ring.read(cycle, STATUS, check=True)
 
-    # display start of frame 5 at age 107
-    ring.read(timeline.display_sof(5) + 700, STATUS, check=True)
+    # age 107, then a full queue five lines later
+    cycle = ring.read(timeline.lookahead_sof(6) + 700, STATUS, check=True)
+    cycle = ring.write(cycle, STATUS, 0x0001)
+    ring.read(cycle, STATUS, check=True)
 
-    about = ("display start of frame at ages 128, 108, 129 and 107, two dropped display frames, "
-             "a lookahead start of frame with a full queue, STATUS write-1-to-clear")
-    return Case("misaligned", 4, 256, 128, about, timeline, ring)
+    # abandoned flush step
+    ring.read(abandoned + 700, STATUS, check=True)
+
+    about = ("display starts of frame at ages 128 with two records queued, 129, 107, 108 with an older record "
+             "waiting, 110 with display lines 124 cycles into the lookahead line, which abandons a flush step, "
+             "and 111; two dropped display frames and two full queues; step lines 18 to 41 cycles late in "
+             "192-cycle line periods; STATUS write-1-to-clear")
+    case = Case("misaligned", 4, 256, 112, about, timeline, ring)
+    case.events.append((abandoned, "lookahead step due while a flush step runs"))
+    return case
 
 
 def run_gradient():
@@ -564,6 +631,7 @@ def generate(case, folder):
     stimulus = timeline.stimulus(cycles)
 
     block = Block(case.iterations)
+    block.events.extend(case.events)
     result = block.walk(stimulus, ring.words, ring.resets)
 
     folder.mkdir(parents=True, exist_ok=True)

@@ -202,23 +202,63 @@ def walk(case):
 
 
 def test_record_window_edges():
-    # K = 4, LEAD = 112: display starts of frame at ages 128 (taken), none
-    # (dropped), 108 (taken, the older record of the dropped frame is skipped),
-    # 129 (missed), none (dropped, the full queue then loses its oldest) and 107 (missed)
-    result = walk(make_cases.run_misaligned())
+    # K = 4, LEAD = 112: display starts of frame at ages 128 after the next
+    # lookahead start of frame (taken, two records queued), 129 (missed),
+    # 128 twice, none (dropped), 107 (missed), 108 (taken while an older
+    # record waits), 110 and 111 (the last frame, with no line after it)
+    case = make_cases.run_misaligned()
+    result = walk(case)
     taken = [frame.record.age if frame.record else None for frame in result.display_frames]
-    assert taken == [128, 108, None, None]
-    reasons = [reason for _, reason in result.events]
-    assert reasons == ["display start of frame with no record",
-                       "lookahead start of frame with a full queue",
-                       "display start of frame with no record"]
+    assert taken == [128, None, 128, 128, None, 108, 110, 111]
+    assert result.events == [
+        (case.timeline.display_sof(1), "display start of frame with no record"),
+        (case.timeline.lookahead_sof(3), "lookahead start of frame with a full queue"),
+        (case.timeline.display_sof(5), "display start of frame with no record"),
+        (case.timeline.lookahead_sof(6), "lookahead start of frame with a full queue")]
+
+    # the older of two queued records is taken, and a full queue drops the oldest
+    starts = [record.frame.start for record in result.records]
+    assert [frame.record.frame.start for frame in result.display_frames if frame.record] == \
+        [starts[index] for index in (0, 2, 3, 6, 7, 8)]
 
 
+def test_abandoned_flush_geometry():
+    # Row 2 of frame A is due at display line 16 * 2 - 17 = 15, which starts
+    # 124 cycles into lookahead line 13 of the next frame. A flush step of
+    # 16 blocks, one every 8 cycles, cannot end before line 15 starts, and
+    # the display stops before row 2 is first read at line 24.
+    case = make_cases.run_misaligned()
+    case.timeline.build()
+    frame = make_cases.MISALIGNED_ORDER.index("A")
+    due = case.timeline.line_cycle(frame, 15, display=True)
+    assert due - case.timeline.line_cycle(frame + 1, 13) == 124
+    assert case.timeline.line_cycle(frame + 1, 15) - due < 8 * 17
+    assert case.timeline.frames[frame].display_lines == 16 * 2 - 8
+    assert case.events == [(case.timeline.line_cycle(frame + 1, 15), "lookahead step due while a flush step runs")]
+
+
+def test_step_lines_sweep_write_phase():
+    # Step lines followed by a display line start 18 to 33 cycles into their
+    # line period, plus the display shift, and their pairs follow contiguously.
+    case = make_cases.run_misaligned()
+    case.timeline.build()
+    stimulus = case.timeline.stimulus(case.timeline.end)
+    shifts = []
+    for plan in case.timeline.frames:
+        for y, shift in sorted(plan.lookahead_shifts.items()):
+            start = case.timeline.slot_start[plan.first_slot + y]
+            assert case.timeline.slot_start[plan.first_slot + y + 1] - start == 192
+            assert not any(control & 1 for control, _, _, _ in stimulus[start:start + shift])
+            assert [control for control, _, _, _ in stimulus[start + shift:start + shift + 128]] == [3] + [1] * 127
+            shifts.append(shift)
+    assert len(shifts) >= 30
+    assert min(shifts) >= 18 and max(shifts) <= 33 + 8
+    assert len(set(shifts)) >= 16
 def test_registers_clamped_at_record_latch():
     case = make_cases.run_ring()
     result = walk(case)
     assert [(record.blocks, record.rows, record.step, record.floor_level) for record in result.records] == \
-        [(16, 8, 16, 64), (20, 8, 40, 900), (16, 7, 1023, 0)]
+        [(16, 8, 16, 64), (23, 8, 40, 900), (16, 7, 1023, 0)]
 
     # pairs beyond W/2 and lines beyond H of the last frame are not processed
     assert len(result.display_frames[2].pairs) == 112 * 128
@@ -235,3 +275,4 @@ def test_outputs_pass_seventeen_register_stages():
     assert result.outputs[0][:2] == (start + 16, 7)
     assert result.outputs[1][:2] == (start + 17, 1)
     assert result.outputs[128][:2] == (case.timeline.line_cycle(0, 1, display=True) + 16, 3)
+

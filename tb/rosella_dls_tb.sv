@@ -176,6 +176,10 @@ module rosella_dls_tb;
   int     last_sof_output;
   int     sof_outputs;
   int     last_activity;
+  bit     output_seen [];                     // front_valid by cycle
+  int     both_start;                         // current stretch with both streams valid
+  int     full_start;                         // longest such stretch
+  int     full_end;
 
   task automatic report(input string text);
     mismatches++;
@@ -535,6 +539,18 @@ module rosella_dls_tb;
     history_cycle[index % HISTORY] = index;
     if (la_ctrl[0] || dp_ctrl[0])
       last_activity = index;
+
+    // Longest stretch with a pair on both streams in every cycle
+    if (la_ctrl[0] && dp_ctrl[0]) begin
+      if (both_start < 0)
+        both_start = index;
+      if (full_start < 0 || index - both_start > full_end - full_start) begin
+        full_start = both_start;
+        full_end = index;
+      end
+    end else begin
+      both_start = -1;
+    end
   endtask
 
   // PIXEL OUTPUT CHECKS
@@ -669,6 +685,7 @@ module rosella_dls_tb;
         first_output = index;
       last_output = index;
       output_count++;
+      output_seen[index] = 1'b1;
       if (front_sof === 1'b1) begin
         if (sof_outputs == 0)
           first_sof_output = index;
@@ -842,6 +859,8 @@ module rosella_dls_tb;
   // RUN END
   task automatic finish_run();
     real pixels_per_cycle;
+    int  window_start;
+    int  window_outputs;
     if (finished)
       return;
     finished = 1'b1;
@@ -859,18 +878,33 @@ module rosella_dls_tb;
     $display("FIGURE cycles %0d", cycles);
     if (output_count == 0)
       $display("no output pair in this run, latency not measured");
+    // The full-load window starts once the first pair of the stretch reaches
+    // the outputs and ends with the stretch, so that inputs and outputs are
+    // both busy in every cycle of it.
     if (test_name == "workload") begin
-      if (output_count == 0) begin
-        report("workload run has no output pair");
+      window_start = full_start + latency - 1;
+      if (full_start < 0 || window_start >= full_end) begin
+        report("workload run has no stretch with both streams valid");
       end else begin
-        pixels_per_cycle = 2.0 * output_count / (last_output - first_output + 1);
+        window_outputs = 0;
+        for (int index = window_start; index <= full_end; index++)
+          window_outputs += int'(output_seen[index]);
+        pixels_per_cycle = 2.0 * window_outputs / (full_end - window_start + 1);
+        $display("full load from cycle %0d to %0d, %0d output pairs", window_start, full_end, window_outputs);
         $display("FIGURE pixels_per_cycle %0.4f", pixels_per_cycle);
-        $display("FIGURE full_start_ns %s", ns_text(cycle_time_ps(first_output)));
-        $display("FIGURE full_end_ns %s", ns_text(cycle_time_ps(last_output)));
+        $display("FIGURE full_start_ns %s", ns_text(cycle_time_ps(window_start)));
+        $display("FIGURE full_end_ns %s", ns_text(cycle_time_ps(full_end)));
+        if (window_outputs != full_end - window_start + 1)
+          report($sformatf("workload run sustains %0.4f pixels a cycle, specified 2", pixels_per_cycle));
       end
     end
     if (test_name == "partial") begin
       if (sof_outputs >= 2) begin
+        window_outputs = 0;
+        for (int index = first_sof_output; index < last_sof_output; index++)
+          window_outputs += int'(output_seen[index]);
+        $display("partial load from cycle %0d to %0d, outputs valid in %0d cycles", first_sof_output,
+                 last_sof_output, window_outputs);
         $display("FIGURE partial_start_ns %s", ns_text(cycle_time_ps(first_sof_output)));
         $display("FIGURE partial_end_ns %s", ns_text(cycle_time_ps(last_sof_output)));
       end else begin
@@ -951,6 +985,9 @@ module rosella_dls_tb;
     last_sof_output = 0;
     sof_outputs = 0;
     last_activity = 0;
+    both_start = -1;
+    full_start = -1;
+    full_end = -1;
     held_front_sol = 1'b0;
     held_front_sof = 1'b0;
     held_front_data = '0;
@@ -988,6 +1025,7 @@ module rosella_dls_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     case_path = {"tests/cases/", test_name};
     read_case_settings();
+    output_seen = new[cycles];
     read_ring_events();
     stimulus_file = $fopen({case_path, "/stimulus.hex"}, "r");
     if (stimulus_file == 0)
