@@ -56,6 +56,7 @@ module dls_display_path
     .token_in    (token_in),
     .pix1_valid  (pix1_valid),
     .pix1_sol    (pix1_sol),
+    .pix1_sof    (pix1_sof),
     .pix1_pair   (pix1_pair),
     .pix1_line   (pix1_line),
     .pix1_record (pix1_record),

@@ -11,7 +11,7 @@ module dls_row_window
   output logic          column_valid,           // token at stage 4
   output logic          column_block,
   output token_kind_t   column_kind,            // held 8 cycles
-  output logic [8:0]    column_index,           // output block, slot minus one, held 8 cycles
+  output logic [8:0]    column_index,           // output block, slot minus one, block tokens from stage 2
   output logic          column_inside,          // output block lies in the output row
   output logic          column_left_edge,       // output block is column 0
   output logic          column_right_edge,      // output block is the last column
@@ -228,11 +228,30 @@ module dls_row_window
   assign column_block = block_4;
   assign column_kind  = kind_1;
 
-  // PREVIOUS BLOCK
-  // Codes of slot 2w, written back together with slot 2w+1.
+  // PREVIOUS BLOCK AND COLUMN SELECTS
+  // Codes of slot 2w, written back together with slot 2w+1. The column
+  // selects and the output block position are registered in stage 2 from
+  // slot_1, which a token holds for 8 cycles, since the column is read only
+  // from stage 4 on. The fields of a read word are, in order, blocks 2w and
+  // 2w+1 of the even row and of the odd row.
   logic [9:0]    code_2;
   logic [9:0]    dilated_2;
+  logic [3:0]    middle_pick;
+  logic [3:0]    upper_pick;
+  logic [4:0]    lower_pick;                    // bit 4 takes code_1
+  logic          dilated_pick;
+  logic [8:0]    index_2;
+  logic          inside_2;
+  logic          left_edge_2;
+  logic          right_edge_2;
+  logic [1:0]    middle_field;
+  logic [1:0]    upper_field;
+  logic [8:0]    index_next;
   logic          clk_previous;
+
+  assign middle_field = {output_row.slot[0], slot_1[0]};
+  assign upper_field  = upper_select ? {upper_parity, slot_1[0]} : middle_field;
+  assign index_next   = slot_1 - 9'd1;
 
   dls_clock_gate u_previous_gate (
     .clk       (clk),
@@ -242,15 +261,23 @@ module dls_row_window
   );
 
   always_ff @(posedge clk_previous) begin
-    code_2    <= code_1;
-    dilated_2 <= dilated_1;
+    code_2       <= code_1;
+    dilated_2    <= dilated_1;
+    middle_pick  <= 4'b0001 << middle_field;
+    upper_pick   <= 4'b0001 << upper_field;
+    lower_pick   <= lower_select ? 5'b10000 : {1'b0, 4'b0001 << middle_field};
+    dilated_pick <= slot_1[0];
+    index_2      <= index_next;
+    inside_2     <= output_row.present && index_next < output_row.width;
+    left_edge_2  <= index_next == 9'd0;
+    right_edge_2 <= slot_1 == output_row.width;
   end
 
   // OUTPUT POSITION
-  assign column_index      = slot_1 - 9'd1;
-  assign column_inside     = output_row.present && column_index < output_row.width;
-  assign column_left_edge  = column_index == 9'd0;
-  assign column_right_edge = slot_1 == output_row.width;
+  assign column_index      = index_2;
+  assign column_inside     = inside_2;
+  assign column_left_edge  = left_edge_2;
+  assign column_right_edge = right_edge_2;
 
   // ROW SRAM
   // Word w holds blocks 2w and 2w+1 of two rows, in bits 19:0 for the row of
@@ -290,22 +317,33 @@ module dls_row_window
 
   // COLUMN SELECT
   // The word read at slot 2w is held by the SRAM wrapper through slot 2w+1.
-  logic [19:0]   newer_field;
-  logic [19:0]   older_field;
-  logic [9:0]    older_code;
+  logic [3:0][9:0] read_field;
 
-  assign newer_field    = output_row.slot[0] ? read_word[39:20] : read_word[19:0];
-  assign older_field    = upper_parity ? read_word[39:20] : read_word[19:0];
-  assign column_middle  = slot_1[0] ? newer_field[19:10] : newer_field[9:0];
-  assign older_code     = slot_1[0] ? older_field[19:10] : older_field[9:0];
-  assign column_upper   = upper_select ? older_code : column_middle;
-  assign column_lower   = lower_select ? code_1 : column_middle;
-  assign column_dilated = slot_1[0] ? read_word[59:50] : read_word[49:40];
+  assign read_field = read_word[39:0];
+
+  always_comb begin
+    column_upper  = '0;
+    column_middle = '0;
+    column_lower  = {10{lower_pick[4]}} & code_1;
+    for (int f = 0; f < 4; f++) begin
+      column_upper  |= {10{upper_pick[f]}} & read_field[f];
+      column_middle |= {10{middle_pick[f]}} & read_field[f];
+      column_lower  |= {10{lower_pick[f]}} & read_field[f];
+    end
+  end
+
+  assign column_dilated = dilated_pick ? read_word[59:50] : read_word[49:40];
 
   // ASSERTIONS
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(read_1 && write_1));
+    end
+    if (!rst && block_4) begin
+      column_selects_held: assert (middle_pick == (4'b0001 << middle_field)
+                                   && upper_pick == (4'b0001 << upper_field)
+                                   && index_2 == index_next
+                                   && right_edge_2 == (slot_1 == output_row.width));
     end
   end
 
