@@ -222,18 +222,24 @@ scheduler starts flush steps, which carry no new row:
 
 * At the start of each display line y of a processed display frame, a flush step
   starts if a final row r of that frame is owed, ``y >= 16r - 17``, no step is
-  running, and the lookahead is not on line 16j+14 or 16j+15 of an active frame.
+  running, and the lookahead is not on line 16j+13, 16j+14 or 16j+15 of an
+  active frame.
 * A flush step issues the blocks 0 .. NB-1 of the frame, one every 8 cycles.
 
 Final row r of a frame is first read at display line 16r-8, and its ring slot is
 free once row r-4 was last read at display line 16r-41. In steady state the step
 that writes row r starts at display line 16r-17, and a flush step starts no
-later, which leaves about 7 lines for the step to cross the K+2 units. With
-W >= 256 a flush step ends before the lookahead can reach the next step line.
+later, which leaves about 7 lines for the step to cross the K+2 units. A row
+whose flush step is skipped because the lookahead is near a step line is pushed
+by that step instead, at most three lines later.
 
-A lookahead step that falls due while a flush step runs cannot occur with well
-formed streams inside the record window below. If it does, the flush step is
-abandoned and the alignment flag is set.
+A flush step issues NB+8 slots, one every 8 cycles, and ends after the K+2
+units' latency, in at most W/2 + 112 cycles. That is less than the two whole
+lookahead lines between line 16j+12 and the next step line when W >= 256 and the
+owed frame is no wider than the frame the lookahead is on. Only a width change
+to less than about half the previous width breaks that bound. A lookahead step
+that falls due while a flush step runs then abandons the flush step and sets the
+alignment flag, and the rows of that step are lost for the frame.
 
 Frame records
 -------------
@@ -407,3 +413,31 @@ clocks and chip enables are active only in cycles with an access. Idle power is
 then mostly the clock tree above the gates, the gates' own clock pins and
 leakage. The targets are idle at most 15% and partial load at most 60% of full
 load standard-cell power, and at least 92% of the flops behind clock gates.
+
+Floorplan
+---------
+
+The outline holds the synthesized cells and the SRAMs at 54% starting
+utilization with an aspect of 1.3:1, rounded to whole sites and row pairs, with
+1.08 um between core and die. At K = 4 the macros take 5,267 um2 (one 256x32 of
+8.36 x 42 um, five 256x64 of 16.72 x 42 um and one 256x128 of 16.72 x 84 um).
+
+* The lookahead SRAMs form a row along the north edge in data-flow order, west
+  to east: block maximum, dilation, iterations 1 to K. They stand in mirrored
+  pairs (the western one mirrored, MY) whose pin edges face a shared channel of
+  12 um, which holds the pin registers and their hold buffers.
+* At K = 4 the 256x128 stands at the east end of the row, flush with the north
+  and east edges, pins west, with its own channel toward the display logic.
+  For K of 5 or more it stands below the east end of the row, 10 um clear of
+  the east edge.
+* The units' logic fills the band below the row, the display path the area
+  below that, with the input registers at the west edge and the output
+  registers at the east edge.
+* The monitor keep-out, 20 x 20 um, is centred near (0.3 W, 0.3 H). It has a
+  placement blockage and obstructions on M1 to M4. Its edges lie mid-row, so
+  the rows are cut there and every piece has a tap at both ends.
+* Pins: la_* on the upper half and dp_* on the lower half of the west edge,
+  front_* and rear_* on the east edge, and the ring, clocks, resets and scan on
+  the north edge.
+* Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 stripes, and M8
+  and M9 straps fed from the top, with M7 joining them.

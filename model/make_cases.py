@@ -459,8 +459,9 @@ def run_misaligned():
     two queued records is taken. M: age 129, no record. N: no display frame.
     m: age 107, no record. S: age 108 with a lookahead line starting in the
     same cycle, while an older record waits. A: age 110 with display lines
-    that start 124 cycles into the lookahead line. E: age 111, as the
-    lookahead stream ends with its frame.
+    that start 124 cycles into the lookahead line, so that its flush steps
+    fall due on lookahead line 16j+13 and are left to the lookahead steps.
+    E: age 111, as the lookahead stream ends with its frame.
     """
     generator = np.random.default_rng(7)
     timeline = Timeline(4, seed=7, late_period=192)
@@ -470,7 +471,7 @@ def run_misaligned():
         "N": {"display": False},
         "m": {"display_delay": -5, "display_lines": 8},
         "S": {"display_delay": -4},
-        "A": {"display_delay": -2, "display_shift": 124, "display_lines": 24},
+        "A": {"display_delay": -2, "display_shift": 124},
         "E": {"display_lines": 40},
     }
 
@@ -481,8 +482,7 @@ def run_misaligned():
     # A step line that is followed by a display line starts 18 to 33 cycles
     # into a longer line period, plus the display shift, so that final-row
     # writes of the upsampler meet its display reads at every phase. Steps
-    # during the display of frame A, the one that abandons its flush step
-    # included, start on time.
+    # during the display of frame A start on time.
     count = 0
     for plan in timeline.frames:
         for y in range(15, plan.lookahead_lines, 16):
@@ -493,11 +493,6 @@ def run_misaligned():
                 plan.lookahead_shifts[y] = 18 + count % 16 + shown[0].display_shift
                 count += 1
     timeline.build()
-
-    # Row 2 of frame A is due at display line 15, during lookahead line 13 of
-    # frame E, and a flush step of 16 blocks cannot end before line 15 of
-    # frame E starts. The display of frame A stops before row 2 is read.
-    abandoned = timeline.line_cycle(len(MISALIGNED_ORDER) - 1, 15)
 
     ring = Ring()
     ring.setup(8, 16, 7, 120, 64)
@@ -521,16 +516,14 @@ def run_misaligned():
     cycle = ring.write(cycle, STATUS, 0x0001)
     ring.read(cycle, STATUS, check=True)
 
-    # abandoned flush step
-    ring.read(abandoned + 700, STATUS, check=True)
+    # no flush step abandoned during frame A
+    ring.read(timeline.line_cycle(len(MISALIGNED_ORDER) - 1, 15) + 700, STATUS, check=True)
 
     about = ("display starts of frame at ages 128 with two records queued, 129, 107, 108 with an older record "
-             "waiting, 110 with display lines 124 cycles into the lookahead line, which abandons a flush step, "
+             "waiting, 110 with display lines 124 cycles into the lookahead line, whose rows the lookahead steps push, "
              "and 111; two dropped display frames and two full queues; step lines 18 to 41 cycles late in "
              "192-cycle line periods; STATUS write-1-to-clear")
-    case = Case("misaligned", 4, 256, 112, about, timeline, ring)
-    case.events.append((abandoned, "lookahead step due while a flush step runs"))
-    return case
+    return Case("misaligned", 4, 256, 112, about, timeline, ring)
 
 
 def run_gradient():

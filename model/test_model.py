@@ -222,19 +222,20 @@ def test_record_window_edges():
         [starts[index] for index in (0, 2, 3, 6, 7, 8)]
 
 
-def test_abandoned_flush_geometry():
+def test_flush_guard_geometry():
     # Row 2 of frame A is due at display line 16 * 2 - 17 = 15, which starts
     # 124 cycles into lookahead line 13 of the next frame. A flush step of
-    # 16 blocks, one every 8 cycles, cannot end before line 15 starts, and
-    # the display stops before row 2 is first read at line 24.
+    # 16 blocks, one every 8 cycles, could not end before line 15 starts, so
+    # the scheduler leaves the row to that line's step, and nothing is
+    # abandoned.
     case = make_cases.run_misaligned()
     case.timeline.build()
     frame = make_cases.MISALIGNED_ORDER.index("A")
     due = case.timeline.line_cycle(frame, 15, display=True)
     assert due - case.timeline.line_cycle(frame + 1, 13) == 124
     assert case.timeline.line_cycle(frame + 1, 15) - due < 8 * 17
-    assert case.timeline.frames[frame].display_lines == 16 * 2 - 8
-    assert case.events == [(case.timeline.line_cycle(frame + 1, 15), "lookahead step due while a flush step runs")]
+    assert case.timeline.frames[frame].display_lines == 112
+    assert case.events == []
 
 
 def test_step_lines_sweep_write_phase():
