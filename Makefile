@@ -34,9 +34,9 @@ grep -h "^$(2):" $(FLOW)/$(2).log || true; \
 echo "$(2): $$(( $$(date +%s) - start )) s at $(THREADS) threads"
 endef
 
-.PHONY: synth floorplan scan grid global place ci check-flow-ci check-signoff-ci \
+.PHONY: synth floorplan scan grid global place cts global-route route final gds signoff own-checks ci check-flow-ci check-signoff-ci \
 	model-test cases bench bench-k function \
-	check-flow check-flow-fails check-floorplan check-floorplan-fails early report picture clean-flow FORCE
+	check-flow check-flow-fails check-floorplan check-floorplan-fails early report picture picture-final clean-flow FORCE
 
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_floorplan.odb
@@ -44,6 +44,11 @@ scan: $(FLOW)/3_scan.odb
 grid: $(FLOW)/4_grid.odb
 global: $(FLOW)/5_global.odb
 place: $(FLOW)/6_placed.odb
+cts: $(FLOW)/7_cts.odb
+global-route: $(FLOW)/8_global_route.odb
+route: $(FLOW)/8_routed.odb
+final: $(FLOW)/9_final.odb
+gds: $(FLOW)/9_final.gds
 
 # STAGES
 # Each stage hangs on a stamp of its inputs' contents, so a fresh
@@ -85,6 +90,53 @@ $(FLOW)/6_placed.stamp: FORCE
 $(FLOW)/6_placed.odb: $(FLOW)/5_global.odb $(FLOW)/6_placed.stamp
 	$(call run_stage,$(OPENROAD) flow/detail.tcl,6_placed)
 
+$(FLOW)/7_cts.stamp: FORCE
+	@$(STAMP) $@ $(SETUP) flow/cts.tcl $(SDC_FILES) -- $(FLOW_SDC)
+
+$(FLOW)/7_cts.odb: $(FLOW)/6_placed.odb $(FLOW)/7_cts.stamp
+	$(call run_stage,$(OPENROAD) flow/cts.tcl,7_cts)
+
+$(FLOW)/8_global_route.stamp: FORCE
+	@$(STAMP) $@ $(SETUP) flow/global_route.tcl $(SDC_FILES) -- $(FLOW_SDC)
+
+$(FLOW)/8_global_route.odb: $(FLOW)/7_cts.odb $(FLOW)/8_global_route.stamp
+	$(call run_stage,$(OPENROAD) flow/global_route.tcl,8_global_route)
+
+$(FLOW)/8_routed.stamp: FORCE
+	@$(STAMP) $@ $(SETUP) flow/route.tcl
+
+$(FLOW)/8_routed.odb: $(FLOW)/8_global_route.odb $(FLOW)/8_routed.stamp
+	$(call run_stage,$(OPENROAD) flow/route.tcl,8_routed)
+
+$(FLOW)/9_final.stamp: FORCE
+	@$(STAMP) $@ $(SETUP) flow/final.tcl $(SDC_FILES) -- $(FLOW_SDC)
+
+$(FLOW)/9_final.odb: $(FLOW)/8_routed.odb $(FLOW)/9_final.stamp
+	$(call run_stage,$(OPENROAD) flow/final.tcl,9_final)
+
+# The layout is streamed by the platform's KLayout technology, whose LEF
+# paths count from the DEF's folder
+$(FLOW)/9_final.gds: $(FLOW)/9_final.odb flow/gds.sh
+	$(call run_stage,flow/gds.sh $(FLOW),9_gds)
+
+# SIGN-OFF
+# A clean build from the checkout to GDS, then the project's own checks
+# and every check of the signoff command. Both run even if the first
+# fails, and either failure fails the target.
+-include mk/checks.mk
+ifeq ($(wildcard mk/checks.mk),)
+own-checks:
+	@echo "own-checks: mk/checks.mk is missing, so the project's own checks can't run"; exit 1
+endif
+
+signoff:
+	$(MAKE) clean-flow
+	$(MAKE) gds THREADS=$(THREADS)
+	status=0; \
+	$(MAKE) own-checks THREADS=$(THREADS) || status=1; \
+	signoff run signoff/rosella_dls.toml --out build/signoff/full -j $(THREADS) || status=1; \
+	exit $$status
+
 # CHECKS
 check-flow: $(FLOW)/6_placed.odb
 	$(call run_stage,$(OPENROAD) flow/check.tcl,check_flow)
@@ -124,6 +176,10 @@ picture: $(FLOW)/6_placed.odb
 	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(abspath $(FLOW)) $(OPENROAD) -no_splash -gui flow/picture.tcl > $(FLOW)/picture.log 2>&1
 	@echo "picture: $(FLOW)/6_placed.png"
 
+picture-final: $(FLOW)/9_final.odb
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(abspath $(FLOW)) PICTURE_STAGE=9_final $(OPENROAD) -no_splash -gui flow/picture.tcl > $(FLOW)/picture_final.log 2>&1
+	@echo "picture: $(FLOW)/9_final.png"
+
 early: $(FLOW)/6_placed.odb
 	signoff run signoff/rosella_dls.toml --early $(FLOW)/6_placed.odb --out $(FLOW)/early -j $(THREADS)
 
@@ -147,6 +203,6 @@ check-signoff-ci: early
 ci: model-test function check-signoff-ci check-flow-ci
 
 clean-flow:
-	rm -rf $(FLOW)/*.odb $(FLOW)/*.stamp $(FLOW)/*.log $(FLOW)/1_synth.v
+	rm -rf $(FLOW)/*.odb $(FLOW)/*.stamp $(FLOW)/*.log $(FLOW)/*.v $(FLOW)/*.def $(FLOW)/*.gds $(FLOW)/*.spef
 
 FORCE:

@@ -24,8 +24,17 @@ proc liberty_files {corner} {
     return $files
 }
 
-proc read_libraries {} {
-    foreach file [liberty_files SS] { read_liberty $file }
+# From the clock tree on, repair sees the slow and the fast corner
+# together. The SRAMs have one view, which serves both.
+proc read_libraries {{corners SS}} {
+    if {[llength $corners] == 1} {
+        foreach file [liberty_files $corners] { read_liberty $file }
+        return
+    }
+    define_corners {*}[string tolower $corners]
+    foreach corner $corners {
+        foreach file [liberty_files $corner] { read_liberty -corner [string tolower $corner] $file }
+    }
 }
 
 proc read_physical {} {
@@ -56,8 +65,8 @@ proc read_constraints {} {
     foreach file $::env(FLOW_SDC) { read_sdc $file }
 }
 
-proc load_stage {name} {
-    read_libraries
+proc load_stage {name {corners SS}} {
+    read_libraries $corners
     read_db $::flow_dir/$name.odb
     set_parasitics
     set_routing
@@ -79,7 +88,7 @@ proc instance_area {{kind cells}} {
     set area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] != ($kind eq "macros")} continue
+        if {[$master isBlock] != ($kind eq "macros") || [$master getType] eq "CORE_SPACER"} continue
         set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     }
     return $area
@@ -96,10 +105,21 @@ proc report_stage {name} {
     set slvt 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
         incr count
         if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
     }
     puts [format "%s: %d cells (%.1f%% SLVT), cell area %.0f um2, macros %.0f um2, utilization %.1f%%" \
         $name $count [expr {100.0 * $slvt / max($count, 1)}] $cells $macros [expr {100.0 * ($cells + $macros) / $core_area}]]
+}
+
+# Setup and hold at each corner, in ps
+proc report_slack {name} {
+    foreach scene [sta::scenes] {
+        puts [format "%s: %s setup WNS %.1f ps, TNS %.0f ps, hold WNS %.1f ps, TNS %.0f ps" $name $scene \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+    }
 }

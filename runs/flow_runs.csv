@@ -5,3 +5,6 @@ date_utc,stage,setup_wns_ss_ps,setup_tns_ss_ps,setup_wns_ff_ps,hold_wns_ss_ps,ho
 2026-12-25T07:27,7_cts,14.4,0,229.5,9.7,3.0,,,6358,60.6,45563,236,make cts THREADS=8,"tree without re-hanging; pixel registers 299 to 394 ps (mean 335) at SS; 5238 hold buffers (2567 on scan inputs, 140 on SRAM write data)"
 2026-12-25T07:37,7_cts,21.8,0,229.5,8.8,3.7,,,6366,60.6,45664,260,make global-route THREADS=8,"8 free-running port registers hung at the mean (327 ps); port registers within 22 ps of it; SRAMs 31 to 108 ps ahead of their request registers; 5339 hold buffers"
 2026-12-25T07:42,8_global_route,15.1,0,186.3,14.8,6.3,0,,6395,60.8,46057,322,make global-route THREADS=8,"before repair -52.0 ps (TNS -1774) at SS; 13.7% of routing resources; 2 setup and 390 hold cells; no antenna violation (the platform has no rules); decap and fill placed"
+2026-12-25T07:50,8_routed,,,,,,0,0,6395,60.8,46057,2370,make route THREADS=8,"detailed route converged: 10379 violations after the first pass, 1212, 753, 25, 0; wire 180654 um after the first pass"
+2026-12-25T08:31,9_final,39.6,0,197.4,13.1,3.6,0,0,6395,60.8,46057,47,make -o build/flow/8_routed.odb gds THREADS=8,"parasitics from the platform's RCX rules; pixel clock latency 85 (SRAM) to 356 ps; GDS 53 MB streamed with the platform's KLayout technology"
+2026-12-25T08:33,signoff full (first pass),47.2,0,279.7,18.3,3.6,0,0,6313,60.8,46057,595,signoff run signoff/rosella_dls.toml --out build/signoff/full -j 8,"SIGNOFF FAIL: structure (test_mode unread, not listed), crossings (47 unlisted), clocks (slew 80.8 ps at TT on 4 re-hung port registers, limit 60), record (no runs/signoff.csv row); IR 1.50%; port skew 16 ps; clock skew 93 ps; latency 269 ps SS; power 27.0 mW; DRC 0 beyond stock"

@@ -2,17 +2,19 @@
 
 module power_record;
 
+  rosella_dls_tb bench ();
+
   // Every change of the netlist's inputs, with its time, for the replay
   logic [198:0] inputs;
   string        file_name;
   int           file;
 
-  assign inputs = {rosella_dls_tb.clk_pix, rosella_dls_tb.clk_ring, rosella_dls_tb.rst_pix_n, rosella_dls_tb.rst_ring_n,
-                   rosella_dls_tb.la_valid, rosella_dls_tb.la_sol, rosella_dls_tb.la_sof, rosella_dls_tb.la_data,
-                   rosella_dls_tb.dp_valid, rosella_dls_tb.dp_sol, rosella_dls_tb.dp_sof, rosella_dls_tb.dp_data,
-                   rosella_dls_tb.ring_in_valid, rosella_dls_tb.ring_in_write, rosella_dls_tb.ring_in_ack,
-                   rosella_dls_tb.ring_in_addr, rosella_dls_tb.ring_in_data,
-                   rosella_dls_tb.scan_en, rosella_dls_tb.test_mode, rosella_dls_tb.scan_in};
+  assign inputs = {bench.clk_pix, bench.clk_ring, bench.rst_pix_n, bench.rst_ring_n,
+                   bench.la_valid, bench.la_sol, bench.la_sof, bench.la_data,
+                   bench.dp_valid, bench.dp_sol, bench.dp_sof, bench.dp_data,
+                   bench.ring_in_valid, bench.ring_in_write, bench.ring_in_ack,
+                   bench.ring_in_addr, bench.ring_in_data,
+                   bench.scan_en, bench.test_mode, bench.scan_in};
 
   initial begin
     if (!$value$plusargs("record=%s", file_name))

@@ -1,104 +1,15 @@
-"""Turns Verilator's net activity of a gate-level run into pin activity for OpenSTA.
-
-Verilator writes one entry per net of the netlist's top and none for the pins of
-inlined cells, while OpenSTA's read_saif annotates pins only. Every pin on a net
-gets that net's toggles and high time. Verilator counts T0 from time zero, so the
-window's own duration is set here. Names that OpenSTA's SAIF reader cannot take
-(a '/' or other characters outside its identifier syntax) go to a Tcl file of
-set_power_activity commands instead.
-"""
-
 import argparse
 import re
 import sys
 
-TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bhdo][0-9a-fA-FxXzZ_]+|\d+|\S")
+from netlist import read_netlist
+
 SAIF_ID = re.compile(r"[A-Za-z_][A-Za-z0-9_$\[\].]*$")
 NET_LINE = re.compile(r"\s*\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) .*\(TC (\d+)\)\)\s*$")
 
 
-def tokens(text):
-    text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", text, flags=re.S)
-    return TOKEN.findall(text)
-
-
-def plain(token):
-    return token[1:] if token.startswith("\\") else token
-
-
-def read_netlist(path, top):
-    """Returns the pins on each net as {net: [(instance, pin)]}, the top's ports and aliases."""
-    with open(path) as handle:
-        words = tokens(handle.read())
-    pins = {}
-    ports = []
-    aliases = []
-    index = 0
-    inside = False
-    while index < len(words):
-        word = words[index]
-        if not inside:
-            if word == "module" and plain(words[index + 1]) == top:
-                inside = True
-            index += 1
-            continue
-        if word == "endmodule":
-            break
-        end = words.index(";", index)
-        statement = words[index:end]
-        index = end + 1
-        if statement[0] in ("input", "output", "inout"):
-            width = 1
-            names = statement[1:]
-            if names and names[0] == "[":
-                high, low = int(names[1]), int(names[3])
-                names = names[5:]
-                width = abs(high - low) + 1
-                bits = range(min(high, low), max(high, low) + 1)
-            for name in names:
-                if name == ",":
-                    continue
-                if width == 1:
-                    ports.append(plain(name))
-                else:
-                    ports.extend(f"{plain(name)}[{bit}]" for bit in bits)
-        elif statement[0] == "assign":
-            equal = statement.index("=")
-            aliases.append((net_name(statement[1:equal]), net_name(statement[equal + 1:])))
-        elif statement[0] in ("wire", "reg", "supply0", "supply1"):
-            continue
-        else:
-            instance = plain(statement[1])
-            position = 3
-            while position < len(statement):
-                if statement[position] == ".":
-                    pin = statement[position + 1]
-                    close = position + 3
-                    depth = 1
-                    while depth:
-                        depth += {"(": 1, ")": -1}.get(statement[close], 0)
-                        close += 1
-                    net = net_name(statement[position + 3:close - 1])
-                    if net:
-                        pins.setdefault(net, []).append((instance, pin))
-                    position = close
-                else:
-                    position += 1
-    if not inside:
-        sys.exit(f"saif_pins: no module {top} in {path}")
-    return pins, ports, aliases
-
-
-def net_name(words):
-    """A net or a bit of a bus; constants, concatenations and empty pins give None."""
-    if not words or "'" in words[0] or words[0] == "{":
-        return None
-    name = plain(words[0])
-    if len(words) == 4 and words[1] == "[" and words[3] == "]":
-        return f"{name}[{words[2]}]"
-    return name if len(words) == 1 else None
-
-
+# Verilator writes the nets of the netlist's top and no pins of the cells
+# that it inlines, while OpenSTA's read_saif annotates pins only
 def read_saif(path, scope):
     """Net activity in the scope as {net: (high_time, toggles)}, and the file's duration."""
     activity = {}
@@ -137,12 +48,21 @@ def main():
     parser.add_argument("--end-ps", type=int, required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--tcl", required=True)
+    parser.add_argument("--least-share", type=float, default=95.0, help="pins annotated, in percent")
     options = parser.parse_args()
 
-    pins, ports, aliases = read_netlist(options.netlist, options.top)
+    netlist = read_netlist(options.netlist, options.top)
+    pins = netlist.pins
+    ports = netlist.inputs + netlist.outputs
+    aliases = netlist.aliases
     activity, file_end = read_saif(options.saif, options.scope.split("/"))
     if file_end != options.end_ps:
         sys.exit(f"saif_pins: {options.saif} ends at {file_end} ps, not at the window's end {options.end_ps} ps")
+
+    # WINDOW
+    # Verilator counts T0 from time zero whenever the dump opened, so T0 is
+    # taken again over the window. A net that is high when the dump opens
+    # shows one toggle too many, which is left in over thousands of cycles.
     duration = options.end_ps - options.start_ps
 
     # ALIASES
@@ -158,6 +78,7 @@ def main():
                         pins.setdefault(known, []).extend(pins.pop(name, []))
 
     # PIN ACTIVITY
+    # Every pin on a net takes the net's toggles and high time
     by_instance = {}
     fallback = []
     missing = 0
@@ -198,18 +119,26 @@ def main():
             out.write("))\n")
         out.write("))\n")
 
-    # The hierarchy divider in such a name is escaped for the flat netlist
+    # NAMES OUTSIDE THE SAIF SYNTAX
+    # OpenSTA's SAIF reader splits a name at '/' and takes no other
+    # character outside its identifiers, so such pins are set in Tcl. The
+    # divider is escaped there for the flat netlist, and density counts in
+    # transitions per user time unit.
     seconds = duration * 1e-12
     with open(options.tcl, "w") as out:
         for path, high, toggles in fallback:
             instance, pin = path.rsplit("/", 1)
-            name = instance.replace("/", "\\/") + "/" + pin
-            out.write(f"set_power_activity -pins [get_pins {{{name}}}] -density {toggles / seconds:.6g} "
+            name = re.sub(r"([\[\]/])", r"\\\1", instance) + "/" + pin
+            out.write(f"set_power_activity -pins [get_pins {{{name}}}] "
+                      f"-density [expr {{{toggles / seconds:.6e} * [sta::time_ui_sta 1.0]}}] "
                       f"-duty {high / duration:.6f}\n")
 
-    print(f"saif_pins: {len(activity)} nets traced, {annotated} pins annotated "
-          f"({len(fallback)} by Tcl), {missing} pins on nets without activity, "
+    share = 100.0 * annotated / max(annotated + missing, 1)
+    print(f"saif_pins: {len(activity)} nets traced, {annotated} pins annotated ({share:.1f}%, "
+          f"{len(fallback)} by Tcl), {missing} pins on nets without activity, "
           f"{len(top_ports)} ports, window {duration} ps")
+    if share < options.least_share:
+        sys.exit(f"saif_pins: FAIL only {share:.1f}% of the pins have activity, {options.least_share}% needed")
 
 
 if __name__ == "__main__":

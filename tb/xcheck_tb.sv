@@ -61,37 +61,44 @@ module xcheck_tb;
   end
 
   // CHECKS
-  // From the release of both resets on, every control output is sampled
-  // in the middle of each cycle of its clock
-  bit checking;
-  int samples;
-  int unknown;
+  // A reset ends two cycles of its clock after its pin rises. From then on
+  // every control output of that clock is sampled in the middle of each
+  // cycle.
+  localparam int OUTPUTS = 9;
 
-  task automatic sample(input string name, input logic value);
-    samples++;
+  string  output_name [OUTPUTS] = '{"front_valid", "front_sol", "front_sof", "rear_valid", "rear_sol", "rear_sof",
+                                    "ring_out_valid", "ring_out_write", "ring_out_ack"};
+  bit     pix_checking;
+  bit     ring_checking;
+  int     samples [OUTPUTS];
+  int     unknown [OUTPUTS];
+  longint first_unknown_ps [OUTPUTS];
+
+  task automatic sample(input int index, input logic value);
+    samples[index]++;
     if ($isunknown(value)) begin
-      unknown++;
-      if (unknown <= 10)
-        $display("UNKNOWN %s is %b at %0d ps", name, value, $time);
+      if (unknown[index] == 0)
+        first_unknown_ps[index] = $time;
+      unknown[index]++;
     end
   endtask
 
   always @(negedge clk_pix) begin
-    if (checking) begin
-      sample("front_valid", front_valid);
-      sample("front_sol", front_sol);
-      sample("front_sof", front_sof);
-      sample("rear_valid", rear_valid);
-      sample("rear_sol", rear_sol);
-      sample("rear_sof", rear_sof);
+    if (pix_checking) begin
+      sample(0, front_valid);
+      sample(1, front_sol);
+      sample(2, front_sof);
+      sample(3, rear_valid);
+      sample(4, rear_sol);
+      sample(5, rear_sof);
     end
   end
 
   always @(negedge clk_ring) begin
-    if (checking) begin
-      sample("ring_out_valid", ring_out_valid);
-      sample("ring_out_write", ring_out_write);
-      sample("ring_out_ack", ring_out_ack);
+    if (ring_checking) begin
+      sample(6, ring_out_valid);
+      sample(7, ring_out_write);
+      sample(8, ring_out_ack);
     end
   end
 
@@ -111,6 +118,9 @@ module xcheck_tb;
   endtask
 
   // STIMULUS
+  longint release_ps;
+  bit     failed;
+
   initial begin
     rst_pix_n = 1'b0;
     rst_ring_n = 1'b0;
@@ -120,20 +130,33 @@ module xcheck_tb;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
-    checking = 1'b0;
-    samples = 0;
-    unknown = 0;
+    pix_checking = 1'b0;
+    ring_checking = 1'b0;
+    for (int index = 0; index < OUTPUTS; index++) begin
+      samples[index] = 0;
+      unknown[index] = 0;
+    end
 
     // Both resets, ring side first
     repeat (RESET_RING_CYCLES) @(negedge clk_ring);
     rst_ring_n = 1'b1;
-    @(negedge clk_pix);
-    rst_pix_n = 1'b1;
-    checking = 1'b1;
-
-    // A register write and a read on the ring
     fork
       begin
+        repeat (2) @(posedge clk_ring);
+        ring_checking = 1'b1;
+      end
+    join_none
+    @(negedge clk_pix);
+    rst_pix_n = 1'b1;
+    release_ps = $time;
+    repeat (2) @(posedge clk_pix);
+    pix_checking = 1'b1;
+
+    // A register write and reads on the ring, a few ring cycles after its
+    // reset, so that fields loaded only with a word are seen before one
+    fork
+      begin
+        repeat (4) @(negedge clk_ring);
         ring_word(1'b1, 8'h02, 16'd16);
         ring_word(1'b0, 8'h05, 16'h0000);
         ring_word(1'b0, 8'h13, 16'h0000);
@@ -161,11 +184,22 @@ module xcheck_tb;
     repeat (TAIL_CYCLES) @(negedge clk_pix);
     @(negedge clk_ring);
 
-    $display("xcheck: %0d samples of 9 control outputs after reset, %0d unknown", samples, unknown);
-    if (unknown == 0 && samples > 0)
-      $display("XCHECK PASS");
-    else
+    $display("xcheck: control outputs sampled from the end of each reset to %0d ps (pixel reset pin released at %0d ps)",
+             $time, release_ps);
+    $display("%-16s %8s %8s %14s", "output", "samples", "unknown", "first unknown");
+    failed = 0;
+    for (int index = 0; index < OUTPUTS; index++) begin
+      if (unknown[index] > 0)
+        $display("%-16s %8d %8d %11d ps", output_name[index], samples[index], unknown[index], first_unknown_ps[index]);
+      else
+        $display("%-16s %8d %8d %14s", output_name[index], samples[index], unknown[index], "-");
+      if (unknown[index] > 0 || samples[index] == 0)
+        failed = 1;
+    end
+    if (failed)
       $display("XCHECK FAIL");
+    else
+      $display("XCHECK PASS");
     $finish;
   end
 

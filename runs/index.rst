@@ -1,0 +1,55 @@
+Rosella-DLS runs
+================
+
+One line a flow run that decided something, in time order. Setup and hold are
+the worst slack at SS and FF in functional mode (ideal clocks before the clock
+tree, propagated after it). Overflow is global routing's, DRC the router's
+markers. Area is standard-cell area, the SRAMs (5,267 um2) apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - cells
+     - record
+   * - P1
+     - ea5ae93
+     - placement
+     - -125.1
+     - -14,698
+     - +10.7
+     - 0
+     - --
+     - 5,593
+     - 38,138
+     - ``input_registers.rst``
+   * - P2
+     - 3f1f673
+     - placement
+     - +62.3
+     - 0
+     - +9.2
+     - 0
+     - --
+     - 5,749
+     - 39,569
+     - ``input_registers.rst``, ``stage3_precompute.rst``
+   * - P3
+     - 7143884
+     - placement (separate folder, 4 threads)
+     - +131.7
+     - 0
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``stage3_precompute.rst``
