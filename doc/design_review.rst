@@ -85,27 +85,32 @@ First review
      - medium
      - Channels hold only SRAM pin registers and hold buffers, unit logic sits
        in a band below the row, SRAMs are clocked about 60 ps early.
-     - Channel utilization and hold-buffer count in the placement record
-       (not measured yet).
+     - Placement P2: channels between the SRAMs at 14 to 33% utilization.
+       First full pass F1: 5,339 hold buffers in all, 140 of them on SRAM
+       write data (``runs/first_full_pass.rst``).
    * - R9
      - A stage has about 655 ps of logic, not 690 ps.
      - low
      - Stages planned for 650 ps, a reserve cycle for whichever single-cycle
        stage misses.
-     - Placed timing at SS in ``runs/`` (not measured yet).
+     - Placement P1 missed by 125 ps at the input pins, which took one
+       reserve cycle (``runs/input_registers.rst``). Sign-off of F1: setup
+       +47 ps at SS.
    * - R10
      - Shift-mode case analysis in the flow hides the gated flops from hold
        repair.
      - medium
      - The flow's SDC leaves ``scan_en`` and ``test_mode`` free, only the
        sign-off modes hold them.
-     - Sign-off shift-mode hold at FF (not run yet).
+     - Sign-off of F1: shift-mode hold +3.6 ps at FF, and the project's
+       shift timing script with the enables free.
    * - R11
      - Idle power reads 19 to 21% of full load with a smooth image.
      - medium (estimate)
      - Large gates of about 64 flops, gated SRAM clocks, a fixed textured
        full-load image.
-     - Power script on the placed netlist with bench activity (not run yet).
+     - Power script on F1's final netlist and parasitics with bench
+       activity: idle 11.8% and partial load 56.6% of full load.
    * - R12
      - The upsampler margin is about 7 lines, not 9.
      - low
@@ -140,7 +145,8 @@ Second review
      - medium
      - An own script times shift mode with the enables free on the final
        netlist and parasitics, at SS and FF.
-     - Not built yet (needs the routed design).
+     - ``make check-shift-timing`` on the final netlist and parasitics at SS
+       and FF, which fails on any violation or unclocked scan flop.
    * - S3
      - One dropped display frame leaves every later display frame on the
        previous frame's record, two ring rows off, until reset.

@@ -8,3 +8,8 @@ date_utc,stage,setup_wns_ss_ps,setup_tns_ss_ps,setup_wns_ff_ps,hold_wns_ss_ps,ho
 2026-12-25T07:50,8_routed,,,,,,0,0,6395,60.8,46057,2370,make route THREADS=8,"detailed route converged: 10379 violations after the first pass, 1212, 753, 25, 0; wire 180654 um after the first pass"
 2026-12-25T08:31,9_final,39.6,0,197.4,13.1,3.6,0,0,6395,60.8,46057,47,make -o build/flow/8_routed.odb gds THREADS=8,"parasitics from the platform's RCX rules; pixel clock latency 85 (SRAM) to 356 ps; GDS 53 MB streamed with the platform's KLayout technology"
 2026-12-25T08:33,signoff full (first pass),47.2,0,279.7,18.3,3.6,0,0,6313,60.8,46057,595,signoff run signoff/rosella_dls.toml --out build/signoff/full -j 8,"SIGNOFF FAIL: structure (test_mode unread, not listed), crossings (47 unlisted), clocks (slew 80.8 ps at TT on 4 re-hung port registers, limit 60), record (no runs/signoff.csv row); IR 1.50%; port skew 16 ps; clock skew 93 ps; latency 269 ps SS; power 27.0 mW; DRC 0 beyond stock"
+2026-12-25T08:51,7_cts (second pass),22.5,0,229.2,10.1,1.2,,,6366,60.6,45663,227,make -o build/flow/6_placed.odb gds THREADS=8,"the 8 re-hung port registers get a BUFx4f each (clock slew fix); flow estimate puts port registers within 52.8 ps of the mean (first pass 22.3)"
+2026-12-25T08:56,8_global_route (second pass),15.2,0,195.4,22.4,1.8,0,,6400,60.8,46120,285,make -o build/flow/6_placed.odb gds THREADS=8,"before repair -44.8 ps (TNS -1352) at SS; 13.7% used; 1 setup and 455 hold cells"
+2026-12-25T09:02,8_routed (second pass),,,,,,0,0,6400,60.8,46120,2606,make -o build/flow/6_placed.odb gds THREADS=8,"9969, 1244, 752, 35, 2, 0 violations by pass; slower than the first pass under machine load"
+2026-12-25T09:44,9_final (second pass),48.2,0,194.9,3.2,-10.3,0,0,6400,60.8,46120,44,make -o build/flow/6_placed.odb gds THREADS=8,"flow's own extracted report: FF hold -10.3 ps on u_dp_input.data_q[17] and -1.0 ps on data_q[0] (input port paths); signoff's timing passes them"
+2026-12-25T09:45,signoff full (second pass),73.4,0,264.6,16.3,3.1,0,0,6318,60.8,46120,650,signoff run signoff/rosella_dls.toml --out build/signoff/full -j 8 --record,"SIGNOFF FAIL on clocks alone: port_skew/func/SS/clk_pix 47.9 ps (limit 42.1), u_display_path.front_valid early; clock slew 42.5 ps (was 80.8); IR 1.50% (10.5 mV); clock skew 107 ps; latency 268 ps SS, 153 ps FF; power 27.0 mW; DRC 0 beyond 27878 stock markers"
