@@ -34,7 +34,7 @@ grep -h "^$(2):" $(FLOW)/$(2).log || true; \
 echo "$(2): $$(( $$(date +%s) - start )) s at $(THREADS) threads"
 endef
 
-.PHONY: synth floorplan scan grid global place cts global-route route final gds signoff own-checks ci check-flow-ci check-signoff-ci \
+.PHONY: synth floorplan scan grid global place cts global-route route eco final gds views signoff own-checks ci check-flow-ci check-signoff-ci \
 	model-test cases bench bench-k function \
 	check-flow check-flow-fails check-floorplan check-floorplan-fails early report picture picture-final clean-flow FORCE
 
@@ -47,6 +47,7 @@ place: $(FLOW)/6_placed.odb
 cts: $(FLOW)/7_cts.odb
 global-route: $(FLOW)/8_global_route.odb
 route: $(FLOW)/8_routed.odb
+eco: $(FLOW)/8_eco.odb
 final: $(FLOW)/9_final.odb
 gds: $(FLOW)/9_final.gds
 
@@ -108,16 +109,40 @@ $(FLOW)/8_routed.stamp: FORCE
 $(FLOW)/8_routed.odb: $(FLOW)/8_global_route.odb $(FLOW)/8_routed.stamp
 	$(call run_stage,$(OPENROAD) flow/route.tcl,8_routed)
 
+# The hold ECO times the routed wires, which a session of its own
+# extracts, since extraction drops the router's patches
+$(FLOW)/8_eco.stamp: FORCE
+	@$(STAMP) $@ $(SETUP) flow/eco_extract.tcl flow/eco.tcl $(SDC_FILES) -- $(FLOW_SDC)
+
+$(FLOW)/8_eco.odb: $(FLOW)/8_routed.odb $(FLOW)/8_eco.stamp
+	$(call run_stage,$(OPENROAD) flow/eco_extract.tcl,8_eco_extract)
+	$(call run_stage,$(OPENROAD) flow/eco.tcl,8_eco)
+
 $(FLOW)/9_final.stamp: FORCE
 	@$(STAMP) $@ $(SETUP) flow/final.tcl $(SDC_FILES) -- $(FLOW_SDC)
 
-$(FLOW)/9_final.odb: $(FLOW)/8_routed.odb $(FLOW)/9_final.stamp
+$(FLOW)/9_final.odb: $(FLOW)/8_eco.odb $(FLOW)/9_final.stamp
 	$(call run_stage,$(OPENROAD) flow/final.tcl,9_final)
 
 # The layout is streamed by the platform's KLayout technology, whose LEF
 # paths count from the DEF's folder
 $(FLOW)/9_final.gds: $(FLOW)/9_final.odb flow/gds.sh
 	$(call run_stage,flow/gds.sh $(FLOW),9_gds)
+
+# HAND-OFF VIEWS
+# Each timing model comes from a session with its corner alone loaded
+VIEWS := build/views
+
+views: $(FLOW)/9_final.gds
+	@mkdir -p $(VIEWS)
+	@for corner in SS FF; do \
+		VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS) $(OPENROAD) flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 \
+			|| { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
+		grep -h "^views:" $(VIEWS)/views_$$corner.log; \
+	done
+	cp $(FLOW)/9_final.gds $(VIEWS)/rosella_dls.gds
+	cp $(FLOW)/9_final.spef $(VIEWS)/rosella_dls.spef
+	@echo "views: $(VIEWS)/rosella_dls.gds, rosella_dls.spef"
 
 # SIGN-OFF
 # A clean build from the checkout to GDS, then the project's own checks

@@ -73,7 +73,9 @@ register stage, one word a cycle. A word whose ``ring_in_addr[7:4]`` equals
 * a read replaces the data field with the register's value and sets
   ``ring_out_ack``.
 
-Words for other nodes pass unchanged. A word for this node is served whatever
+Words for other nodes pass unchanged. While ``ring_out_valid`` is low the other
+``ring_out_*`` fields hold the last word's values, except that a ring reset
+clears ``ring_out_write`` and ``ring_out_ack``. A word for this node is served whatever
 its ``ring_in_ack``. Writes to read-only or unmapped addresses change nothing and
 are acknowledged, and reads of unmapped addresses return 0. While ``rst_ring_n``
 acts, ``ring_out_valid`` is low and arriving words are dropped. The reset acts

@@ -1,6 +1,6 @@
 source $::env(FLOW_SCRIPTS)/setup.tcl
 set ::clock_tree_built 1
-load_stage 8_routed {SS FF}
+load_stage 8_eco {SS FF}
 set block [ord::get_db_block]
 
 # VIEWS

@@ -175,9 +175,19 @@ module dls_display_path
     end
   end
 
+  // The line and frame flags are control outputs, so they are reset and
+  // never unknown, and hold like the data while valid is low.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      front_sol <= 1'b0;
+      front_sof <= 1'b0;
+    end else if (valid[15]) begin
+      front_sol <= sol[15];
+      front_sof <= sof[15];
+    end
+  end
+
   always_ff @(posedge clk_front) begin
-    front_sol  <= sol[15];
-    front_sof  <= sof[15];
     front_data <= front;
   end
 

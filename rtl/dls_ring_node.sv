@@ -143,10 +143,20 @@ module dls_ring_node #(
   );
 
   always_ff @(posedge clk_word) begin
-    ring_out_write <= ring_in_write;
-    ring_out_addr  <= ring_in_addr;
-    ring_out_ack   <= served | ring_in_ack;
-    ring_out_data  <= (served & ~ring_in_write) ? read_value : ring_in_data;
+    ring_out_addr <= ring_in_addr;
+    ring_out_data <= (served & ~ring_in_write) ? read_value : ring_in_data;
+  end
+
+  // Write and acknowledge are control outputs, reset so that they are known
+  // before the first word.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ring_out_write <= 1'b0;
+      ring_out_ack   <= 1'b0;
+    end else if (ring_in_valid) begin
+      ring_out_write <= ring_in_write;
+      ring_out_ack   <= served | ring_in_ack;
+    end
   end
 
 endmodule

@@ -741,6 +741,7 @@ module rosella_dls_tb;
     bit          own;
     logic [15:0] expected_data;
     longint      next_edge_ps;
+    logic [25:0] held_fields;
 
     pin_last = 1'b0;
     pin_before = 1'b0;
@@ -754,6 +755,7 @@ module rosella_dls_tb;
     sent_answer_checked = 1'b0;
     sent_name = "";
     sent_from_case = 1'b0;
+    held_fields = '0;
 
     forever begin
       @(negedge clk_ring);
@@ -784,7 +786,16 @@ module rosella_dls_tb;
                              ring_out_valid, ring_out_write, ring_out_ack, ring_out_addr, ring_out_data, expected_data));
         end else if (ring_out_valid !== 1'b0) begin
           report($sformatf("cycle %0d ring_out_valid high with no word sent", cycle));
+        end else if ({ring_out_write, ring_out_ack, ring_out_addr, ring_out_data} !== held_fields) begin
+          report($sformatf("cycle %0d ring_out fields changed while ring_out_valid is low: write %b ack %b addr %02h data %04h",
+                           cycle, ring_out_write, ring_out_ack, ring_out_addr, ring_out_data));
         end
+
+        // Write and ack are reset, address and data hold through a reset.
+        if (reset_acting)
+          held_fields = {2'b00, ring_out_addr, ring_out_data};
+        else
+          held_fields = {ring_out_write, ring_out_ack, ring_out_addr, ring_out_data};
       end
       if (sent_valid && reset_acting)
         ring_drops++;
@@ -848,11 +859,13 @@ module rosella_dls_tb;
         sent_answer_checked = 1'b1;
         sent_name = "INFO read in the first cycle after rst_ring_n";
       end
+      // Between words the fields carry values that no word of the run has,
+      // so that an output stage that loads them shows.
       ring_in_valid = sent_valid;
-      ring_in_write = sent_valid ? sent_write : 1'b0;
-      ring_in_ack = sent_ack;
-      ring_in_addr = sent_valid ? sent_addr : 8'h00;
-      ring_in_data = sent_data;
+      ring_in_write = sent_valid ? sent_write : 1'b1;
+      ring_in_ack = sent_valid ? sent_ack : 1'b1;
+      ring_in_addr = sent_valid ? sent_addr : 8'hA5;
+      ring_in_data = sent_valid ? sent_data : 16'h5AA5;
     end
   endtask
 

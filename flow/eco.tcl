@@ -1,0 +1,72 @@
+source $::env(FLOW_SCRIPTS)/setup.tcl
+set ::clock_tree_built 1
+load_stage 8_routed {SS FF}
+set block [ord::get_db_block]
+foreach scene [sta::scenes] { read_spef -corner $scene $flow_dir/8_eco_input.spef }
+report_slack 8_eco_before
+
+# FILL OUT
+# Decap and fill leave no room for a new cell, so they come out and go
+# back once the new cells are legal.
+set spacers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        odb::dbInst_destroy $inst
+        incr spacers
+    }
+}
+puts "8_eco: $spacers decap and fill cells taken out"
+set places {}
+foreach inst [$block getInsts] { dict set places [$inst getName] [$inst getLocation] }
+
+# HOLD REPAIR
+# The port registers that the tree step re-hangs on late nets can leave a
+# few input paths short of hold at FF once the wires are extracted. They
+# get buffers here with the margin of the earlier repairs.
+global_route -start_incremental
+repair_timing -hold -hold_margin 10 -max_buffer_percent 2
+detailed_placement
+check_placement -verbose
+
+# Every net of a new or moved cell loses its wires, so the router takes it
+# up again.
+set touched {}
+set added 0
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name]} {
+        incr added
+    } elseif {[dict get $places $name] ne [$inst getLocation]} {
+        incr moved
+    } else {
+        continue
+    }
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "8_eco: $added cells added, $moved moved, [dict size $touched] nets to route again"
+global_route -end_incremental
+
+# FILL IN
+set fillers {}
+foreach vt $vt_flavours {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fillers ${cell}_ASAP7_75t_$vt }
+}
+filler_placement $fillers
+global_connect
+
+# DETAILED ROUTE
+# Nets that kept their wires are only checked.
+detailed_route \
+    -output_drc $flow_dir/8_eco_drc.rpt \
+    -verbose 1
+
+report_stage 8_eco
+save_stage 8_eco
