@@ -19,6 +19,16 @@ puts "8_eco: $spacers decap and fill cells taken out"
 set places {}
 foreach inst [$block getInsts] { dict set places [$inst getName] [$inst getLocation] }
 
+# The placed cells are held where they are, so that legalization puts the
+# new cells into the gaps and no routed cell moves.
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+    }
+}
+
 # HOLD REPAIR
 # The port registers that the tree step re-hangs on late nets can leave a
 # few input paths short of hold at FF once the wires are extracted. They
@@ -26,6 +36,7 @@ foreach inst [$block getInsts] { dict set places [$inst getName] [$inst getLocat
 global_route -start_incremental
 repair_timing -hold -hold_margin 10 -max_buffer_percent 2
 detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # Every net of a new or moved cell loses its wires, so the router takes it

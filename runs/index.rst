@@ -53,3 +53,39 @@ markers. Area is standard-cell area, the SRAMs (5,267 um2) apart.
      - --
      - --
      - ``stage3_precompute.rst``
+   * - F1
+     - 367242a
+     - GDS, whole sign-off
+     - +47.2
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 6,313
+     - 46,057
+     - ``first_full_pass.rst``
+   * - F2
+     - 367242a, port-register buffers
+     - GDS, whole sign-off
+     - +73.4
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 6,334
+     - 46,120
+     - ``second_pass_eco.rst`` (port skew 47.9 ps, failed)
+   * - R2
+     - control outputs reset
+     - GDS, whole sign-off
+     - +99.3
+     - 0
+     - -4.9
+     - 0
+     - 0
+     - 6,252
+     - 45,119
+     - ``second_pass_eco.rst``
+
+The per-stage figures of the flow, with run times and commands, are in
+``flow_runs.csv``.
