@@ -72,7 +72,7 @@ markers. Area is standard-cell area, the SRAMs (5,267 um2) apart.
      - +3.1
      - 0
      - 0
-     - 6,334
+     - --
      - 46,120
      - ``second_pass_eco.rst`` (port skew 47.9 ps, failed)
    * - R2
