@@ -9,7 +9,9 @@ the area below them. The streams enter on the west edge and the outputs leave
 on the east edge.
 
 The block is signed off. Run R3 (commits 911212c and 1cbc368) gave SIGNOFF
-PASS, and every project check passed on its layout. Its floorplan, placement
+PASS, and every project check passed on its layout; run R4, one clean
+``make signoff`` of commit 5c46ef5, gave the same layout, byte for byte, and
+the same figures. Its floorplan, placement
 and pins are those of run R2 (commit 43d0286), to the byte, and it differs from
 R2 from the clock tree on: balanced gated branches, port registers on leaf
 buffers of their own, chains stitched again in clock-leaf order, fewer hold
@@ -20,7 +22,7 @@ Figures that rest on the SRAMs' abstract, typical-only models are marked as
 estimates.
 
 =================================  ===================  =====================
-figure                             run R3               run R2
+figure                             runs R3 and R4       run R2
 =================================  ===================  =====================
 mean clock arrival, ``clk_pix``    317.1 ps SS,         301.1 ps SS,
                                    229.7 ps TT,         172.2 ps FF
@@ -466,6 +468,19 @@ holds both at 0, and they list ``VDD`` and ``VSS`` as plain pins. The written
 SDCs carry the mean-arrival reference pins as names, so they can be read
 without the sign-off tool that ``constraints/rosella_dls.sdc`` sources.
 
+Read in OpenSTA, ``rosella_dls_shift.sdc`` times less than it seems to. It
+holds ``scan_en`` and ``test_mode`` at 1, and an ICG whose test enable is held
+at 1 passes no clock edge in OpenSTA, so the registers behind clock gates get
+no clock there: a probe with ``sta`` on run R4's views at FF left 13,345
+endpoints unconstrained in shift mode and 3 in functional mode. The shift-mode
+figures of ``make check-views`` (hold +33.4 ps at SS, +11.7 ps at FF) therefore
+cover the free-running registers alone, and the view's port budgets name
+reference registers picked from that set. Sign-off's shift mode, which times
+every register (hold +12.2 ps at SS, +3.9 ps at FF), and
+``make check-shift-timing``, which leaves both enables free and finds no
+unclocked scan flop, are the shift timing of record. A level above that times
+shift in OpenSTA should leave the enables free in the same way.
+
 What these notes rest on
 ------------------------
 
@@ -473,5 +488,6 @@ We took the figures from R2's sign-off report, the log of the project's checks
 on its layout, its final DEF and its floorplan log. Two reads of R2's final database were made for
 these notes: the register clock arrivals with the SPEF and the functional
 constraints at SS and at FF, one corner per session, and an abstract written
-with the command that ``make views`` uses. The full set of views, the hold ECO
-and any layout at K other than 4 were not run.
+with the command that ``make views`` uses. The full set of views and the hold
+ECO ran in runs R3 and R4, whose figures head these notes; a layout at K other
+than 4 was not run.

@@ -403,7 +403,9 @@ does, since routing took about 10 ps from those paths in run R2. Hold misses
 left on the routed database are repaired by giving the driver of each short
 path its slower Vt twin, which keeps every wire.
 
-In run R3 (commits 911212c and 1cbc368) the gated branches reached their flops
+In run R3 (commits 911212c and 1cbc368), and again in run R4, one clean
+``make signoff`` of commit 5c46ef5 that gave the same layout byte for byte,
+the gated branches reached their flops
 between 202.2 and 215.5 ps at FF, against 184.0 to 213.9 ps as the builder left
 them, with 123 delay buffers. Hold took 2,141 buffers and three Vt swaps, against
 5,275 buffers in run R2. Sign-off measured a clock skew of 39.3 ps (107 ps in the
@@ -456,7 +458,7 @@ The outline is fixed: a core of 157.626 x 121.500 um (19,152 um2) in a die of
 frozen RTL's synthesized cells (5,054 um2) and SRAMs, held at 54% starting
 utilization with an aspect of 1.3:1 and rounded to whole sites and row pairs.
 At K = 4 the macros take 5,267 um2 (one 256x32 of 8.36 x 42 um, five 256x64 of
-16.72 x 42 um and one 256x128 of 16.72 x 84 um). In run R3 the routed cells took
+16.72 x 42 um and one 256x128 of 16.72 x 84 um). In runs R3 and R4 (commit 5c46ef5) the routed cells took
 6,120 um2, which with the SRAMs fills 59.5% of the core, and global routing used
 14.7% of the routing resources with no overflow.
 

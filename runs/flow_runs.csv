@@ -25,5 +25,11 @@ date_utc,stage,setup_wns_ss_ps,setup_tns_ss_ps,setup_wns_ff_ps,hold_wns_ss_ps,ho
 2026-12-25T13:12,8_global_route (run R3),17.2,0,236.8,16.8,-3.5,0,,6120,59.5,42111,509,make signoff THREADS=8 (clean clone of commit 911212c),"before repair -25.2 ps (TNS -516) at SS; 14.7% of routing resources; hold margin 10 ps: 1038 hold buffers, 2141 in all; FF -3.5 ps left on two dp_data inputs that carry the flow's 20 ps input margin"
 2026-12-25T14:08,8_routed (run R3),,,,,,0,0,6120,59.5,42111,3366,make signoff THREADS=8 (clean clone of commit 911212c),"10475, 1331, 794, 9, 4, 4, 0 violations by pass; ECO: FF hold 0.7 ps by sign-off's input delays, 164 cells at a 10 ps margin; its routing stopped with DRT-1231 on an untouched scan input"
 2026-12-25T16:04,8_eco (run R3),63.9,0,240.7,16.1,4.5,0,0,6120,59.5,42111,31,make gds THREADS=8 (run R3 at commit 1cbc368),"ECO by Vt swap: input185, input190 and input192 (scan-input buffers) from BUFx2 LVT to RVT; no wire changed; before it SS hold 2.6 ps and FF 0.7 ps"
-2026-12-25T16:04,9_final (run R3),63.9,0,240.7,16.1,4.5,0,0,6120,59.5,42111,43,make gds THREADS=8 (run R3 at commit 1cbc368),"flow's extracted report with sign-off's input delays"
+2026-12-25T16:04,9_final (run R3),63.9,0,240.7,15.2,-8.3,0,0,6120,59.5,42111,43,make gds THREADS=8 (run R3 at commit 1cbc368),"flow's extracted report, with the flow's 20 ps input hold margin on la_* and dp_* (its worst FF paths are dp_data inputs); this row first carried the ECO stage's figures (16.1 and 4.5 ps), corrected from build/flow/9_final.log"
 2026-12-25T16:40,signoff full (run R3),63.9,0,257.6,12.2,3.9,0,0,6039,59.5,42111,718,signoff run signoff/rosella_dls.toml --record --out build/signoff/full -j 8,"SIGNOFF PASS: 28 passed; hold +12.2 ps SS, +7.7 TT, +3.9 FF; port skew 17.0 ps; clock skew 39.3 ps; clock slew 47.4 ps; IR 1.53%; power 27.3 mW; mutants 26 of 30 and 14 of 20; DRC 0 beyond 27814 stock markers"
+2026-12-25T17:17,7_cts (run R4),16.7,0,237.8,3.5,-1.7,,,6044,59.1,41070,283,"make signoff THREADS=8 (run R4, clean clone of commit 5c46ef5)","tree stage (234 s): gated branches 184.0-213.9 ps to 202.2-215.5 ps at FF with 122 delay buffers; port registers within 14.7 ps (SS) and 8.4 ps (FF) of the mean; 1103 hold buffers; as run R3"
+2026-12-25T17:22,8_global_route (run R4),17.2,0,236.8,16.8,-3.5,0,,6120,59.5,42111,343,"make signoff THREADS=8 (run R4, clean clone of commit 5c46ef5)","1038 hold buffers, 2141 in all; as run R3"
+2026-12-25T18:05,8_routed (run R4),,,,,,0,0,6120,59.5,42111,2575,"make signoff THREADS=8 (run R4, clean clone of commit 5c46ef5)","10475, 1331, 794, 9, 4, 4, 0 violations by pass, as run R3"
+2026-12-25T18:06,8_eco (run R4),63.9,0,240.7,16.1,4.5,0,0,6120,59.5,42111,27,"make signoff THREADS=8 (run R4, clean clone of commit 5c46ef5)","the same three scan-input buffers swapped to RVT as in run R3; 0 endpoints below 0 ps of hold left"
+2026-12-25T18:07,9_final (run R4),63.9,0,240.7,15.2,-8.3,0,0,6120,59.5,42111,37,"make signoff THREADS=8 (run R4, clean clone of commit 5c46ef5)","flow's extracted report with the flow's 20 ps input hold margin on la_* and dp_*; DEF byte-identical to run R3's"
+2026-12-25T18:32,signoff full (run R4),63.9,0,257.6,12.2,3.9,0,0,6039,59.5,42111,5054,"make signoff THREADS=8 (run R4, clean clone of commit 5c46ef5)","SIGNOFF PASS: 29 passed, record 24 of 24; own checks, views and their bad inputs pass; make exit 0 after 5054 s in all; every figure equal to run R3's"

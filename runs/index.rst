@@ -108,6 +108,18 @@ markers. Area is standard-cell area, the SRAMs (5,267 um2) apart.
      - 6,039
      - 42,111
      - ``clock_tree.rst``, ``power_r3.rst``, ``signoff_r3.txt``
+   * - R4
+     - 5c46ef5
+     - one clean ``make signoff``, SIGNOFF PASS
+     - +63.9
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 6,039
+     - 42,111
+     - ``signoff_r4.txt``, ``own_checks_r4.txt``, ``release_r4.txt``
 
 The per-stage figures of the flow, with run times and commands, are in
-``flow_runs.csv``.
+``flow_runs.csv``. Run R4 gave the same synthesized netlist and DEF as run R3,
+byte for byte, and the same figures; it is the clean sign-off of record.

@@ -11,25 +11,29 @@ fine clock gating.
 
 ![routed layout](runs/layout.png)
 
-The routed layout of run R3: the SRAM row along the north edge (block maximum,
+The routed layout of run R4: the SRAM row along the north edge (block maximum,
 dilation, four iteration stages, and the upsampler's 256x128 at the east end),
 the monitor keep-out in the lower-left quadrant, the display path below the
-row.
+row. The picture is generated: `make picture-final` on run R4's build, scaled
+to 520 pixels with 128 colours (ImageMagick `convert -resize 520x -colors 128`).
 
 ## Status
 
-Run R3 of the frozen RTL gave SIGNOFF PASS for `rosella_dls` (28 checks
-passed; frozen, antenna, rebuilt, levels and faults not applicable; record
-written), and every project check passed on its layout. Nothing stands in
-signoff/pending. R3 was a clean `make signoff` that went on from its ECO stage
-after that stage was rewritten (below), so one uninterrupted clean
-`make signoff` of the final commit is still to be run to confirm it.
+`rosella_dls` is signed off. Run R4 is one uninterrupted `make signoff
+THREADS=8` in a clean clone of commit 5c46ef5 with an empty build folder: it
+built synthesis to GDS with the ECO stage, ran every own check with its bad
+input, wrote and read back the views, and ended in SIGNOFF PASS (29 checks
+passed, record 24 of 24 included; frozen, antenna, rebuilt, levels and faults
+not applicable), with exit status 0 after 5,054 s (runs/signoff_r4.txt,
+runs/own_checks_r4.txt). Nothing stands in signoff/pending.
 
-Release 1.0 is signed off with run R3: `signoff run --release` on run R3's
-build, in its clone at commit 22e5ef1 with the record committed and nothing
-pending, gave SIGNOFF PASS (29 checks passed, record included;
-runs/release_r3.txt). `make release` does the same from a clean build; that
-whole target has not been run.
+Run R4 repeats run R3 exactly: the same synthesized netlist and DEF, byte for
+byte, and every sign-off figure equal, so the record in runs/signoff.csv,
+written by run R3, passes as it stands. Release 1.0 is signed off on run R4's
+build: `signoff run --release` gave SIGNOFF PASS (29 checks passed, record
+24 of 24; runs/release_r4.txt). `make release` does the same
+from a clean build; that whole target has not been run. At 8 threads the flow
+has repeated its layout exactly (run R4 against run R3).
 
 ## Targets and results
 
@@ -60,11 +64,13 @@ whole target has not been run.
 | floorplan, keep-out, pins, chains | as planned | pass | `make check-floorplan` |
 | views read back | every view | pass | `make check-views` |
 
-Sign-off figures come from the full `signoff run --record` of run R3
-(runs/signoff_r3.txt, runs/signoff.csv); the own checks come from
-`make own-checks` on the same layout with its extracted parasitics. Power is
+Sign-off figures come from the `signoff run` of run R4 (runs/signoff_r4.txt),
+which equal those that run R3 recorded in runs/signoff.csv; the own checks
+come from `make own-checks` on run R4's layout with its extracted parasitics
+(runs/own_checks_r4.txt). Power is
 standard-cell power at TT from the bench's activity on the final netlist, for
-256 x 128 frames at K = 4 (runs/power_r3.rst). Every figure that touches an
+256 x 128 frames at K = 4 (runs/power_r3.rst; run R4 measured the same
+figures). Every figure that touches an
 SRAM is an estimate, since the SRAM views are typical only; sign-off's total of
 27.3 mW includes 13.1 mW of SRAM power taken from the specification's stated
 figures.
@@ -77,13 +83,13 @@ to its slower Vt twin and changes no wire (commit 1cbc368), and run R3 went on
 from its ECO stage with that script: `make gds`, the own checks, the views and
 `signoff run --record`. The project's shift-timing check then failed on the
 flow's extra input margin, which it had taken over by mistake; with sign-off's
-input delays (commit 66be923) it passed on the same layout. A single clean
-`make signoff` of the final commit has not been run; its stages up to the
-routed database are those of run R3.
+input delays (commit 66be923) it passed on the same layout. Run R4 then ran
+the whole target once, uninterrupted, at commit 5c46ef5, and gave the same
+layout and figures.
 
 ## Closure
 
-| figure | run R2 | run R3 |
+| figure | run R2 | run R3 and R4 |
 |---|---|---|
 | gated branches, spread at FF | 184.0 to 213.9 ps | 202.2 to 215.5 ps (122 delay buffers) |
 | hold buffers after the tree | 5,009 | 1,103 |
@@ -155,8 +161,18 @@ floorplan script as numbers: a core of 157.626 x 121.500 um in a die of
 
 ## Open items
 
-- One uninterrupted clean `make signoff` (and `make release`) of the final
-  commit, to confirm run R3.
+- `make release` as one target from a clean build has not been run; the
+  release check ran on run R3's and run R4's builds.
+- The shift-mode views are weaker in OpenSTA than they look: with scan_en and
+  test_mode held at 1, an ICG passes no clock edge there, so reading
+  build/views/rosella_dls_shift.sdc leaves 13,345 endpoints behind clock
+  gates unconstrained (a probe with sta on run R4's views; 3 in functional
+  mode). check-views' shift figures (hold +33.4 ps SS, +11.7 ps FF) cover the
+  free-running registers only, and the view's port budgets name reference
+  registers picked from that set. Sign-off's shift mode and
+  `make check-shift-timing` (enables free, 0 unclocked scan flops) time every
+  register; a level above that times shift in OpenSTA should leave the
+  enables free as the latter does.
 - Hold at FF has 3.9 ps to spare and idle power 0.7 points, both thin: the
   delay buffers that balance the tree add clock power ahead of the gates.
 - The chain heads now lie inside the die, and three scan inputs needed an RVT
