@@ -89,6 +89,9 @@ VIEWS_UNTIMED_PINS := scan_en test_mode VDD VSS
 # loaded net may go without them
 VIEWS_UNANNOTATED_MAX ?= 0
 
+# The first stage of each reset synchronizer samples a constant
+VIEWS_UNCONSTRAINED_MAX ?= 2
+
 $(VIEWS_WORK)/parent.v: $(VIEW).v scripts/views_parent.py
 	$(PYTHON) scripts/views_parent.py $< $(TOP) $@
 
@@ -97,6 +100,7 @@ check_views_lef = VIEWS_LEF=$(1) VIEWS_PARENT=$(2) VIEWS_KEEPOUT=$(VIEWS_KEEPOUT
 check_views_liberty = VIEW_CORNER=$(1) VIEWS_LIB=$(2) VIEWS_PARENT=$(3) VIEWS_UNTIMED_PINS="$(VIEWS_UNTIMED_PINS)" \
 	$(VIEWS_STA) scripts/check_views_liberty.tcl
 check_views_timing = VIEWS_MODE=$(1) VIEWS_NETLIST=$(2) VIEWS_SPEF=$(3) VIEWS_SDC=$(4) VIEWS_UNANNOTATED_MAX=$(VIEWS_UNANNOTATED_MAX) \
+	VIEWS_UNCONSTRAINED_MAX=$(VIEWS_UNCONSTRAINED_MAX) \
 	$(VIEWS_STA) scripts/check_views_timing.tcl
 
 # One read-back into its log. It passes only on its own PASS line, and a
@@ -147,5 +151,7 @@ check-views-fails: $(VIEW_FILES) $(VIEWS_WORK)/parent.v $(VIEWS_KEEPOUT)
 	$(call views_expect_fail,$(call check_views_liberty,ss,$(VIEWS_FAILS)/missing_pin.lib,$(VIEWS_WORK)/parent.v),$(VIEWS_FAILS)/liberty.log,^check_views: liberty ss FAIL 1 ports of the netlist have no pin,a Liberty model without dp_valid)
 	@$(PYTHON) scripts/views_bad_input.py rename-cell $(VIEW).v $(VIEWS_FAILS)/unknown_cell.v UNKNOWN_CELL
 	$(call views_expect_fail,$(call check_views_timing,func,$(VIEWS_FAILS)/unknown_cell.v,$(VIEW).spef,$(VIEW)_func.sdc),$(VIEWS_FAILS)/netlist.log,^check_views: timing func FAIL .* does not link,a netlist with an unknown cell)
+	@{ cat $(VIEW)_shift.sdc; echo 'set_case_analysis 1 [get_ports {scan_en}]'; } > $(VIEWS_FAILS)/held_scan_en.sdc
+	$(call views_expect_fail,$(call check_views_timing,shift,$(VIEW).v,$(VIEW).spef,$(VIEWS_FAILS)/held_scan_en.sdc),$(VIEWS_FAILS)/held_scan_en.log,^check_views: timing shift FAIL [0-9]+ registers unclocked,a shift view that holds scan_en at 1)
 	@$(PYTHON) scripts/views_bad_input.py drop-nets $(VIEW).spef $(VIEWS_FAILS)/missing_nets.spef 20
 	$(call views_expect_fail,$(call check_views_timing,func,$(VIEW).v,$(VIEWS_FAILS)/missing_nets.spef,$(VIEW)_func.sdc),$(VIEWS_FAILS)/spef.log,^check_views: timing func FAIL 20 loaded nets without parasitics,a SPEF without 20 nets)

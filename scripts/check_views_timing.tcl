@@ -96,6 +96,43 @@ record "read $::env(VIEWS_SDC): [llength [all_clocks]] clocks, $warnings warning
 if {$warnings} { fail "$warnings warnings reading $::env(VIEWS_SDC)" }
 if {![llength [all_clocks]]} { fail "$::env(VIEWS_SDC) defines no clock" }
 
+# CLOCKED REGISTERS
+# A register counts as clocked when the edge it samples on reaches its
+# clock pin. A clock gate whose test enable is held at 1 passes only the
+# falling edge in OpenSTA, and all_registers still counts the registers
+# behind it, so the arrival of the edge is what is checked.
+set registers [all_registers -edge_triggered -clock_pins]
+set falling [all_registers -edge_triggered -clock_pins -fall_clock [all_clocks]]
+set macros [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fakeram*" *] -filter "name == clk"]
+set unclocked {}
+foreach pin [concat $registers $macros] {
+    set edge [expr {$pin in $falling ? "fall" : "rise"}]
+    set arrival [get_property $pin arrival_max_$edge]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e12} { lappend unclocked [get_full_name $pin] }
+}
+record "[llength $registers] registers and [llength $macros] SRAMs, [llength $unclocked] unclocked[expr {[llength $unclocked] ? " ([join [lrange $unclocked 0 2] {, }][expr {[llength $unclocked] > 3 ? ", ..." : ""}])" : ""}]"
+if {![llength $registers]} { fail "no register found" }
+if {[llength $unclocked]} { fail "[llength $unclocked] registers unclocked" }
+
+# UNCONSTRAINED ENDPOINTS
+set report [captured { check_setup -verbose -unconstrained_endpoints }]
+set endpoints {}
+set count 0
+foreach line [split $report "\n"] {
+    if {[string trim $line] eq ""} continue
+    if {[regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.$} $line -> count]} continue
+    if {![regexp {^\s+(\S+)$} $line -> name]} {
+        fail "unparsed check_setup line: $line"
+        continue
+    }
+    lappend endpoints $name
+}
+if {$count != [llength $endpoints]} { fail "check_setup counts $count unconstrained endpoints and lists [llength $endpoints]" }
+record "[llength $endpoints] unconstrained endpoints[expr {[llength $endpoints] ? " ([join [lrange $endpoints 0 2] {, }][expr {[llength $endpoints] > 3 ? ", ..." : ""}])" : ""}]"
+if {[llength $endpoints] > $::env(VIEWS_UNCONSTRAINED_MAX)} {
+    fail "[llength $endpoints] unconstrained endpoints, more than $::env(VIEWS_UNCONSTRAINED_MAX)"
+}
+
 # TIMING
 # A slack beyond a second means that no path was timed
 foreach scene [sta::scenes] {
