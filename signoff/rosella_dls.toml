@@ -101,7 +101,6 @@ reason = "flops are swapped for scan flops after the floorplan and stitched afte
 [[crossing]]
 scheme = "reset"
 from = ["rst_pix_n", "rst_ring_n"]
-modes = ["func"]
 reason = "asynchronous reset pins, each into the two-flop reset synchronizer of its own domain"
 
 [[crossing]]
