@@ -101,31 +101,92 @@ first read.
 Mutants
 -------
 
-On this bench the mutant check of ``signoff`` (version 1.6d, default draw) catches
-26 of 30 mutants over all modules and 14 of 20 in control logic. Coverage in the
-same run is 99.4% of lines and 99.2% of branches. We found no input that lets any
-of the ten survivors change an output:
+We ran the bench, coverage and mutant checks of ``signoff`` (version 1.6d,
+default draw) alone on commit b62ca2f, whose RTL, bench and cases are those of
+run R4. The mutant check catches 26 of 30 mutants over all modules and 14 of 20
+in control logic, and coverage is 99.4% of lines and 99.2% of branches, the
+same figures as run R4. No legal input can show any of the ten survivors at an
+output with an outcome that the specification fixes. For three of them this is
+proven, and for the others it rests on an argument from the RTL:
 
-============================================  ===================================================
-survivor                                      reason
-============================================  ===================================================
-iteration 2, code 512 for blocks outside      such codes are written only beyond the row's width,
-the output row                                and the column past the last block is replaced by
-                                              the replicated edge
-upsampler cache gate of slot 3 clocked on     the cache loads the same word half a cycle early,
-the falling edge                              and the display last reads that slot 24 lines
-                                              before the step that writes it starts
-upsampler SRAM request held high              the macro repeats the last access on an unchanged
-                                              word, and the read register reloads the same value
-iteration 3, bit 0 of the larger centre       it counts only where that value is the only largest
-column neighbour stuck at 0                   neighbour and the gradient term wins, which a search
-                                              of 18,000 random block maps and steps never found
-END of an abandoned step sent at once         only the abandoned step's row, already lost, sees
-                                              the shorter spacing (run abandon at 8 phases)
-upsampler line start fetch flag held high     the flag is W > 12 blocks, and W is at least 16
-upsampler END accepted with no row open       no word is open then, so the END closes nothing
-snapshot pending flag never cleared           snapshots run back to back, and a write still
-                                              arrives within the specified 10 ring cycles
-dilation and iteration 4, newer_done set      it is read only at a HEAD, and the END before every
-outside an END                                HEAD sets it from the same rows
-============================================  ===================================================
+===============================  =========  ==============================================
+survivor                         shown by   reason
+===============================  =========  ==============================================
+iteration 2, code 512 for        argument   such codes reach stage 3 only for blocks
+blocks outside the output row               beyond the width of their row, and stage 3
+                                            uses a column of a row only for output blocks
+                                            of the same frame, where the column past the
+                                            last block is replaced by the replicated edge
+upsampler cache gate of slot 3   argument   the word is complete from the edge that
+clocked on the falling edge                 raises the registered load enable, so the
+                                            cache takes the same word half a cycle
+                                            early, and the display last reads that slot
+                                            24 lines before the step that rewrites it
+upsampler SRAM request held      argument   the macro repeats the last access every
+high                                        cycle, and with no new access in between a
+                                            repeated write stores the same word and a
+                                            repeated read reloads the same value
+iteration 3, bit 0 of the        proof      see below
+larger centre column
+neighbour stuck at 0
+END of an abandoned step sent    argument   the early END overtakes only the last token
+at once                                     of the abandoned step, so it changes only the
+                                            rows that the step loses for its frame, and
+                                            the next HEAD still follows 8 cycles later
+upsampler line start fetch       proof      the flag is W > 12 blocks, and a processed
+flag held high                              frame takes its width from a snapshot, which
+                                            is clamped to at least 16 blocks
+upsampler END accepted with no   proof      the write position leaves 0 only on a code
+row open                                    of an open row and returns to 0 at every HEAD
+                                            and at the END of an open row, so with no row
+                                            open an END finds nothing to close and
+                                            changes no register of the writer
+snapshot pending flag never      argument   transfers run back to back and reload the
+cleared                                     shadow registers with unchanged values, and a
+                                            write waits at most one transfer, as it does
+                                            when it meets a running transfer, for a
+                                            snapshot time that the interface leaves open
+dilation and iteration 4,        argument   the flag is read only at a HEAD, and the
+newer_done set outside an END               cycles between the END before it and that
+                                            HEAD set it from the same rows as the END,
+                                            while after a reset no newer row is held
+===============================  =========  ==============================================
+
+The argument for the two ``newer_done`` survivors assumes that tokens come at
+least 8 cycles apart, which the row window asserts. The argument for the held
+SRAM request covers the cycles after the first access. Before it, the macro
+would repeat an access with undefined address and data, which is harmless only
+because every row is written before it is read.
+
+Centre column neighbour of stage 3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An iteration stage forms the largest neighbour of block C from the larger of
+the blocks above and below C (``next_outer``) and the largest block of the left
+and right columns. Let I be the input of the stage, I' the input of the stage
+before, n the larger of the blocks above and below, V that block and s the
+gradient step. Clearing bit 0 of n changes the stage value only when n is odd,
+larger than the six side blocks and larger than s, and n - s is larger than both
+D and the blur of I at C. From stage 2 on, n is never both odd and larger than
+the six side blocks unless the blur at C is at least n - s:
+
+* In the first and last block columns the side column is the centre column
+  itself, so n never exceeds the side blocks.
+* If n is D of V, every block that sets D of V lies in the 3 x 3 of the block
+  left or right of V, which is a side block with I at least D.
+* If n is the gradient term of V, from a block Z of I', then Z also neighbours
+  one of the six side blocks, whose gradient term is then at least n.
+* Otherwise n is the blur of I' at V. Every block X of the 3 x 3 of C has
+  I(X) >= I'(X + e) - s, where e is the step from C to V, because X + e
+  neighbours X (or is X itself where the frame edge is replicated). The
+  kernel at C shifted by e is the kernel at V, so the weighted sum at C is at
+  least that at V less 16 s. On the first and last rows, where V is C itself,
+  the same bound follows by pairing the weights of the edge row with those of
+  the row next to it. Rounding is monotone, and an odd n is never a rounded
+  tie, because ties round to even. So the blur at C is at least n - s.
+
+At stage 1, I is D itself and only the second case applies. The stage value is
+therefore the same with bit 0 cleared for every input. The model test
+``test_odd_centre_column_neighbour_never_decides`` checks this bound at stage 3
+on 120 random block maps, where 39 blocks meet the condition, and it fails on a
+model without the gradient term.

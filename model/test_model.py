@@ -4,7 +4,7 @@ import pytest
 import make_cases
 import rosella_model
 from rosella_model import (SEED, Block, blur, block_code, block_max, code_level, dilate, front_value,
-                           gradient, iterate, rear_level, rear_levels, reciprocal, split_frame)
+                           gradient, iterate, neighbour, rear_level, rear_levels, reciprocal, split_frame)
 
 
 def single_block_codes(column=7, row=3, blocks=16, rows=8, maximum=4095):
@@ -77,6 +77,49 @@ def test_single_bright_block_by_hand():
 
     # (192 + 2 * 256 + 192) / 16 = 56
     assert iterate(dilated, 1023, 2)[3][10] == 56
+
+
+def centre_column_blocks(codes, step):
+    """Check stage 3 where bit 0 of the larger centre-column neighbour could matter."""
+    dilated = dilate(codes)
+    previous = iterate(dilated, step, 2)
+    stage = rosella_model.iteration_stage(dilated, previous, step)
+    found = 0
+    for row in range(len(codes)):
+        for column in range(len(codes[0])):
+            outer = max(neighbour(previous, row - 1, column), neighbour(previous, row + 1, column))
+            side = max(neighbour(previous, row + dy, column + dx) for dy in (-1, 0, 1) for dx in (-1, 1))
+            if outer % 2 == 0 or outer <= side or outer <= step:
+                continue
+            found += 1
+            assert blur(previous, row, column) >= outer - step
+            largest = rosella_model.largest_neighbour(previous, row, column)
+            cleared = max(dilated[row][column], blur(previous, row, column), gradient(largest - 1, step))
+            assert stage[row][column] == cleared
+    return found
+
+
+def random_code_maps(count):
+    generator = np.random.default_rng(29)
+    for _ in range(count):
+        present = generator.random((8, 16)) < 0.15
+        codes = np.where(present, generator.integers(0, 1024, (8, 16)), 0)
+        yield codes.tolist(), int(generator.integers(0, 300))
+
+
+# Where the larger centre-column neighbour is odd and above the six side
+# neighbours, the blur at the block is never below that neighbour less the
+# step, so bit 0 of that neighbour never decides the block.
+def test_odd_centre_column_neighbour_never_decides():
+    found = sum(centre_column_blocks(codes, step) for codes, step in random_code_maps(120))
+    assert found >= 20
+
+
+def test_centre_column_rule_fails_on_a_wrong_model(monkeypatch):
+    monkeypatch.setattr(rosella_model, "gradient", lambda largest, step: 0)
+    with pytest.raises(AssertionError):
+        for codes, step in random_code_maps(120):
+            centre_column_blocks(codes, step)
 
 
 # DIVISION
