@@ -34,7 +34,7 @@ grep -h "^$(2):" $(FLOW)/$(2).log || true; \
 echo "$(2): $$(( $$(date +%s) - start )) s at $(THREADS) threads"
 endef
 
-.PHONY: synth floorplan scan grid global place tree cts global-route route eco final gds signoff release own-checks ci check-flow-ci check-signoff-ci \
+.PHONY: synth floorplan scan grid global place tree cts global-route route eco final gds signoff release check-layout check-layout-fails own-checks ci check-flow-ci check-signoff-ci \
 	model-test cases bench bench-k function \
 	check-flow check-flow-fails check-floorplan check-floorplan-fails early report picture picture-final clean-flow FORCE
 
@@ -145,6 +145,12 @@ $(FLOW)/9_final.gds: $(FLOW)/9_final.odb flow/gds.sh
 # BENCH AT OTHER K
 -include mk/bench_k.mk
 
+# LAYOUT FIGURES
+-include mk/records.mk
+
+# WORST PATHS
+-include mk/paths.mk
+
 # SIGN-OFF
 # A clean build from the checkout to GDS, then the project's own checks,
 # the views and every check of the signoff command. All run even if one
@@ -168,15 +174,34 @@ signoff:
 	exit $$status
 
 # RELEASE
-# The same clean build, judged by the release bars
+# The same clean build, judged by the release bars. A release keeps the
+# signed-off layout, so its netlist and DEF must equal run R4's.
+RELEASE_LAYOUT ?= runs/layout_r4.sha256
+
 release:
 	$(MAKE) clean-flow
 	$(MAKE) gds THREADS=$(THREADS)
 	status=0; \
+	$(MAKE) check-layout check-layout-fails || status=1; \
 	$(MAKE) own-checks THREADS=$(THREADS) || status=1; \
 	$(MAKE) views check-views check-views-fails || status=1; \
+	$(MAKE) check-records check-records-fails || status=1; \
 	signoff run signoff/rosella_dls.toml --release --out build/signoff/release -j $(THREADS) || status=1; \
 	exit $$status
+
+check-layout:
+	sha256sum $(FLOW)/1_synth.v $(FLOW)/9_final.def | tee $(FLOW)/layout.sha256
+	sha256sum --strict -c $(RELEASE_LAYOUT)
+
+# A DEF with one coordinate moved must fail the comparison
+check-layout-fails:
+	@mkdir -p $(FLOW)/fails/layout/$(FLOW)
+	@cp $(FLOW)/1_synth.v $(FLOW)/fails/layout/$(FLOW)/
+	@sed '0,/ PLACED ( /s// PLACED ( 1/' $(FLOW)/9_final.def > $(FLOW)/fails/layout/$(FLOW)/9_final.def
+	@if (cd $(FLOW)/fails/layout && sha256sum --strict -c $(abspath $(RELEASE_LAYOUT))) > $(FLOW)/fails/layout.log 2>&1; then \
+		echo "check-layout passed a moved cell"; exit 1; fi
+	@grep "9_final.def: FAILED" $(FLOW)/fails/layout.log
+	@echo "check-layout fails on a moved cell, as it must"
 
 # CHECKS
 check-flow: $(FLOW)/6_placed.odb

@@ -2,164 +2,98 @@ Rosella-DLS integration notes
 =============================
 
 Rosella-DLS is delivered as one flat ASAP7 hard block, ``rosella_dls``, built
-with ``ITERATIONS`` = 4 and ``RING_NODE`` = 0 and placed once on the chip. In
-run R2 the die is 159.786 x 123.660 um around a core of 157.626 x 121.500 um.
-The seven SRAMs stand in a row along the north edge and the display path fills
-the area below them. The streams enter on the west edge and the outputs leave
-on the east edge.
+with ``ITERATIONS`` = 4 and ``RING_NODE`` = 0 and placed once on the chip. The
+seven SRAMs stand in a row along the north edge and the display path fills the
+area below them. The streams enter on the west edge and the outputs leave on
+the east edge.
 
-The block is signed off. Run R3 (commits 911212c and 1cbc368) gave SIGNOFF
-PASS, and every project check passed on its layout; run R4, one clean
-``make signoff`` of commit 5c46ef5, gave the same layout, byte for byte, and
-the same figures. Its floorplan, placement
-and pins are those of run R2 (commit 43d0286), to the byte, and it differs from
-R2 from the clock tree on: balanced gated branches, port registers on leaf
-buffers of their own, chains stitched again in clock-leaf order, fewer hold
-buffers and an ECO by Vt swap. The figures of R3 that the level above needs
-are in the next table. The other figures in these notes come from R2, and the
-clock arrivals, port slacks, chain order and chain pins changed with R3's tree.
-Figures that rest on the SRAMs' abstract, typical-only models are marked as
-estimates.
+The block is signed off. Every layout figure in these notes belongs to run R4, one
+clean ``make signoff`` of commit 5c46ef5, which gave SIGNOFF PASS. Run R3 gave
+the same layout, byte for byte. The tables that are read from the final layout
+are written by ``make records`` and included here as generated, and
+``make check-records`` fails when they no longer match the layout. The other
+figures come from run R4's sign-off report, as the next table and each section
+state. Figures that rest on the SRAMs' abstract, typical-only models are marked
+as estimates.
 
-=================================  ===================  =====================
-figure                             runs R3 and R4       run R2
-=================================  ===================  =====================
-mean clock arrival, ``clk_pix``    317.1 ps SS,         301.1 ps SS,
-                                   229.7 ps TT,         172.2 ps FF
-                                   180.8 ps FF
-mean clock arrival, ``clk_ring``   163.3 ps SS,         162.3 ps SS,
-                                   92.2 ps FF           91.7 ps FF
-port registers from the mean       17.0 ps              26.4 ps
-clock skew                         39.3 ps              --
-clock-pin slew at TT               47.4 ps              35.4 ps
-setup slack, SS                    +63.9 ps             +99.3 ps
-hold slack, SS, TT, FF             +12.2, +7.7, +3.9    -4.9 ps at FF
-                                   ps
-static IR drop, worst rail         1.53% (estimate)     1.52% (estimate)
-power at TT, sign-off              27.3 mW, 13.1 mW     27.0 mW
-                                   SRAM (estimate)
-cells placed                       42,111               45,119
-=================================  ===================  =====================
+=================================  ==================================
+figure (run R4's sign-off report)  value
+=================================  ==================================
+setup slack, SS                    +63.9 ps
+hold slack, SS, TT, FF             +12.2, +7.7, +3.9 ps
+clock skew                         39.3 ps
+clock-pin slew at TT               47.4 ps
+static IR drop, worst rail         1.53% (estimate)
+power at TT, workload              27.3 mW, 13.1 mW of it SRAM
+                                   (estimate)
+cells placed                       42,111
+=================================  ==================================
 
 Outline and pins
 ----------------
 
 Coordinates are in um from the lower-left corner of the die, which is also the
-origin of the LEF. The west and east pins are on M4, the north pins on M5, and
-no pin is on the south edge. Each signal pin is 24 nm wide and 84 nm deep.
+origin of the LEF. The die and the core of the final layout are:
 
-.. list-table::
-   :header-rows: 1
+.. include:: generated/outline.rst
 
-   * - ports
-     - pins
-     - edge
-     - layer
-     - region of the group
-     - positions in R2
-   * - ``la_*``
-     - 75
-     - west
-     - M4
-     - y 61.830 to 78.580
-     - y 61.836 to 68.940
-   * - ``dp_*``
-     - 75
-     - west
-     - M4
-     - y 2.000 to 61.830
-     - y 17.196 to 52.332
-   * - ``front_*``
-     - 75
-     - east
-     - M4
-     - y 2.000 to 36.544
-     - y 10.092 to 36.396
-   * - ``rear_*``
-     - 27
-     - east
-     - M4
-     - y 2.000 to 36.544
-     - y 30.540 to 36.492
-   * - ``clk_pix``
-     - 1
-     - north
-     - M5
-     - x 59.880 to 61.880
-     - x 61.836
-   * - ``clk_ring``
-     - 1
-     - north
-     - M5
-     - x 4.000 to 155.786
-     - x 20.652
-   * - ``rst_ring_n``, ``rst_pix_n``
-     - 2
-     - north
-     - M5
-     - x 4.000 to 155.786
-     - x 17.196, x 80.460
-   * - ``ring_in_*``
-     - 27
-     - north
-     - M5
-     - x 4.000 to 155.786
-     - x 20.556 to 33.516
-   * - ``ring_out_*``
-     - 27
-     - north
-     - M5
-     - x 4.000 to 155.786
-     - x 19.692 to 35.340
-   * - ``scan_in``, ``scan_out``
-     - 32
-     - north
-     - M5
-     - x 4.000 to 155.786
-     - x 4.812 to 139.884 (see Scan)
-   * - ``scan_en``, ``test_mode``
-     - 2
-     - north
-     - M5
-     - x 4.000 to 155.786
-     - x 155.724, x 155.628
+The west and east pins are on M4, the north pins on M5, and no pin is on the
+south edge. The region of each group is the one that the floorplan gives
+placement, and the positions are the lowest and highest pin centre along the
+edge in the final layout.
+
+.. include:: generated/pins.rst
 
 The floorplan script fixes the region of each group. Placement orders the pins
 inside their region, so a pin can move within it from one layout to the next.
 The east regions end 2 um below the 256x128, which stands in the north-east
-corner from y 38.544 up, and the lookahead region ends 2 um below the SRAM row.
+corner, and the lookahead region ends 2 um below the SRAM row (see Macros).
 ``clk_pix`` enters over the SRAM channel nearest the middle of the north edge.
+
+Macros
+------
+
+The seven SRAMs stand along the north edge in data-flow order, the 256x128 at
+the east end. Each mirrored pair turns its pins toward a shared channel. Their
+places in the final layout are:
+
+.. include:: generated/macros.rst
 
 Clocks
 ------
 
-==========  ==========  ========  ==============  ==============  =====================  =====================
-clock       functional  shift     uncertainty     mean arrival,   register arrivals,     register arrivals,
-                                  (setup, hold)   SS and FF (R2)  SS (R2)                FF (R2)
-==========  ==========  ========  ==============  ==============  =====================  =====================
-clk_pix     1.188 GHz   100 MHz   25 ps, 8 ps     301.1, 172.2    266.7 to 329.8 ps      152.9 to 195.3 ps
-clk_ring    50 MHz      100 MHz   400 ps, 8 ps    162.3, 91.7     159.5 to 173.1 ps      89.5 to 100.0 ps
-==========  ==========  ========  ==============  ==============  =====================  =====================
+==========  ==========  ========  ==============
+clock       functional  shift     uncertainty
+                                  (setup, hold)
+==========  ==========  ========  ==============
+clk_pix     1.188 GHz   100 MHz   25 ps, 8 ps
+clk_ring    50 MHz      100 MHz   400 ps, 8 ps
+==========  ==========  ========  ==============
 
-The arrivals are the tree's insertion delay from the clock pin to the clock
-pins of the registers (7,072 on ``clk_pix``, 123 on ``clk_ring``), each taken
-midway between its early and late path. The means come from R2's sign-off
-timing. The ranges come from a read of R2's final database with its SPEF and
-the functional constraints, one corner per session, which gave the same means.
+The tree's insertion delay runs from the clock pin of the block to the clock
+pin of each register. It is read from the final layout with its SPEF and the
+functional-mode constraints, one corner per tool session with only that
+corner's Liberty loaded, and each pin's arrival is taken midway between its
+early and its late path. The SRAM clock pins are counted apart from the
+registers, since the tree clocks each SRAM ahead of its request registers. The
+register means equal the mean arrivals of run R4's sign-off report to 0.1 ps.
+
+.. include:: generated/clock_arrival.rst
 
 The port budgets count from the mean arrival at the registers, not from the
 clock pin. The constraints take as reference the register whose arrival is
 nearest the mean. The level above therefore treats each clock pin of the block
-as a sink whose insertion delay is the mean arrival at that corner. For example,
-a display-stream input may reach its pin 380 ps after the edge reaches the
-block's registers, which at SS in R2 is 681 ps after the edge at ``clk_pix``.
-The timing models state the tree's latency on both clock pins as
-``min_clock_tree_path`` and ``max_clock_tree_path``, and their port arcs
-include it.
+as a sink whose insertion delay is the register mean at that corner, and
+balances its own tree to it. For example, a display-stream input may reach its
+pin 380 ps after the edge reaches the block's registers, which at SS is 697.1 ps
+after the edge at ``clk_pix`` (the mean of 317.1 ps plus 380 ps). The timing
+models state the tree's latency on both clock pins as ``min_clock_tree_path``
+and ``max_clock_tree_path``, and their port arcs include it.
 
-In R2 the registers on port paths lie within 26.4 ps of the mean arrival,
-against sign-off's limit of 5% of the period (42.1 ps). The clock-pin slew is
-at most 35.4 ps at TT (limit 60 ps).
+By run R4's sign-off report, the registers on port paths lie within 14.7 ps of
+the mean arrival on ``clk_pix`` at SS, against sign-off's limit of 5% of the
+period (42.1 ps), and within 17.0 ps on ``clk_ring`` (limit 1 ns). The
+clock-pin slew is at most 47.4 ps at TT (limit 60 ps).
 
 The two clocks are asynchronous. The crossings inside the block pass a two-flop
 synchronizer or the qualified snapshot and are bounded by 0.8 ns, so the level
@@ -181,7 +115,7 @@ rst_ring_n    clk_ring  4 cycles (80 ns)       two ``clk_ring`` cycles after the
   clock must therefore run while it is low. The level above needs no reset
   synchronizer.
 * Sign-off times each reset pin only by a bound of 0.8 ns to its synchronizer,
-  with no port budget (R2 slack +650 ps at SS).
+  with no port budget. The slack of that bound is listed under Port budgets.
 * ``rst_pix_n`` alone clears both streams' counters, the step scheduler, the
   record queue and the display path's valids. Both streams are ignored, and
   ``front_valid`` and ``rear_valid`` stay low, until the first snapshot after
@@ -206,38 +140,37 @@ The budgets are the specification's limits. Each input is timed with a
 included. The minimum of each budget is 0 ps, so an input may change from the
 edge at the mean arrival on, and an output holds its value until that point.
 
-=============  =========  ==================  ==================  ==================
-ports          clock      budget              worst setup slack,  worst hold slack,
-                                              SS (R2)             FF (R2)
-=============  =========  ==================  ==================  ==================
-la_*           clk_pix    input 380 ps        +201.6 ps           +10.6 ps
-dp_*           clk_pix    input 380 ps        +180.6 ps           -4.9 ps
-front_*        clk_pix    output 340 ps       +239.5 ps           +28.9 ps
-rear_*         clk_pix    output 420 ps       +159.8 ps           +73.5 ps
-ring_in_*      clk_ring   input 8 ns          +11.04 ns           +11.4 ps
-ring_out_*     clk_ring   output 8 ns         +11.39 ns           +48.6 ps
-=============  =========  ==================  ==================  ==================
+=============  =========  ==================
+ports          clock      budget
+=============  =========  ==================
+la_*           clk_pix    input 380 ps
+dp_*           clk_pix    input 380 ps
+front_*        clk_pix    output 340 ps
+rear_*         clk_pix    output 420 ps
+ring_in_*      clk_ring   input 8 ns
+ring_out_*     clk_ring   output 8 ns
+=============  =========  ==================
 
-The slacks come from R2's functional-mode sign-off timing. The ``dp_*`` hold
-miss covers seven ``dp_data`` inputs (the worst is ``dp_data[32]``), so on R2
-the reader must hold the display stream 4.9 ps past the edge at FF. No port
-path passes an SRAM, so none of these figures is an estimate.
+The worst slack of each port group in the functional mode, read from the final
+layout with its SPEF and the sign-off constraints of that mode, one corner per
+session, is:
+
+.. include:: generated/port_slack.rst
+
+Every port path meets setup and hold at SS and FF, so the reader needs no hold
+time on either stream beyond the budget's minimum of 0 ps. The reset pins have
+no hold check, since they are asynchronous. No port path passes an SRAM, so
+none of these figures is an estimate.
 
 Power hookup
 ------------
 
 The block takes VDD and VSS only at its M9 straps, which are its supply pins in
-the LEF. Each net has 15 vertical straps, 1.6 um wide, on a pitch of 10.8 um
-over the full core height. Below them lie horizontal M8 straps on the same
-pitch, M7 stripes that join M6 to M8, M5 and M6 stripes on a pitch of 5.4 um,
-and M1 and M2 rails. The SRAM supply pins on M4 are joined by the M5 stripes.
+the LEF. Below them lie horizontal M8 straps, M7 stripes that join M6 to M8, M5
+and M6 stripes, and M1 and M2 rails. The SRAM supply pins on M4 are joined by
+the M5 stripes. The grid of the final layout is:
 
-======  =====================================  =================
-net     strap centres                          strap extent
-======  =====================================  =================
-VDD     x = 6.28 + 10.8 k, k = 0 to 14         y 1.071 to 122.589
-VSS     x = 3.08 + 10.8 k, k = 0 to 14         y 1.071 to 122.680
-======  =====================================  =================
+.. include:: generated/straps.rst
 
 The static IR analysis assumed bumps of 16 um, those of each rail 50 um apart:
 VDD at x 30, 80 and 130 on y 36 and 86, and VSS at x 55 and 105 on y 11, 61 and
@@ -255,37 +188,42 @@ The level above must feed the straps at least at these points for the figures
 below to hold.
 
 ======  ======================  ==============================
-rail    limit                   static drop (R2, estimate)
+rail    limit                   static drop (estimate)
 ======  ======================  ==============================
 VDD     2%                      1.20% (8.4 mV)
-VSS     2%                      1.52% (10.7 mV)
+VSS     2%                      1.53% (10.7 mV)
 ======  ======================  ==============================
 
-Sign-off computed the drop at TT (0.7 V) with the workload's power of 27.0 mW,
-of which 13.1 mW is SRAM power from the abstract models and the specification's
-estimates per macro, so both figures are estimates. The 2% per rail is the
-block's share, from the M9 straps down. The drops of the two levels add, so the
-level above keeps its drop to the straps within the chip's budget less this
-share.
+The drops are those of run R4's sign-off report, computed at TT (0.7 V) with
+the workload's power of 27.3 mW, of which 13.1 mW is SRAM power from the
+abstract models and the specification's estimates per macro, so both figures
+are estimates. The bump positions and points above are those of the sign-off
+configuration. The 2% per rail is the block's share, from the M9 straps down.
+The drops of the two levels add, so the level above keeps its drop to the
+straps within the chip's budget less this share.
 
 Monitor keep-out
 ----------------
 
 The keep-out is a 20 x 20 um square for the chip's process and thermal monitor,
-centred near (0.3 W, 0.3 H) in the lower-left quadrant. In R2 it spans
-(38.394, 27.675) to (58.394, 47.675). It carries a placement blockage and
-routing obstructions on M1 to M4, and the rows are cut at its edges with a tap
-at each end. The display path is split around it.
+centred near (0.3 W, 0.3 H) in the lower-left quadrant. It carries a placement
+blockage and routing obstructions on M1 to M4, and the rows are cut at its
+edges with a tap at each end. The display path is split around it. In the
+final layout it is:
+
+.. include:: generated/keepout.rst
 
 ==========  ========================================  ====================
-layers      block's use over the keep-out in R2       for the monitor
+layers      block's use over the keep-out             for the monitor
 ==========  ========================================  ====================
 M1 to M4    none (no cell, wire or via)               free
-M5, M6      grid stripes, signal wires (6 on M5,      not available
-            31 on M6)
-M7          grid stripes, signals allowed             not available
+M5, M6      grid stripes, signal wires allowed        not available
+M7          grid stripes, signal wires allowed        not available
 M8, M9      supply straps                             not available
 ==========  ========================================  ====================
+
+In run R4, ``make views`` found no drawn shape of the block on M1 to M4 inside
+the keep-out.
 
 The monitor and its wiring stay on M1 to M4 inside the square. The block's cells
 and wires fill M1 to M4 up to the square's edges and the block reserves no route
@@ -306,8 +244,9 @@ served, and words for other nodes pass unchanged. The registers are listed in
 the interface description (Registers).
 
 ``RING_NODE`` is a parameter of the RTL, so the node number is fixed in the hard
-block. R2 is built with the default, 0. Another node number needs a new
-synthesis and layout, for example ``make gds TOP_PARAMETERS="RING_NODE 5"``.
+block. The hard block of run R4 is built with the default, 0. Another node
+number needs a new synthesis and layout, for example
+``make gds TOP_PARAMETERS="RING_NODE 5"``.
 
 A write reaches ``ring_out`` one ring cycle after it is sampled, and its
 snapshot is applied on the pixel side within 10 ring cycles after that. A frame
@@ -321,8 +260,8 @@ Latency and lookahead
 
 The display path has a fixed latency of 17 cycles at any K, against the
 specification's limit of 20. A pair sampled at edge n of ``clk_pix`` drives
-``front_*`` and ``rear_*`` from edge n+16 until edge n+17. R2's sign-off bench
-measured 17 cycles in all its runs and 2 pixels per cycle sustained.
+``front_*`` and ``rear_*`` from edge n+16 until edge n+17. Run R4's sign-off
+bench measured 17 cycles in all its runs and 2 pixels per cycle sustained.
 
 The lookahead stream leads the display stream by 16(K+3) lines. Each lookahead
 start of frame latches a frame record, whose age is the number of lookahead
@@ -336,7 +275,7 @@ height.
 K    lead (lines)  accepted age (lines)    SRAMs   built
 ===  ============  ======================  ======  ====================
 3    96            92 to 112               6       no
-4    112           108 to 128              7       hard block, R2
+4    112           108 to 128              7       hard block, R4
 5    128           124 to 144              8       no
 6    144           140 to 160              9       no
 ===  ============  ======================  ======  ====================
@@ -378,44 +317,29 @@ rst_pix_n,           low to reset    1
 rst_ring_n
 ===================  ==============  ===============  ============================
 
-Sign-off times the functional mode and the shift mode with both controls held
-at 1. Capture with ``scan_en`` low is timed as the functional mode, since
+Sign-off times the functional mode with both controls held at 0, and the shift
+mode with ``test_mode`` held at 1 and ``scan_en`` left free, both clocks at
+100 MHz. With ``scan_en`` free, the shift mode times the scan paths and the
+functional paths at the shift period, and every register is clocked (see
+Views). Capture with ``scan_en`` low is timed as the functional mode, since
 ``test_mode`` drives no logic. The scan ports have budgets set by the project,
 counted from the mean arrival like the functional ports: 300 ps on
 ``scan_in[14:0]`` and ``scan_out[14:0]`` against ``clk_pix``, 3 ns on
 ``scan_in[15]`` and ``scan_out[15]`` against ``clk_ring``, and 200 ps on
 ``scan_en`` and ``test_mode`` against ``clk_pix``.
 
-=====  ========  =====  =======  ============  =============
-chain  clock     flops  inverts  scan_in (x)   scan_out (x)
-=====  ========  =====  =======  ============  =============
-0      clk_pix   471    yes      4.812         17.004
-1      clk_pix   471    yes      18.540        24.876
-2      clk_pix   472    no       33.804        44.268
-3      clk_pix   471    yes      49.932        58.380
-4      clk_pix   472    no       57.420        59.724
-5      clk_pix   471    yes      62.412        64.332
-6      clk_pix   472    no       65.676        93.900
-7      clk_pix   471    yes      80.748        93.228
-8      clk_pix   472    no       90.924        96.684
-9      clk_pix   471    yes      98.892        103.788
-10     clk_pix   472    no       104.844       108.396
-11     clk_pix   471    yes      108.108       110.508
-12     clk_pix   472    no       117.132       130.956
-13     clk_pix   471    yes      133.836       134.988
-14     clk_pix   472    no       138.060       139.884
-15     clk_ring  123    yes      17.772        28.812
-=====  ========  =====  =======  ============  =============
+The chains of the final layout, with the first and last flop of each and the
+positions of its pins (all on the north edge), are:
 
-The chains of R2 hold all 7,195 flops. The longest takes 472 shift cycles,
-4.72 us at 100 MHz. Chain order and pin positions change with each layout, so
-test patterns are generated from the final netlist.
+.. include:: generated/scan_chains.rst
 
-On R3's final netlist the shift simulation moved all 16 chains for 1,008 cycles
-with no wrong bit, and the project's shift timing with the enables free passed
-at SS (hold +12.2 ps) and FF (hold +3.9 ps). R3 stitches each chain in the
-order of the clock tree's leaves, so its chain order and end positions differ
-from R2's table above; the lengths are the same.
+The longest chain shifts in 4.72 us at 100 MHz. Chain order and pin positions
+change with each layout, so test patterns are generated from the final
+netlist.
+
+In run R4's own checks on the final netlist, the shift simulation moved all 16
+chains for 1,008 cycles with no wrong bit, and the project's shift timing with
+the enables free passed at SS (hold +12.2 ps) and FF (hold +3.9 ps).
 
 Known limits
 ------------
@@ -468,26 +392,25 @@ holds both at 0, and they list ``VDD`` and ``VSS`` as plain pins. The written
 SDCs carry the mean-arrival reference pins as names, so they can be read
 without the sign-off tool that ``constraints/rosella_dls.sdc`` sources.
 
-Read in OpenSTA, ``rosella_dls_shift.sdc`` times less than it seems to. It
-holds ``scan_en`` and ``test_mode`` at 1, and an ICG whose test enable is held
-at 1 passes no clock edge in OpenSTA, so the registers behind clock gates get
-no clock there: a probe with ``sta`` on run R4's views at FF left 13,345
-endpoints unconstrained in shift mode and 3 in functional mode. The shift-mode
-figures of ``make check-views`` (hold +33.4 ps at SS, +11.7 ps at FF) therefore
-cover the free-running registers alone, and the view's port budgets name
-reference registers picked from that set. Sign-off's shift mode, which times
-every register (hold +12.2 ps at SS, +3.9 ps at FF), and
-``make check-shift-timing``, which leaves both enables free and finds no
-unclocked scan flop, are the shift timing of record. A level above that times
-shift in OpenSTA should leave the enables free in the same way.
+The shift-mode view holds ``test_mode`` at 1 and leaves ``scan_en`` free. Held
+at 1, ``scan_en`` reaches the test enable of every clock gate, and OpenSTA with
+the kit's ICG model then disables the gate's clock arcs but the falling one
+(``report_disabled_edges`` gives ``constant SE=1``). No rising edge then reaches
+the registers behind the gates, which is what the shift view of release 1.0 did
+in OpenSTA: 6,906 clock pins without their edge and 13,347 unconstrained
+endpoints. ``make check-views`` states the unclocked registers and the
+unconstrained endpoints of each mode, and fails on any unclocked register and
+on more than two unconstrained endpoints (the first stages of the reset
+synchronizers, which sample a constant). On run R4's layout with the corrected
+constraints it found 0 unclocked registers and those two endpoints in both
+modes, and shift-mode hold of +12.3 ps at SS and +3.9 ps at FF. A level above
+that times shift in OpenSTA reads the view as it is.
 
 What these notes rest on
 ------------------------
 
-We took the figures from R2's sign-off report, the log of the project's checks
-on its layout, its final DEF and its floorplan log. Two reads of R2's final database were made for
-these notes: the register clock arrivals with the SPEF and the functional
-constraints at SS and at FF, one corner per session, and an abstract written
-with the command that ``make views`` uses. The full set of views and the hold
-ECO ran in runs R3 and R4, whose figures head these notes; a layout at K other
-than 4 was not run.
+The tables marked as generated are written by ``make records`` from run R4's
+final database, its SPEF, the kit's Liberty at SS, TT and FF, and the sign-off
+constraints of the functional mode, one corner per tool session. The other
+figures come from run R4's sign-off report, its own checks, its view checks and
+its flow logs. A layout at K other than 4 was not run.

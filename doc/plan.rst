@@ -399,18 +399,22 @@ estimates for M5, where its trunks run. Four steps follow the builder:
 
 Hold is repaired without margin after the tree and with 10 ps at global route.
 The flow's constraints ask 20 ps more hold of the stream inputs than sign-off
-does, since routing took about 10 ps from those paths in run R2. Hold misses
-left on the routed database are repaired by giving the driver of each short
-path its slower Vt twin, which keeps every wire.
+does, since routing took hold slack from those paths in an earlier layout (see
+the run records). Hold misses left on the routed database are repaired by
+giving the driver of each short path its slower Vt twin, which keeps every
+wire.
 
-In run R3 (commits 911212c and 1cbc368), and again in run R4, one clean
-``make signoff`` of commit 5c46ef5 that gave the same layout byte for byte,
-the gated branches reached their flops
-between 202.2 and 215.5 ps at FF, against 184.0 to 213.9 ps as the builder left
-them, with 123 delay buffers. Hold took 2,141 buffers and three Vt swaps, against
-5,275 buffers in run R2. Sign-off measured a clock skew of 39.3 ps (107 ps in the
-second pass of the older RTL), port registers within 17.0 ps of the mean arrival
-(26.4 ps in run R2) and a mean arrival of 317 ps at SS and 181 ps at FF.
+The signed-off tree is that of run R4, one clean ``make signoff`` of commit
+5c46ef5. Run R3 gave the same layout, byte for byte. In R4's flow logs the
+gated branches of ``clk_pix`` reached their flops between 202.2 and 215.5 ps at
+FF, against 184.0 to 213.9 ps as the builder left them, with 122 delay buffers
+on ``clk_pix`` and one on ``clk_ring``. Hold took 2,141 buffers (1,103 after the
+tree and 1,038 at global route) and three Vt swaps. R4's sign-off report gives a
+clock skew of 39.3 ps, and port registers within 14.7 ps of the mean arrival on
+``clk_pix`` at SS and within 17.0 ps on ``clk_ring``. The insertion delay of
+both clocks at SS, TT and FF, read from R4's final layout, is tabled in the
+Rosella-DLS integration notes (Clocks), since the level above balances its tree
+to it.
 
 Timing plan
 -----------
@@ -439,6 +443,22 @@ ring_*              8 ns        north edge, on clk_ring
 Budgets count from the mean clock arrival at the registers. Every port is driven
 by ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF.
 
+In run R4 (commit 5c46ef5) the block keeps 63.9 ps of setup at SS. The ten
+worst endpoints all lie in the record queue of the stream timing. Each path
+starts at the valid flop of the display input register and crosses 11 or 12
+cells to a slot register of the queue, beside the monitor keep-out, as the
+worst-path record of run R4 (``make worst-paths``) lists. That path reaches zero
+slack at a period of about 778 ps (1.29 GHz) with the uncertainty unchanged.
+The port budgets are fixed in picoseconds, so a shorter period comes off their
+slack in full. At SS the rear outputs keep 123.4 ps, the display inputs
+128.7 ps, the lookahead inputs 183.0 ps and the front outputs 203.3 ps
+(Rosella-DLS integration notes, Port budgets), so near 1.39 GHz the rear
+outputs and the display inputs run out next. A faster clock therefore needs
+the record match taken off the input register's valid first. Hold does not
+depend on the period. It is tightest at FF on ``scan_in`` into the division
+lanes and iteration stage 2, with 3.9 ps in both modes, since the flow's extra
+input hold margin covers ``la_*`` and ``dp_*`` only.
+
 Power
 -----
 
@@ -453,14 +473,18 @@ load standard-cell power, and at least 92% of the flops behind clock gates.
 Floorplan
 ---------
 
-The outline is fixed: a core of 157.626 x 121.500 um (19,152 um2) in a die of
-159.786 x 123.660 um, with 1.08 um between core and die. It comes from the
-frozen RTL's synthesized cells (5,054 um2) and SRAMs, held at 54% starting
-utilization with an aspect of 1.3:1 and rounded to whole sites and row pairs.
-At K = 4 the macros take 5,267 um2 (one 256x32 of 8.36 x 42 um, five 256x64 of
-16.72 x 42 um and one 256x128 of 16.72 x 84 um). In runs R3 and R4 (commit 5c46ef5) the routed cells took
-6,120 um2, which with the SRAMs fills 59.5% of the core, and global routing used
-14.7% of the routing resources with no overflow.
+The outline is fixed. It comes from the frozen RTL's synthesized cells
+(5,054 um2) and SRAMs, held at 54% starting utilization with an aspect of 1.3:1
+and rounded to whole sites and row pairs. At K = 4 the macros take 5,267 um2
+(one 256x32 of 8.36 x 42 um, five 256x64 of 16.72 x 42 um and one 256x128 of
+16.72 x 84 um). The die and core of the signed-off layout, run R4 of commit
+5c46ef5, are:
+
+.. include:: generated/outline.rst
+
+In R4's flow logs the routed cells took 6,120 um2, which with the SRAMs fills
+59.5% of the core, and global routing used 14.7% of the routing resources with
+no overflow. Run R3 gave the same layout, byte for byte.
 
 * The lookahead SRAMs form a row along the north edge in data-flow order, west
   to east: block maximum, dilation, iterations 1 to K. They stand in mirrored
@@ -469,7 +493,10 @@ At K = 4 the macros take 5,267 um2 (one 256x32 of 8.36 x 42 um, five 256x64 of
 * At K = 4 the 256x128 stands at the east end of the row, flush with the north
   and east edges, pins west, with its own channel toward the display logic.
   For K of 5 or more it stands below the east end of the row, 10 um clear of
-  the east edge.
+  the east edge. The SRAMs of run R4 are placed as follows:
+
+  .. include:: generated/macros.rst
+
 * The units' logic fills the band below the row, the display path the area
   below that, with the input registers at the west edge and the output
   registers at the east edge.
@@ -480,4 +507,6 @@ At K = 4 the macros take 5,267 um2 (one 256x32 of 8.36 x 42 um, five 256x64 of
   front_* and rear_* on the east edge, and the ring, clocks, resets and scan on
   the north edge.
 * Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 stripes, and M8
-  and M9 straps fed from the top, with M7 joining them.
+  and M9 straps fed from the top, with M7 joining them. Every layer of run R4's
+  grid, with its widths and pitches, is tabled in the Rosella-DLS integration
+  notes (Power hookup), together with run R4's static IR drop.
