@@ -19,21 +19,26 @@ to 520 pixels with 128 colours (ImageMagick `convert -resize 520x -colors 128`).
 
 ## Status
 
-`rosella_dls` is signed off. Run R4 is one uninterrupted `make signoff
-THREADS=8` in a clean clone of commit 5c46ef5 with an empty build folder: it
+`rosella_dls` is signed off on run R4, one uninterrupted `make signoff
+THREADS=8` in a clean clone of commit 5c46ef5 with an empty build folder. It
 built synthesis to GDS with the ECO stage, ran every own check with its bad
 input, wrote and read back the views, and ended in SIGNOFF PASS (29 checks
 passed, record 24 of 24 included; frozen, antenna, rebuilt, levels and faults
 not applicable), with exit status 0 after 5,054 s (runs/signoff_r4.txt,
-runs/own_checks_r4.txt). Nothing stands in signoff/pending.
+runs/own_checks_r4.txt). Run R4 repeated run R3 exactly, and nothing stands in
+signoff/pending.
 
-Run R4 repeats run R3 exactly: the same synthesized netlist and DEF, byte for
-byte, and every sign-off figure equal, so the record in runs/signoff.csv,
-written by run R3, passes as it stands. Release 1.0 is signed off on run R4's
-build: `signoff run --release` gave SIGNOFF PASS (29 checks passed, record
-24 of 24; runs/release_r4.txt). `make release` does the same
-from a clean build; that whole target has not been run. At 8 threads the flow
-has repeated its layout exactly (run R4 against run R3).
+Release 1.0.1 keeps run R4's layout and corrects the hand-off (see Releases).
+Its release run is `make release THREADS=8` in a clean clone of the release
+commit with an empty build folder and an empty HOME, recorded in runs/ with the
+sha256 of its synthesized netlist and DEF.
+
+## Releases
+
+| release | commit | run | what changed |
+|---|---|---|---|
+| 1.0 | 5c46ef5 | R4, `make signoff`; then `signoff run --release` on its build: SIGNOFF PASS, 29 passed (runs/release_r4.txt) | the first signed-off layout |
+| 1.0.1 | the release commit | R5, `make release` from a clean checkout (runs/release_1.0.1.rst) | layout unchanged (netlist and DEF held to run R4's sha256, runs/layout_r4.sha256); shift-mode constraints leave scan_en free, so that OpenSTA clocks every register (runs/shift_constraints.rst); check-views states unclocked registers and unconstrained endpoints of each mode; reset-pin crossing entry covers both modes; integration notes and plan carry run R4's figures alone, written by `make records` and held by `make check-records`; worst-path records (runs/worst_paths_r4.rst); the stage-3 mutant survivor shown equivalent; runs/signoff.csv written again on run R4's layout for the shift mode's timed endpoints |
 
 ## Targets and results
 
@@ -50,7 +55,7 @@ has repeated its layout exactly (run R4 against run R3).
 | setup slack, SS, functional | at least 0 | +63.9 ps | signoff `slack` |
 | hold slack, SS, TT, FF, both modes | at least 0 | +12.2, +7.7, +3.9 ps | signoff `slack` |
 | clock-pin slew at TT | at most 60 ps | 47.4 ps | signoff `clocks` |
-| port-register skew | within 5% of the period (42.1 ps) | 17.0 ps | signoff `clocks` |
+| port-register skew | within 5% of the period (42.1 ps) | 14.7 ps on clk_pix (17.0 ps on clk_ring, limit 1 ns) | signoff `clocks` |
 | static IR drop | at most 2% per rail | 1.53% | signoff `ir` |
 | DRC, LVS, routing, equivalence, crossings | clean | pass | signoff |
 | idle power | at most 15% of full load | 14.3% (2.37 of 16.61 mW) | `make check-power` |
@@ -62,10 +67,13 @@ has repeated its layout exactly (run R4 against run R3).
 | scan shift through every chain | 16 chains | pass | `make check-scan` |
 | shift timing, enables free, SS and FF | no violation | hold +12.2 ps SS, +3.9 ps FF | `make check-shift-timing` |
 | floorplan, keep-out, pins, chains | as planned | pass | `make check-floorplan` |
-| views read back | every view | pass | `make check-views` |
+| views read back | every view, every register clocked | pass, 0 unclocked registers in both modes | `make check-views` |
 
-Sign-off figures come from the `signoff run` of run R4 (runs/signoff_r4.txt),
-which equal those that run R3 recorded in runs/signoff.csv; the own checks
+Sign-off figures come from the `signoff run` of run R4 (runs/signoff_r4.txt).
+With release 1.0.1's shift-mode constraints, `signoff run --record` on run R4's
+layout at commit af6e93b gave SIGNOFF PASS with the same figures, but for 37,689
+timed endpoints and 11 exceptions (30,346 and 12 before), and wrote
+runs/signoff.csv (runs/signoff_record_r4.txt). The own checks
 come from `make own-checks` on run R4's layout with its extracted parasitics
 (runs/own_checks_r4.txt). Power is
 standard-cell power at TT from the bench's activity on the final netlist, for
@@ -95,7 +103,7 @@ layout and figures.
 | hold buffers after the tree | 5,009 | 1,103 |
 | hold buffers at global route | 266 | 1,038 |
 | Vt swaps in the ECO | -- | 3 |
-| port registers from the mean arrival (sign-off) | 26.4 ps | 17.0 ps |
+| port registers from the mean arrival (sign-off, worst of both clocks) | 26.4 ps | 17.0 ps (clk_ring; 14.7 ps on clk_pix) |
 | clock skew (sign-off) | 107 ps (second pass) | 39.3 ps |
 | setup WNS at SS (sign-off) | +99.3 ps | +63.9 ps |
 | hold WNS at FF (sign-off) | -4.9 ps | +3.9 ps |
@@ -129,7 +137,9 @@ database. Other targets:
 | `make own-checks` | the project's own checks on the final layout, each with its bad input |
 | `make bench-k` | the workload at K = 3, 5 and 6 on copies of the top and bench |
 | `make signoff` | a clean build to GDS with its ECO, the own checks, the views and the whole `signoff run` |
-| `make release` | the same clean build judged by `signoff run --release` |
+| `make release` | the same clean build, with the layout held to run R4's sha256 (`make check-layout`) and the generated figures to the layout (`make check-records`), judged by `signoff run --release` |
+| `make records` | the layout figures of the integration notes in build/records, from build/flow; `make check-records` compares them with doc/generated |
+| `make worst-paths` | the ten worst setup paths at SS and hold paths at FF in both modes, in build/records/worst_paths.rst |
 | `make cases` | regenerates tests/cases from the model |
 
 Stages rerun when the content of their inputs changes, and build/ is a
@@ -161,31 +171,33 @@ floorplan script as numbers: a core of 157.626 x 121.500 um in a die of
 
 ## Open items
 
-- `make release` as one target from a clean build has not been run; the
-  release check ran on run R3's and run R4's builds.
-- The shift-mode views are weaker in OpenSTA than they look: with scan_en and
-  test_mode held at 1, an ICG passes no clock edge there, so reading
-  build/views/rosella_dls_shift.sdc leaves 13,345 endpoints behind clock
-  gates unconstrained (a probe with sta on run R4's views; 3 in functional
-  mode). check-views' shift figures (hold +33.4 ps SS, +11.7 ps FF) cover the
-  free-running registers only, and the view's port budgets name reference
-  registers picked from that set. Sign-off's shift mode and
-  `make check-shift-timing` (enables free, 0 unclocked scan flops) time every
-  register; a level above that times shift in OpenSTA should leave the
-  enables free as the latter does.
-- Hold at FF has 3.9 ps to spare and idle power 0.7 points, both thin: the
-  delay buffers that balance the tree add clock power ahead of the gates.
-- The chain heads now lie inside the die, and three scan inputs needed an RVT
-  buffer at the ECO; the flow's input hold margin does not cover scan_in yet.
+- The flow's extra input hold margin covers `la_*` and `dp_*` but not
+  `scan_in`, so the scan inputs carry the block's worst hold: +3.9 ps at FF
+  from `scan_in[13]` into division lane 1, in both modes
+  (runs/worst_paths_r4.rst), and three scan inputs needed an RVT swap at the
+  ECO.
+- Idle power is 14.3% of full load against the limit of 15%
+  (runs/own_checks_r4.txt), 0.7 points to spare. The delay buffers that
+  balance the gated branches add clock power ahead of the gates.
 - An ECO that adds cells on the routed database stops in detailed routing
-  with DRT-1231 on this layout; only the Vt-swap ECO is in the flow.
+  with DRT-1231 on this layout. Only the Vt-swap ECO is in the flow, so a hold
+  miss that needs a new buffer can't be repaired without routing again.
+- The monitor keep-out, (38.394, 27.675) to (58.394, 47.675) um, is open on
+  M1 to M4 inside the abstract but enclosed by the block's M1 to M4
+  obstructions on every side, and M5 to M9 are obstructed over it. The block
+  reserves no route out of the square, so the monitor's connections to the
+  chip are not provided for, and placing the monitor needs a change of the
+  block's floorplan or abstract.
 - A width change to less than about half the previous width can make a flush
   step meet a lookahead step, which sets the alignment flag and loses rows of
   that frame (doc/plan.rst, Block-row steps).
 - Alignment events that come within about three ring cycles of each other are
   merged by the toggle crossing, so STATUS shows them as one.
-- The mutants check passes at its bars exactly (26 of 30, 14 of 20); the ten
-  survivors have no legal input that shows them at an output
-  (doc/verification.rst).
+- The mutants check passes at its bars exactly (26 of 30, 14 of 20). Of the
+  ten survivors, three are shown unobservable by proof (the stage-3
+  centre-column neighbour among them) and seven by an argument from the RTL
+  that was not simulated (doc/verification.rst).
 - The SRAM figures (timing through the macros, their power and IR share) rest
   on typical-only abstract views and are estimates.
+- `make check-records` compares the generated figures as text, so a tool
+  version that moves a slack or an arrival by 0.1 ps fails it.
