@@ -33,3 +33,9 @@ date_utc,stage,setup_wns_ss_ps,setup_tns_ss_ps,setup_wns_ff_ps,hold_wns_ss_ps,ho
 2026-12-25T18:06,8_eco (run R4),63.9,0,240.7,16.1,4.5,0,0,6120,59.5,42111,27,"make signoff THREADS=8 (run R4, clean clone of commit 5c46ef5)","the same three scan-input buffers swapped to RVT as in run R3; 0 endpoints below 0 ps of hold left"
 2026-12-25T18:07,9_final (run R4),63.9,0,240.7,15.2,-8.3,0,0,6120,59.5,42111,37,"make signoff THREADS=8 (run R4, clean clone of commit 5c46ef5)","flow's extracted report with the flow's 20 ps input hold margin on la_* and dp_*; DEF byte-identical to run R3's"
 2026-12-25T18:32,signoff full (run R4),63.9,0,257.6,12.2,3.9,0,0,6039,59.5,42111,5054,"make signoff THREADS=8 (run R4, clean clone of commit 5c46ef5)","SIGNOFF PASS: 29 passed, record 24 of 24; own checks, views and their bad inputs pass; make exit 0 after 5054 s in all; every figure equal to run R3's"
+2026-12-25T21:35,7_cts (run R5),16.7,0,237.8,3.5,-1.7,,,6044,59.1,41070,256,"make release THREADS=8 (run R5, clean clone of commit d18e5d9)","tree stage (211 s) and 7_cts (45 s) as run R4: 122 delay buffers, 1103 hold buffers"
+2026-12-25T21:40,8_global_route (run R5),17.2,0,236.8,16.8,-3.5,0,,6120,59.5,42111,301,"make release THREADS=8 (run R5, clean clone of commit d18e5d9)","as run R4"
+2026-12-25T22:25,8_routed (run R5),,,,,,0,0,6120,59.5,42111,2669,"make release THREADS=8 (run R5, clean clone of commit d18e5d9)","10475, 1331, 794, 9, 4, 4, 0 violations by pass, as run R4"
+2026-12-25T22:25,8_eco (run R5),63.9,0,240.7,16.1,4.5,0,0,6120,59.5,42111,27,"make release THREADS=8 (run R5, clean clone of commit d18e5d9)","the same three scan-input buffers swapped to RVT as in run R4"
+2026-12-25T22:26,9_final (run R5),63.9,0,240.7,15.2,-8.3,0,0,6120,59.5,42111,37,"make release THREADS=8 (run R5, clean clone of commit d18e5d9)","flow's extracted report with the flow's 20 ps input hold margin on la_* and dp_*; 1_synth.v and 9_final.def equal to run R4's by sha256"
+2026-12-25T22:54,signoff release (run R5),63.9,0,257.6,12.2,3.9,0,0,6039,59.5,42111,5230,"make release THREADS=8 (run R5, clean clone of commit d18e5d9)","SIGNOFF PASS with --release: 29 passed, record 24 of 24; check-layout, own checks, views, check-records and their bad inputs pass; make exit 0 after 5230 s in all"

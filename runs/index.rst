@@ -119,7 +119,20 @@ markers. Area is standard-cell area, the SRAMs (5,267 um2) apart.
      - 6,039
      - 42,111
      - ``signoff_r4.txt``, ``own_checks_r4.txt``, ``release_r4.txt``
+   * - R5
+     - d18e5d9
+     - one clean ``make release``, SIGNOFF PASS (release 1.0.1)
+     - +63.9
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 6,039
+     - 42,111
+     - ``release_1.0.1.rst``, ``release_r5.txt``
 
 The per-stage figures of the flow, with run times and commands, are in
 ``flow_runs.csv``. Run R4 gave the same synthesized netlist and DEF as run R3,
 byte for byte, and the same figures; it is the clean sign-off of record.
+Run R5, the release run of release 1.0.1, gave run R4's netlist and DEF again,
+byte for byte.

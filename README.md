@@ -28,17 +28,21 @@ not applicable), with exit status 0 after 5,054 s (runs/signoff_r4.txt,
 runs/own_checks_r4.txt). Run R4 repeated run R3 exactly, and nothing stands in
 signoff/pending.
 
-Release 1.0.1 keeps run R4's layout and corrects the hand-off (see Releases).
-Its release run is `make release THREADS=8` in a clean clone of the release
-commit with an empty build folder and an empty HOME, recorded in runs/ with the
-sha256 of its synthesized netlist and DEF.
+Release 1.0.1 is signed off on run R5, one `make release THREADS=8` in a clean
+clone of commit d18e5d9 with an empty build folder and an empty HOME. It
+ended in SIGNOFF PASS with the release bars (29 checks passed, record 24 of
+24), with every own check, view read-back and figure check passing and
+failing on its bad input, and with exit status 0 after 5,230 s
+(runs/release_1.0.1.rst, runs/release_r5.txt). Its synthesized netlist and DEF
+are run R4's, byte for byte, by sha256 (runs/layout_r4.sha256), so the layout
+of release 1.0.1 is that of release 1.0.
 
 ## Releases
 
 | release | commit | run | what changed |
 |---|---|---|---|
 | 1.0 | 5c46ef5 | R4, `make signoff`; then `signoff run --release` on its build: SIGNOFF PASS, 29 passed (runs/release_r4.txt) | the first signed-off layout |
-| 1.0.1 | the release commit | R5, `make release` from a clean checkout (runs/release_1.0.1.rst) | layout unchanged (netlist and DEF held to run R4's sha256, runs/layout_r4.sha256); shift-mode constraints leave scan_en free, so that OpenSTA clocks every register (runs/shift_constraints.rst); check-views states unclocked registers and unconstrained endpoints of each mode; reset-pin crossing entry covers both modes; integration notes and plan carry run R4's figures alone, written by `make records` and held by `make check-records`; worst-path records (runs/worst_paths_r4.rst); the stage-3 mutant survivor shown equivalent; runs/signoff.csv written again on run R4's layout for the shift mode's timed endpoints |
+| 1.0.1 | d18e5d9 | R5, `make release` from a clean checkout: SIGNOFF PASS, 29 passed, exit 0 in 5,230 s (runs/release_1.0.1.rst) | layout unchanged (netlist and DEF held to run R4's sha256, runs/layout_r4.sha256); shift-mode constraints leave scan_en free, so that OpenSTA clocks every register (runs/shift_constraints.rst); check-views states unclocked registers and unconstrained endpoints of each mode; reset-pin crossing entry covers both modes; integration notes and plan carry run R4's figures alone, written by `make records` and held by `make check-records`; worst-path records (runs/worst_paths_r4.rst); the stage-3 mutant survivor shown equivalent; runs/signoff.csv written again on run R4's layout for the shift mode's timed endpoints |
 
 ## Targets and results
 
