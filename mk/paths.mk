@@ -15,7 +15,7 @@ PATHS_SESSIONS := func_SS_max func_FF_min shift_FF_min
 
 paths_mode_sdc = $(shell $(PYTHON) -c 'import tomllib; print(" ".join(next(mode["sdc"] for mode in tomllib.load(open("$(PATHS_SDC_ROOT)/signoff/$(TOP).toml", "rb"))["mode"] if mode["name"] == "$(1)")))')
 
-.PHONY: worst-paths
+.PHONY: worst-paths worst-paths-fails
 
 worst-paths: $(PATHS_RECORD)
 
@@ -39,3 +39,17 @@ $(PATHS)/%.tsv: $(PATHS)/inputs.stamp
 
 $(PATHS_RECORD): $(foreach session,$(PATHS_SESSIONS),$(PATHS)/$(session).tsv) scripts/worst_paths.py
 	$(PYTHON) scripts/worst_paths.py --folder $(PATHS) --out $@ --run "$(PATHS_RUN)" $(if $(PATHS_SIGNOFF),--signoff $(PATHS_SIGNOFF))
+
+# Bad input: the shift session with scan_en held at 1 again must stop on
+# the flops behind the clock gates
+
+worst-paths-fails: $(PATHS)/inputs.stamp
+	@mkdir -p $(PATHS)/fails
+	@echo 'set_case_analysis 1 [get_ports scan_en]' > $(PATHS)/fails/held_scan_en.sdc
+	@if PATHS_MODE=shift PATHS_CORNER=FF PATHS_DELAY=min PATHS_COUNT=$(PATHS_COUNT) \
+		PATHS_ODB=$(PATHS_ODB) PATHS_SPEF=$(PATHS_SPEF) PATHS_SDC_ROOT=$(PATHS_SDC_ROOT) \
+		PATHS_SDC="$(call paths_mode_sdc,shift) $(abspath $(PATHS)/fails/held_scan_en.sdc)" PATHS_TSV=$(PATHS)/fails/shift_FF_min.tsv \
+		THREADS=$(PATHS_THREADS) FLOW_SCRIPTS=flow openroad -no_init -exit scripts/worst_paths.tcl > $(PATHS)/fails/shift_FF_min.log 2>&1; then \
+		echo "worst paths: passed a shift mode with scan_en held at 1"; exit 1; fi
+	@grep -E "^worst paths: [0-9]+ flops see no rising clock edge" $(PATHS)/fails/shift_FF_min.log
+	@echo "worst paths: fails on a shift mode with scan_en held at 1, as it must"

@@ -72,5 +72,7 @@ Not run
 -------
 
 CI (``.ci/run``) ran on a clean clone of commit d18e5d9 with an empty HOME
-and passed. ``make worst-paths`` is not part of the release target, so its
-record is that of run R4's build. The open items of the README stand.
+and passed. ``make worst-paths`` is not part of the release target. Run
+afterwards on R5's final database and SPEF, it gave the three tables of
+``worst_paths_r4.rst`` unchanged, and ``make worst-paths-fails`` stopped on
+6,892 flops without a rising edge when ``scan_en`` was held at 1 again. The open items of the README stand.
