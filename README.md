@@ -59,7 +59,7 @@ of release 1.0.1 is that of release 1.0.
 | setup slack, SS, functional | at least 0 | +63.9 ps | signoff `slack` |
 | hold slack, SS, TT, FF, both modes | at least 0 | +12.2, +7.7, +3.9 ps | signoff `slack` |
 | clock-pin slew at TT | at most 60 ps | 47.4 ps | signoff `clocks` |
-| port-register skew | within 5% of the period (42.1 ps) | 14.7 ps on clk_pix (17.0 ps on clk_ring, limit 1 ns) | signoff `clocks` |
+| port-register skew | within 5% of the period (42.1 ps) | 14.7 ps on clk_pix (17.0 ps on clk_ring, limit 1 ns; 26.3 ps in shift mode, limit 500 ps) | signoff `clocks` |
 | static IR drop | at most 2% per rail | 1.53% | signoff `ir` |
 | DRC, LVS, routing, equivalence, crossings | clean | pass | signoff |
 | idle power | at most 15% of full load | 14.3% (2.37 of 16.61 mW) | `make check-power` |
@@ -79,7 +79,8 @@ layout at commit af6e93b gave SIGNOFF PASS with the same figures, but for 37,689
 timed endpoints and 11 exceptions (30,346 and 12 before), and wrote
 runs/signoff.csv (runs/signoff_record_r4.txt). The own checks
 come from `make own-checks` on run R4's layout with its extracted parasitics
-(runs/own_checks_r4.txt). Power is
+(runs/own_checks_r4.txt). Run R5, the release run of release 1.0.1, gave the
+same sign-off and own-check figures on the same layout (runs/release_1.0.1.rst). Power is
 standard-cell power at TT from the bench's activity on the final netlist, for
 256 x 128 frames at K = 4 (runs/power_r3.rst; run R4 measured the same
 figures). Every figure that touches an
