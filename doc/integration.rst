@@ -194,7 +194,7 @@ VDD     2%                      1.20% (8.4 mV)
 VSS     2%                      1.53% (10.7 mV)
 ======  ======================  ==============================
 
-The drops are those of run R4's sign-off report, computed at TT (0.7 V) with
+The drops are those of run R4's sign-off report, relative to a 0.7 V supply, with
 the workload's power of 27.3 mW, of which 13.1 mW is SRAM power from the
 abstract models and the specification's estimates per macro, so both figures
 are estimates. The bump positions and points above are those of the sign-off
