@@ -156,6 +156,7 @@ $(FLOW)/9_final.gds: $(FLOW)/9_final.odb flow/gds.sh
 # the views and every check of the signoff command. All run even if one
 # fails, and any failure fails the target.
 -include mk/checks.mk
+-include mk/power_groups.mk
 
 # Every own check runs on the final layout with its bad input
 own-checks:
@@ -207,8 +208,11 @@ check-layout-fails:
 check-flow: $(FLOW)/6_placed.odb
 	$(call run_stage,$(OPENROAD) flow/check.tcl,check_flow)
 
+# The wire check reads the final database. Once the flow has set up its
+# final stage that database must be there, while CI, which stops after
+# placement, is told that the check did not run.
 check-floorplan: $(FLOW)/6_placed.odb
-	$(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_ROUTED_ODB=$(or $(CHECK_ROUTED_ODB),$(if $(wildcard $(FLOW)/9_final.stamp),$(FLOW)/9_final.odb)) $(OPENROAD) scripts/check_floorplan.tcl
 
 # The flow check must fail on constraints that name a missing register
 check-flow-fails: $(FLOW)/6_placed.odb
@@ -219,7 +223,8 @@ check-flow-fails: $(FLOW)/6_placed.odb
 	@echo "check_flow fails a constraint that matches nothing, as it must"
 
 # The floorplan check must fail on a layout whose block-maximum SRAM
-# turns its pins to the west edge
+# turns its pins to the west edge, and on an M2 wire across the monitor
+# path
 check-floorplan-fails: $(FLOW)/6_placed.odb
 	@printf '%s\n' \
 		'read_db $(FLOW)/6_placed.odb' \
@@ -232,6 +237,27 @@ check-floorplan-fails: $(FLOW)/6_placed.odb
 		echo "check_floorplan passed a flipped SRAM"; exit 1; fi
 	@grep "FAIL macro_orientation" $(FLOW)/check_floorplan_bad.log || { tail -20 $(FLOW)/check_floorplan_bad.log; exit 1; }
 	@echo "check_floorplan fails a flipped SRAM, as it must"
+	@printf '%s\n' \
+		'read_db $(FLOW)/6_placed.odb' \
+		'set block [ord::get_db_block]' \
+		'foreach obstruction [$$block getObstructions] {' \
+		'    set box [$$obstruction getBBox]' \
+		'    if {[$$box yMin] == 0 && [[$$box getTechLayer] getName] eq "M2"} { set path $$box }' \
+		'}' \
+		'foreach net [$$block getNets] { if {[$$net getSigType] eq "SIGNAL"} break }' \
+		'set y [expr {([$$path yMin] + [$$path yMax]) / 2}]' \
+		'set encoder [odb::dbWireEncoder]' \
+		'$$encoder begin [odb::dbWire_create $$net]' \
+		'$$encoder newPath [[ord::get_db_tech] findLayer M2] ROUTED' \
+		'$$encoder addPoint [expr {[$$path xMin] - 1000}] $$y' \
+		'$$encoder addPoint [expr {[$$path xMax] + 1000}] $$y' \
+		'$$encoder end' \
+		'write_db $(FLOW)/bad_path_wire.odb' > $(FLOW)/bad_path_wire.tcl
+	@$(OPENROAD) $(FLOW)/bad_path_wire.tcl > $(FLOW)/bad_path_wire.log 2>&1
+	@if CHECK_ROUTED_ODB=$(FLOW)/bad_path_wire.odb $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW)/check_floorplan_wire.log 2>&1; then \
+		echo "check_floorplan passed a wire across the monitor path"; exit 1; fi
+	@grep -A1 "FAIL monitor_path_wires" $(FLOW)/check_floorplan_wire.log || { tail -20 $(FLOW)/check_floorplan_wire.log; exit 1; }
+	@echo "check_floorplan fails a wire across the monitor path, as it must"
 
 report: $(FLOW)/6_placed.odb
 	$(call run_stage,$(OPENROAD) flow/report.tcl,report)

@@ -158,3 +158,55 @@ Second review
        takes the oldest record aged ``LEAD-4 .. LEAD+16`` and drops it and all
        older ones, so the next frame after a drop takes its own record.
      - ``misaligned`` (one dropped display frame, then recovery).
+
+Monitor access review
+---------------------
+
+The revised floorplan, with the path from the monitor keep-out to the south
+edge and the monitor's supply from the block's M5 stripes, was reviewed in the
+same way against the requirements, on a floorplanned and gridded database of
+the revised flow and on run R4's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The abstract script expects one box of obstructions on M1 to M4 and
+       stops on the revised floorplan. Relaxed, the opened abstract still
+       writes M1 to M4 over the die less the keep-out, and its rectangle
+       (0, 0) to (159.786, 27.675) um covers the whole path, so a chip router
+       finds M1 to M3 blocked from the keep-out to the edge.
+     - high
+     - The views find the keep-out and the path by query and open M1 to M3
+       over the path, with M4 kept blocked there. The drawn-shape check
+       covers the path's layers and cuts too.
+     - ``make views check-views``, which states the path open from the
+       keep-out to the die edge, and ``make check-views-fails`` with an
+       abstract whose path is closed on M3.
+   * - M2
+     - The abstract's M5 obstruction covers the whole die, so the planned
+       supply pins over the keep-out (for example VDD at x 50.112 to
+       50.232 um) lie inside a block obstruction that belongs to no net, and
+       a chip V4 landing on them reads as a short.
+     - high
+     - The M5 obstruction is cut exactly around the eight stripe segments
+       over the keep-out, and V4 is open under them.
+     - ``make check-views``, which fails when an M5 supply pin over the
+       keep-out overlaps an M5 obstruction.
+   * - M3
+     - The plan set no limit on the monitor's supply. At 1 mA per rail from
+       one stripe tapped halfway between M6 straps with a two-cut V4, the
+       monitor adds about 18 mV per rail (2.6% of 0.7 V), over the 2% limit,
+       and no sign-off analysis includes the monitor.
+     - medium
+     - The plan and the integration notes limit the monitor to 1 mA a rail,
+       taken from all four stripes of each net at the M6 crossings with at
+       least two V4 cuts a landing (about 4.5 mV).
+     - A resistance calculation of the grid from M5 to M9 with the kit's
+       sheet and via resistances. No IR run with the monitor's load was made.

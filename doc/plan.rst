@@ -502,7 +502,8 @@ no overflow. Run R3 gave the same layout, byte for byte.
   registers at the east edge.
 * The monitor keep-out, 20 x 20 um, is centred near (0.3 W, 0.3 H). It has a
   placement blockage and obstructions on M1 to M4. Its edges lie mid-row, so
-  the rows are cut there and every piece has a tap at both ends.
+  the rows are cut there and every piece has a tap at both ends. A path below
+  it leads the monitor's signals to the south edge (Monitor access).
 * Pins: la_* on the upper half and dp_* on the lower half of the west edge,
   front_* and rear_* on the east edge, and the ring, clocks, resets and scan on
   the north edge.
@@ -510,3 +511,49 @@ no overflow. Run R3 gave the same layout, byte for byte.
   and M9 straps fed from the top, with M7 joining them. Every layer of run R4's
   grid, with its widths and pitches, is tabled in the Rosella-DLS integration
   notes (Power hookup), together with run R4's static IR drop.
+
+Monitor access
+~~~~~~~~~~~~~~
+
+The chip places its process and thermal monitor in the keep-out and must reach
+it with signals and supply. The block gives it one path for signals to the die
+edge and takes the supply from its own grid over the keep-out.
+
+* The path runs from the keep-out's lower edge straight down to the south edge
+  of the die, the nearest edge (27.7 um) and one that carries no pins. It is 40
+  sites (2.16 um) wide, centred under the keep-out, and lies between the M5
+  stripe pairs at x = 44.5 and x = 49.9 um, so no supply via stack stands in
+  it. In the layout it is (47.304, 0) to (49.464, 27.675) um.
+* The path reserves M1 to M3. The monitor's signals run on M3, which is
+  vertical and parallel to the path, and M1 and M2 are left for short jogs.
+  M3 has a pitch of 36 nm, which gives 59 tracks clear of the path's edges.
+  We plan for 16 signals (a clock, a reset, enables, a start and a result
+  word), each with a free track beside it to halve the coupling, which takes
+  32 tracks and leaves 27 in reserve.
+* The block keeps cells and M1 to M3 out of the path: a placement blockage,
+  rows cut at its edges with a tap at each end, and routing obstructions from
+  the die edge to the keep-out. The block crosses the path on M4 and above.
+  The rails of the cut rows end at the path's edges and are fed by the M5
+  stripes on both sides, 2.5 um to the west and 0.5 um to the east.
+* The monitor's supply comes from the block's grid. Eight M5 stripes cross the
+  keep-out (four VDD, four VSS, 0.12 um wide, at 5.4 um pitch), each joined
+  to the M6 straps above it every 5.4 um. The abstract shows their segments
+  over the keep-out as VDD and VSS pin shapes on M5, with V4 open below them,
+  so the chip's monitor rails on M4 join them with V4 vias. The rest of M5
+  over the keep-out stays obstructed, since the block's own M5 wires cross
+  it.
+* The monitor may draw at most 1 mA from each rail, taken from all four
+  stripes of the net at the M6 crossings with at least two V4 cuts a landing.
+  From the kit's sheet and via resistances that adds about 4.5 mV (0.64% of
+  0.7 V) to the block's own drop near the keep-out, which is about 3 mV. One
+  stripe tapped halfway between straps would add about 18 mV (2.6%), over
+  the specification's 2% per rail, so the limit and the landings are part of
+  the hand-off.
+* Cost: the path takes 2.16 x 26.6 um of rows (57 um2, 0.3% of the core) and
+  60 of the 4,379 M3 tracks across the core in the band below the keep-out
+  (1.4%). Wires that cross the band east to west lose M2 there and use M4 (577
+  tracks over its height) and M6. The display path's worst setup paths of run
+  R4 run from the display input registers to the record queue just above the
+  keep-out (y = 48 to 51 um), north of the path, so the path leaves their
+  routes alone. We judge the change at global route against run R4 by worst
+  setup slack and congestion.

@@ -139,19 +139,42 @@ set keepout [list $keepout_x $keepout_y [expr {$keepout_x + $keepout_size}] [exp
 puts [format "Monitor keep-out: (%.3f %.3f) to (%.3f %.3f)" {*}$keepout]
 create_blockage -region $keepout
 set dbu [$block getDbUnitsPerMicron]
+set tech [ord::get_db_tech]
 set keepout_dbu [lmap value $keepout { expr {round($value * $dbu)} }]
 foreach layer {M1 M2 M3 M4} {
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$keepout_dbu
+    odb::dbObstruction_create $block [$tech findLayer $layer] {*}$keepout_dbu
+}
+
+# MONITOR PATH
+# The monitor's signals leave the keep-out southwards to the die edge
+# on M3, in a path of 40 sites (60 M3 tracks) under the keep-out's
+# centre. The block keeps cells and M1 to M3 out of it and crosses it on
+# M4 and above. It lies between two pairs of M5 stripes, so no supply
+# via stack stands in it.
+set path_width [expr {40 * $site_width}]
+set path_x [expr {$core_left + $site_width * round(($keepout_x + $keepout_size / 2 - $path_width / 2 - $core_left) / $site_width)}]
+set path [list $path_x 0.0 [expr {$path_x + $path_width}] $keepout_y]
+puts [format "Monitor path: (%.3f %.3f) to (%.3f %.3f)" {*}$path]
+create_blockage -region [list $path_x $core_bottom [expr {$path_x + $path_width}] $keepout_y]
+set path_dbu [lmap value $path { expr {round($value * $dbu)} }]
+foreach layer {M1 M2 M3} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] {*}$path_dbu
 }
 
 # ROWS AND TAPS
 # The placer's row cutting sees macros only, so the rows are cut at the
-# keep-out's edges here. Rows keep 2 um from every SRAM, and each piece
-# gets a tap at both ends.
-lassign $keepout_dbu left bottom right top
+# edges of the keep-out and the path here. Rows keep 2 um from every
+# SRAM, and each piece gets a tap at both ends.
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] <= $bottom || [$box yMin] >= $top} continue
+    set cuts {}
+    foreach area [list $keepout_dbu $path_dbu] {
+        lassign $area left bottom right top
+        if {[$box yMax] > $bottom && [$box yMin] < $top} { lappend cuts [list $left $right] }
+    }
+    if {![llength $cuts]} continue
+    set left [tcl::mathfunc::min {*}[lmap cut $cuts { lindex $cut 0 }]]
+    set right [tcl::mathfunc::max {*}[lmap cut $cuts { lindex $cut 1 }]]
     set site [$row getSite]
     set pitch [$site getWidth]
     set sites [$row getSiteCount]

@@ -54,9 +54,10 @@ $(VIEW).spef: $(VIEWS_WORK)/final.odb scripts/views_extract.tcl flow/setup.tcl
 
 # ABSTRACT AND NETLIST
 # The tool blocks every layer over the whole block. M1 to M4 are opened
-# again over the keep-out, which they leave to the level above for the
-# monitor. A second abstract, without bloat or the keep-out's own
-# obstructions, must show no drawn shape inside it.
+# again over the keep-out and M1 to M3 over the monitor path, which they
+# leave to the level above for the monitor, and the VDD and VSS stripes
+# over the keep-out become M5 pin shapes. A second abstract, without
+# bloat or those obstructions, must show no drawn shape in either area.
 VIEWS_KEEPOUT := $(VIEWS_WORK)/keepout.txt
 
 $(VIEW).lef $(VIEW).v $(VIEWS_KEEPOUT) &: $(VIEWS_WORK)/final.odb scripts/views_abstract.tcl scripts/views_keepout.py flow/setup.tcl
@@ -147,6 +148,10 @@ check-views-fails: $(VIEW_FILES) $(VIEWS_WORK)/parent.v $(VIEWS_KEEPOUT)
 	$(call views_expect_fail,$(call check_views_lef,$(VIEWS_FAILS)/full_die_m2.lef,$(VIEWS_WORK)/parent.v),$(VIEWS_FAILS)/full_die_m2.log,^check_views: lef FAIL M2 obstruction .* covers the keep-out,a LEF with M2 blocked over the whole die)
 	@$(PYTHON) scripts/views_keepout.py drop $(VIEW).lef M3 $(VIEWS_FAILS)/open_m3.lef
 	$(call views_expect_fail,$(call check_views_lef,$(VIEWS_FAILS)/open_m3.lef,$(VIEWS_WORK)/parent.v),$(VIEWS_FAILS)/open_m3.log,^check_views: lef FAIL M3 leaves .* open outside the keep-out,a LEF without its M3 obstruction)
+	@$(PYTHON) scripts/views_keepout.py block $(VIEW).lef $(VIEWS_KEEPOUT) path M3 $(VIEWS_FAILS)/blocked_path.lef
+	$(call views_expect_fail,$(call check_views_lef,$(VIEWS_FAILS)/blocked_path.lef,$(VIEWS_WORK)/parent.v),$(VIEWS_FAILS)/blocked_path.log,^check_views: lef FAIL M3 obstruction .* covers the path,a LEF with M3 blocked over the monitor path)
+	@$(PYTHON) scripts/views_keepout.py full-die $(VIEW).lef M5 $(VIEWS_FAILS)/full_die_m5.lef
+	$(call views_expect_fail,$(call check_views_lef,$(VIEWS_FAILS)/full_die_m5.lef,$(VIEWS_WORK)/parent.v),$(VIEWS_FAILS)/full_die_m5.log,^check_views: lef FAIL M5 obstruction .* covers pin VDD,a LEF with M5 blocked over the supply pins)
 	@$(PYTHON) scripts/views_bad_input.py drop-pin $(VIEW)_ss.lib $(VIEWS_FAILS)/missing_pin.lib dp_valid
 	$(call views_expect_fail,$(call check_views_liberty,ss,$(VIEWS_FAILS)/missing_pin.lib,$(VIEWS_WORK)/parent.v),$(VIEWS_FAILS)/liberty.log,^check_views: liberty ss FAIL 1 ports of the netlist have no pin,a Liberty model without dp_valid)
 	@$(PYTHON) scripts/views_bad_input.py rename-cell $(VIEW).v $(VIEWS_FAILS)/unknown_cell.v UNKNOWN_CELL

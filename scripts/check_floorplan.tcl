@@ -1,4 +1,4 @@
-set flow_dir build/flow
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set placed [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$flow_dir/6_placed.odb"}]
 read_db $placed
 set block [ord::get_db_block]
@@ -58,16 +58,17 @@ verdict outline $problems [format "%.3f x %.3f um, %.3f:1" $core_width $core_hei
 
 # KEEP-OUT
 # One 20 x 20 um box in the lower-left quadrant, blocked for cells and
-# for M1 to M4, with no row, cell or wire inside
+# for M1 to M4, with no row, cell or wire inside. It is the one
+# obstruction on M4.
 set problems {}
 set boxes {}
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
     dict lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [[$box getTechLayer] getName]
 }
-set keepouts [dict keys $boxes]
+set keepouts [dict keys [dict filter $boxes script {box layers} { expr {"M4" in $layers} }]]
 if {[llength $keepouts] != 1} {
-    lappend problems "[llength $keepouts] routing keep-outs, one expected"
+    lappend problems "[llength $keepouts] routing keep-outs on M4, one expected"
 } else {
     set keepout [lindex $keepouts 0]
     lassign $keepout left bottom right top
@@ -116,6 +117,267 @@ if {[llength $keepouts] != 1} {
     }
 }
 verdict keepout $problems [expr {[llength $keepouts] == 1 ? [format "(%.2f %.2f) to (%.2f %.2f)" {*}[lmap value $keepout { um $value }]] : ""}]
+
+# MONITOR PATH
+# The box blocked on M1 to M3 under the keep-out leads the monitor's
+# signals to the die's south edge. It holds no cell, row, supply shape
+# or via of the block on M1 to M3, and the grid crosses it from M5 up.
+proc overlaps {x0 y0 x1 y1 area} {
+    lassign $area left bottom right top
+    expr {$x0 < $right && $x1 > $left && $y0 < $top && $y1 > $bottom}
+}
+
+proc area_text {area} {
+    format "(%.3f %.3f) to (%.3f %.3f) um" {*}[lmap value $area { um $value }]
+}
+
+# Via shapes by layer, placed at (x, y)
+proc via_shapes {via x y} {
+    set name [$via getName]
+    if {![info exists ::via_boxes($name)]} {
+        set ::via_boxes($name) [lmap box [$via getBoxes] {
+            list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }]
+    }
+    lmap shape $::via_boxes($name) {
+        lassign $shape layer x0 y0 x1 y1
+        list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+    }
+}
+
+set path_layers {M1 M2 M3}
+set path_cuts {V1 V2 V3}
+set path_width_min 2.16
+set problems {}
+set path {}
+if {[llength $keepouts] != 1} {
+    lappend problems "no single keep-out for the path to start from"
+} else {
+    set paths {}
+    dict for {box layers} $boxes {
+        if {$box eq $keepout} continue
+        lassign $box x0 y0 x1 y1
+        if {$x0 < $right && $x1 > $left && $y1 <= $bottom} {
+            lappend paths $box
+        } else {
+            lappend problems "obstruction [area_text $box] on [join [lsort $layers] {, }] is neither the keep-out nor the path"
+        }
+    }
+    if {[llength $paths] != 1} {
+        set problems [linsert $problems 0 "[llength $paths] obstructions below the keep-out, one path expected"]
+    } else {
+        set path [lindex $paths 0]
+        lassign $path path_left path_bottom path_right path_top
+        foreach layer $path_layers {
+            if {$layer ni [dict get $boxes $path]} { lappend problems "no $layer obstruction over the path" }
+        }
+        if {$path_bottom != [$die yMin]} {
+            lappend problems [format "path ends at y = %.3f um, short of the die's south edge" [um $path_bottom]]
+        }
+        if {$path_top != $bottom} {
+            lappend problems [format "path top at y = %.3f um misses the keep-out's lower edge at %.3f um" [um $path_top] [um $bottom]]
+        }
+        if {[um [expr {$path_right - $path_left}]] < $path_width_min - 0.0005} {
+            lappend problems [format "path is %.3f um wide, less than %.2f um" [um [expr {$path_right - $path_left}]] $path_width_min]
+        }
+        if {$path_left < $left || $path_right > $right} {
+            lappend problems [format "path spans x = %.3f to %.3f um, outside the keep-out's %.3f to %.3f um" \
+                [um $path_left] [um $path_right] [um $left] [um $right]]
+        }
+
+        # Placement blockage over the core part
+        set core_part [list $path_left [expr {max($path_bottom, [$core yMin])}] $path_right [expr {min($path_top, [$core yMax])}]]
+        set covered 0
+        foreach blockage [$block getBlockages] {
+            set box [$blockage getBBox]
+            if {![$blockage isSoft] && [$box xMin] <= [lindex $core_part 0] && [$box yMin] <= [lindex $core_part 1] \
+                    && [$box xMax] >= [lindex $core_part 2] && [$box yMax] >= [lindex $core_part 3]} {
+                set covered 1
+            }
+        }
+        if {!$covered} { lappend problems "no placement blockage over the path's core part [area_text $core_part]" }
+
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[overlaps [$box xMin] [$box yMin] [$box xMax] [$box yMax] $path]} { lappend problems "row [$row getName] crosses the path" }
+        }
+        foreach inst [$block getInsts] {
+            set box [$inst getBBox]
+            if {[overlaps [$box xMin] [$box yMin] [$box xMax] [$box yMax] $path]} { lappend problems "[$inst getName] lies in the path" }
+        }
+
+        # Supply shapes and vias
+        foreach net [$block getNets] {
+            foreach swire [$net getSWires] {
+                foreach shape [$swire getWires] {
+                    if {![overlaps [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $path]} continue
+                    if {![$shape isVia]} {
+                        set layer [[$shape getTechLayer] getName]
+                        if {$layer in $path_layers} {
+                            lappend problems "[$net getName] has $layer grid [area_text [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]] in the path"
+                        }
+                        continue
+                    }
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} { set via [$shape getBlockVia] }
+                    set layers {}
+                    foreach box [via_shapes $via {*}[$shape getViaXY]] {
+                        set layer [lindex $box 0]
+                        if {$layer in [concat $path_layers $path_cuts] && [overlaps {*}[lrange $box 1 4] $path]} { lappend layers $layer }
+                    }
+                    if {[llength $layers]} {
+                        lappend problems "[$net getName] has a via [$via getName] on [join [lsort -unique $layers] {, }] at [um [lindex [$shape getViaXY] 0]], [um [lindex [$shape getViaXY] 1]] um in the path"
+                    }
+                }
+            }
+        }
+    }
+}
+verdict monitor_path $problems [expr {[llength $path] ? [format "%s, %.3f um wide, open on %s for the monitor" \
+    [area_text $path] [um [expr {[lindex $path 2] - [lindex $path 0]}]] [join $path_layers {, }]] : ""}]
+
+# MONITOR PATH WIRES
+# Each routed segment is taken at its layer's wider width, or its rule's,
+# extended at both ends by half that width or by its own extension where
+# larger. The decoder gives a patch (RECT) no offsets, so they are read
+# from the wire's own entries, and only for a patch within 1 um of an
+# area of interest.
+proc wire_shapes {wire areas} {
+    if {![info exists ::opcodes]} {
+        foreach name {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE} {
+            dict set ::opcodes [set odb::dbWireDecoder_$name] $name
+        }
+        set ::decoder [odb::dbWireDecoder]
+    }
+    set decoder $::decoder
+    $decoder begin $wire
+    set shapes {}
+    set last {}
+    set patches {}
+    set patch 0
+    while {1} {
+        set opcode [dict get $::opcodes [$decoder next]]
+        switch $opcode {
+            PATH - JUNCTION - SHORT - VWIRE {
+                set layer [$decoder getLayer]
+                set half [expr {max([$layer getWidth], [$layer getWrongWayWidth]) / 2}]
+                set last {}
+            }
+            RULE { set half [expr {[[$decoder getRule] getWidth] / 2}] }
+            POINT - POINT_EXT {
+                set pad $half
+                if {$opcode eq "POINT"} {
+                    lassign [$decoder getPoint] x y
+                } else {
+                    lassign [$decoder getPoint_ext] x y extension
+                    set pad [expr {max($half, $extension)}]
+                }
+                if {[llength $last]} {
+                    lassign $last x0 y0
+                    lappend shapes [list [$layer getName] [expr {min($x0, $x) - $pad}] [expr {min($y0, $y) - $pad}] \
+                        [expr {max($x0, $x) + $pad}] [expr {max($y0, $y) + $pad}]]
+                }
+                set last [list $x $y]
+            }
+            VIA - TECH_VIA {
+                set via [if {$opcode eq "VIA"} { $decoder getVia } else { $decoder getTechVia }]
+                lappend shapes {*}[via_shapes $via {*}$last]
+                set layer [$decoder getLayer]
+                set half [expr {max([$layer getWidth], [$layer getWrongWayWidth]) / 2}]
+            }
+            RECT {
+                lassign $last x y
+                set near 0
+                foreach area $areas {
+                    lassign $area left bottom right top
+                    if {[overlaps $x $y $x $y [list [expr {$left - 1000}] [expr {$bottom - 1000}] [expr {$right + 1000}] [expr {$top + 1000}]]]} { set near 1 }
+                }
+                if {$near} {
+                    if {![llength $patches]} {
+                        for {set index 0} {$index < [$wire length]} {incr index} {
+                            if {([$wire getOpcode $index] & 0x1f) == 14} {  ;# the wire's own RECT code
+                                lappend patches [lmap offset {0 1 2 3} { $wire getData [expr {$index + $offset}] }]
+                            }
+                        }
+                    }
+                    lassign [lindex $patches $patch] x0 y0 x1 y1
+                    lappend shapes [list [$layer getName] [expr {$x + min($x0, $x1)}] [expr {$y + min($y0, $y1)}] \
+                        [expr {$x + max($x0, $x1)}] [expr {$y + max($y0, $y1)}]]
+                }
+                incr patch
+            }
+            END_DECODE { break }
+        }
+    }
+    return $shapes
+}
+
+# Signal routing is read from the final database, which CI does not
+# build, so without one the check reports that it did not run. A
+# database named in CHECK_ROUTED_ODB must exist and hold routing.
+set routed_given [expr {[info exists ::env(CHECK_ROUTED_ODB)] && $::env(CHECK_ROUTED_ODB) ne ""}]
+set routed [expr {$routed_given ? $::env(CHECK_ROUTED_ODB) : "$flow_dir/9_final.odb"}]
+set wires_checked 0
+set problems {}
+if {!$routed_given && ![file exists $routed]} {
+    puts "NOT RUN monitor_path_wires: the wire check did not run, since $routed is missing"
+} elseif {![file exists $routed]} {
+    verdict monitor_path_wires [list "the routed database $routed is missing"]
+} elseif {![llength $path]} {
+    verdict monitor_path_wires [list "no monitor path to check in $routed"]
+} else {
+    if {[file normalize $routed] eq [file normalize $placed]} {
+        set routed_block $block
+    } else {
+        set routed_db [odb::dbDatabase_create]
+        odb::read_db $routed_db $routed
+        set routed_block [[$routed_db getChip] getBlock]
+    }
+    set routed_die [$routed_block getDieArea]
+    if {[list [$routed_die xMin] [$routed_die yMin] [$routed_die xMax] [$routed_die yMax]] ne [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]} {
+        lappend problems "$routed has another die than $placed"
+    }
+    set blocked {}
+    foreach obstruction [$routed_block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $path} { lappend blocked [[$box getTechLayer] getName] }
+    }
+    foreach layer $path_layers {
+        if {$layer ni $blocked} { lappend problems "$routed has no $layer obstruction over the path" }
+    }
+    set cells {}
+    foreach inst [$routed_block getInsts] {
+        set box [$inst getBBox]
+        if {[overlaps [$box xMin] [$box yMin] [$box xMax] [$box yMax] $path]} { lappend cells [$inst getName] }
+    }
+    if {[llength $cells]} { lappend problems "[llength $cells] cells of $routed lie in the path ([join [lrange $cells 0 2] {, }], ...)" }
+
+    set areas [list path $path [concat $path_layers $path_cuts] keep-out $keepout {M1 M2 M3 M4 V1 V2 V3 V4}]
+    set routed_nets 0
+    set hits {path 0 keep-out 0}
+    set examples {}
+    foreach net [$routed_block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        incr routed_nets
+        foreach shape [wire_shapes $wire [list $path $keepout]] {
+            lassign $shape layer x0 y0 x1 y1
+            foreach {name area layers} $areas {
+                if {$layer in $layers && [overlaps $x0 $y0 $x1 $y1 $area]} {
+                    dict incr hits $name
+                    if {[llength $examples] < 8} { lappend examples "[$net getName] has $layer [area_text [lrange $shape 1 4]] in the $name" }
+                }
+            }
+        }
+    }
+    if {!$routed_nets} { lappend problems "$routed holds no routed net" }
+    if {[dict get $hits path] || [dict get $hits keep-out]} {
+        set problems [concat [list [format "%d routed shapes on M1 to M3 in the path and %d on M1 to M4 in the keep-out (%s)" \
+            [dict get $hits path] [dict get $hits keep-out] $routed]] $problems $examples]
+    }
+    verdict monitor_path_wires $problems "($routed_nets routed nets in $routed, none on M1 to M3 in the path or on M1 to M4 in the keep-out)"
+    set wires_checked 1
+}
 
 # PINS
 # West: lookahead stream in the upper half, display stream in the lower.
@@ -340,5 +602,5 @@ if {[lsearch -exact $lengths 0] >= 0} { lappend problems "chains are not stitche
 if {$seen != $scan_flops} { lappend problems "the chains hold $seen of $scan_flops scan flops" }
 verdict scan_chains $problems "(lengths $lengths)"
 
-puts "check_floorplan: [expr {$failures ? "$failures checks failed" : "all passed"}] on $placed"
+puts "check_floorplan: [expr {$failures ? "$failures checks failed" : "all passed"}] on $placed[expr {$wires_checked ? "" : " (the wire check did not run)"}]"
 exit [expr {$failures > 0}]
