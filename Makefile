@@ -81,7 +81,7 @@ $(FLOW)/4_grid.odb: $(FLOW)/3_scan.odb $(FLOW)/4_grid.stamp
 	$(call run_stage,$(OPENROAD) flow/grid.tcl,4_grid)
 
 $(FLOW)/5_global.stamp: FORCE
-	@$(STAMP) $@ $(SETUP) flow/stitch.tcl flow/place.tcl $(SDC_FILES) -- $(FLOW_SDC)
+	@$(STAMP) $@ $(SETUP) flow/stitch.tcl flow/place.tcl flow/spares.tcl $(SDC_FILES) -- $(FLOW_SDC)
 
 $(FLOW)/5_global.odb: $(FLOW)/4_grid.odb $(FLOW)/5_global.stamp
 	$(call run_stage,$(OPENROAD) flow/place.tcl,5_global)

@@ -12,9 +12,23 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_en test_mode}] 
 set_false_path -hold -from [get_ports {scan_en test_mode}] -to [get_clocks clk_ring]
 
 # INPUT HOLD MARGIN
-# The flow asks 20 ps more hold of the stream inputs than sign-off does.
-# In run R2 detailed routing took about 10 ps from those paths and the
-# flow's extracted timing read 3.6 ps better than sign-off's, which left
-# seven dp_data paths 4.9 ps short at FF.
+# The flow asks 20 ps more hold of every input that reaches a register
+# than sign-off does. In run R2 detailed routing took about 10 ps from
+# the stream inputs' paths and the flow's extracted timing read 3.6 ps
+# better than sign-off's, which left seven dp_data paths 4.9 ps short at
+# FF. In run R4 the scan inputs, which had no margin, kept the block's
+# worst hold (+3.9 ps at FF in both modes).
 if {![info exists ::input_hold_margin]} { set ::input_hold_margin 20 }
-set_input_delay {*}$pix_outside -min [expr {-$::input_hold_margin}] [get_ports {la_* dp_*}]
+set hold_margin [expr {-$::input_hold_margin}]
+
+# pixel clock: streams, scan inputs and the scan controls
+set_input_delay {*}$pix_outside -min $hold_margin [get_ports {la_* dp_*}]
+set_input_delay {*}$pix_outside -min $hold_margin $pix_scan_in
+set_input_delay {*}$pix_outside -min $hold_margin [get_ports {scan_en test_mode}]
+
+# ring clock: ring inputs and the ring chain's scan input
+set_input_delay {*}$ring_outside -min $hold_margin [get_ports ring_in_*]
+set_input_delay {*}$ring_outside -min $hold_margin [get_ports {scan_in[15]}]
+
+# The resets get none, since their paths end on synchronizers and carry
+# no hold check (constraints/rosella_dls.sdc)

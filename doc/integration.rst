@@ -208,31 +208,61 @@ Monitor keep-out
 The keep-out is a 20 x 20 um square for the chip's process and thermal monitor,
 centred near (0.3 W, 0.3 H) in the lower-left quadrant. It carries a placement
 blockage and routing obstructions on M1 to M4, and the rows are cut at its
-edges with a tap at each end. The display path is split around it. In the
-final layout it is:
+edges with a tap at each end. The display path is split around it. A path for
+the monitor's signals leads from its lower edge straight down to the south edge
+of the die, which carries no pins. The path carries a placement blockage and
+obstructions on M1 to M3, and the rows are cut at its edges as well. In the
+final layout they are:
 
 .. include:: generated/keepout.rst
 
-==========  ========================================  ====================
-layers      block's use over the keep-out             for the monitor
-==========  ========================================  ====================
-M1 to M4    none (no cell, wire or via)               free
-M5, M6      grid stripes, signal wires allowed        not available
-M7          grid stripes, signal wires allowed        not available
-M8, M9      supply straps                             not available
-==========  ========================================  ====================
+==========  ==========================================  ===========================
+layers      block's use over the keep-out and the path  for the monitor
+==========  ==========================================  ===========================
+M1 to M3    none (no cell, wire or via)                 free in both
+M4          none over the keep-out, crossing wires      free in the keep-out only
+            over the path
+M5          grid stripes, signal wires allowed          the stripes over the
+                                                        keep-out as supply pins
+M6, M7      grid stripes, signal wires allowed          not available
+M8, M9      supply straps                               not available
+==========  ==========================================  ===========================
 
-In run R4, ``make views`` found no drawn shape of the block on M1 to M4 inside
-the keep-out.
+The monitor's signals run on M3 through the path, which is vertical there. We
+plan for 16 signals, each with a free track beside it, and the path leaves
+about as many tracks again in reserve.
 
-The monitor and its wiring stay on M1 to M4 inside the square. The block's cells
-and wires fill M1 to M4 up to the square's edges and the block reserves no route
-out of it, so the monitor's connections to the chip are not provided for.
+The monitor takes its supply from the block's grid. The M5 stripes that cross
+the keep-out are VDD and VSS pins of the abstract over the square, and the
+monitor's M4 rails join them with V4 vias:
+
+.. include:: generated/monitor_supply.rst
+
+The monitor may draw at most 1 mA from each rail, taken from all four stripes of
+each net where they cross the M6 straps, with at least two V4 cuts a landing.
+That adds about 4.5 mV to the block's own drop near the keep-out, by a
+resistance calculation with the kit's sheet and via resistances. One stripe
+tapped halfway between straps would add about 18 mV, over the 2% per rail that
+the block is allowed, and sign-off's IR analysis does not include the monitor.
 
 The abstract that ``make views`` writes obstructs M1 to M4 everywhere but over
-the keep-out, and M5 to M9 over the whole outline. ``make check-views`` fails
-if any M1 to M4 obstruction or pin shape of the abstract overlaps the keep-out,
-or if the block draws a shape there.
+the keep-out and, on M1 to M3, the path, and M5 to M9 over the whole outline but
+for the supply pins over the keep-out. ``make check-views`` reads it back and
+fails if any obstruction or pin shape of the block lies in the keep-out on M1 to
+M4 or in the path on M1 to M3, if the path does not reach from the keep-out to
+the die edge, or if a supply pin over the keep-out is covered. It also fails if
+the block draws a shape there. ``make check-floorplan`` holds the path in the
+placed design and in the final database, and fails on a wire across it.
+
+Spare cells
+-----------
+
+Sets of spare cells stand on a grid over the rows for metal-only changes, each
+with its inputs on its own tie cell and its outputs open. They are named
+``spare_<set>_<cell>`` and are no part of the logic: the flop has no clock and
+is on no scan chain. In the final layout they are:
+
+.. include:: generated/spares.rst
 
 Register ring
 -------------

@@ -380,12 +380,16 @@ Clock tree
 ~~~~~~~~~~
 
 The tree is built from ``BUFx8`` and ``BUFx12`` with a ``BUFx12`` root, on wire
-estimates for M5, where its trunks run. Four steps follow the builder:
+estimates for M5, where its trunks run, and without dummy loads, which the
+builder would hang on branches that toggle in every cycle. Four steps follow
+the builder:
 
-* Gated branches are balanced at FF, where hold is decided. Every gate, and
-  every leaf net of free flops, that reaches its flops earlier than nine in ten
-  of the clock's flops gets ``BUFx4f`` delay buffers ahead of its clock pin.
-  A gate that is more than 5 ps late moves to an earlier ungated net.
+* Gated branches are balanced at FF, where hold is decided. Every gate that
+  reaches its flops earlier than nine in ten of the clock's flops gets
+  ``BUFx4f`` delay buffers behind it, on its gated clock, so that they toggle
+  only while the gate is enabled. A leaf net of free flops gets them ahead of
+  its leaf buffer. A gate that is more than 5 ps late moves to an earlier
+  ungated net.
 * The SRAM clock gates leave the tree while it is built and join the ungated
   net that clocks each SRAM about 60 ps ahead of its request registers at SS,
   which covers the macros' hold at their pins.
@@ -398,11 +402,14 @@ estimates for M5, where its trunks run. Four steps follow the builder:
   neighbouring scan flops share a leaf or a gate.
 
 Hold is repaired without margin after the tree and with 10 ps at global route.
-The flow's constraints ask 20 ps more hold of the stream inputs than sign-off
-does, since routing took hold slack from those paths in an earlier layout (see
-the run records). Hold misses left on the routed database are repaired by
-giving the driver of each short path its slower Vt twin, which keeps every
-wire.
+The flow's constraints ask 20 ps more hold than sign-off does of every input
+that reaches a register (``la_*``, ``dp_*``, ``scan_in``, ``scan_en``,
+``test_mode`` and ``ring_in_*``), since routing took hold slack from the stream
+inputs in an earlier layout and the scan inputs, without that margin, kept the
+block's worst hold in run R4. The resets reach only synchronizers and carry no
+hold check. Hold misses left on the routed database are repaired first by giving
+the driver of each short path its slower Vt twin, which keeps every wire, and
+then by hold buffers routed incrementally.
 
 The signed-off tree is that of run R4, one clean ``make signoff`` of commit
 5c46ef5. Run R3 gave the same layout, byte for byte. In R4's flow logs the
@@ -557,3 +564,39 @@ edge and takes the supply from its own grid over the keep-out.
   keep-out (y = 48 to 51 um), north of the path, so the path leaves their
   routes alone. We judge the change at global route against run R4 by worst
   setup slack and congestion.
+
+Spare cells
+~~~~~~~~~~~
+
+Sets of spare cells stand on a regular grid over the rows, so that the next
+functional change can be made in metal only. A set stands at the free spot
+nearest the centre of each tile of at most 21.2 um on a side, which leaves no
+row site more than 15 um from a set. Over 15 um an ECO wire on M2 to M4 adds
+about 2.3 fF, less than five gate inputs, so a spare gate drives it with a few
+picoseconds of extra delay at SS.
+
+Each set holds the cells that a small logic change needs:
+
+=====================  ======  ================================================
+cell                   count   use
+=====================  ======  ================================================
+``NAND2x1``            2       any function, as NAND trees, or an enable
+``NOR2x1``             2       active-low terms and OR functions
+``AO22x1``             1       a 2:1 mux with an inverter on the select, since
+                               the kit has no mux cell
+``XOR2x1``             1       a controlled inversion, a compare or parity bit
+``INVx2``              2       polarity, and the mux select's complement
+``BUFx4f``             1       a repeater or hold buffer on an ECO wire
+``SDFHx1``             1       a missed register stage, a scan flop so that the
+                               ECO can stitch it into a chain
+``TIELOx1``            1       holds every input of the set low
+=====================  ======  ================================================
+
+All cells are LVT, the flow's main flavour. Inputs, the flop's clock, scan
+enable and scan input included, hang on the set's tie cell, and the outputs are
+open. The gates, buffers, inverters and the tie net are ``dont_touch``, so that
+repair never removes them. The flop is not, since a ``dont_touch`` flop stops
+the tree builder. A spare flop holds no state of the design and has no clock,
+so it stays off the scan chains and out of the gated-flop count. An ECO that
+uses one clocks it and stitches it into a chain. The sets of the signed-off
+layout are listed in the Rosella-DLS integration notes (Spare cells).

@@ -13,6 +13,7 @@ buffer_ports
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $density
+source $::env(FLOW_SCRIPTS)/spares.tcl
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR

@@ -105,6 +105,10 @@ proc free_output_port {name} {
     return $bterm
 }
 
+# Spare flops hold no state of the design and have no clock. They stay
+# off the chains, and an ECO that uses one stitches it in.
+proc spare_cell {inst} { string match spare_* [$inst getName] }
+
 proc stitch {index flops} {
     set last [lindex $flops end]
     if {[first_stage $last [clock_of [$last findITerm CLK]]]} {
@@ -131,6 +135,7 @@ proc stitch_scan_chains {} {
     set ring {}
     foreach inst [$block getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {[spare_cell $inst]} continue
         switch [clock_of [$inst findITerm CLK]] {
             clk_pix { lappend pix $inst }
             clk_ring { lappend ring $inst }
@@ -243,6 +248,7 @@ proc restitch_scan_chains {} {
     set ring {}
     foreach inst [$block getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {[spare_cell $inst]} continue
         switch [clock_of [$inst findITerm CLK]] {
             clk_pix { lappend pix $inst }
             clk_ring { lappend ring $inst }

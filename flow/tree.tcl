@@ -118,11 +118,16 @@ puts "7_tree: [llength $port_clocks] free-running port registers off the tree"
 # Wire estimates for M5, where the trunks run, in place of the
 # platform's average of all layers
 set_wire_rc -clock -layer M5
+
+# No dummy loads: in run R4 the builder hung 600 of them on the tree, 46
+# of them on branches that toggle in every idle cycle.
 clock_tree_synthesis \
     -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable \
+    -dont_use_dummy_load \
     -repair_clock_nets
+
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
@@ -216,10 +221,12 @@ proc clock_gate_of {clock} {
     return ""
 }
 
-# A balance point is a gate, whose clock pin takes the delay, or the
-# free flops of one leaf net, which take it as a branch of their own.
-# The buffers stand beside the gate or the flops, so that the tree's own
-# buffer still drives the long wire.
+# A balance point is a gate, whose output takes the delay, or the free
+# flops of one leaf net, which take it as a branch of their own. Behind
+# a gate the buffers toggle only while it is enabled. In run R4 they
+# stood ahead of the gates and raised idle power from 12.3% to 14.3% of
+# full load. The buffers stand beside the gate or the flops, so that the
+# tree's own buffer still drives the long wire.
 set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set delay_count 0
 proc delay_chain {net count x y} {
@@ -240,10 +247,14 @@ proc delay_chain {net count x y} {
 proc add_delay {point count} {
     lassign $point gate sinks
     if {$gate ne ""} {
-        set input [$gate findITerm CLK]
-        set net [$input getNet]
-        $input disconnect
-        $input connect [delay_chain $net $count {*}[$gate getLocation]]
+        set output [$gate findITerm GCLK]
+        set branch [$output getNet]
+        set loads [net_loads $branch]
+        set end [delay_chain $branch $count {*}[$gate getLocation]]
+        foreach load $loads {
+            $load disconnect
+            $load connect $end
+        }
         return
     }
 

@@ -39,3 +39,6 @@ date_utc,stage,setup_wns_ss_ps,setup_tns_ss_ps,setup_wns_ff_ps,hold_wns_ss_ps,ho
 2026-12-25T22:25,8_eco (run R5),63.9,0,240.7,16.1,4.5,0,0,6120,59.5,42111,27,"make release THREADS=8 (run R5, clean clone of commit d18e5d9)","the same three scan-input buffers swapped to RVT as in run R4"
 2026-12-25T22:26,9_final (run R5),63.9,0,240.7,15.2,-8.3,0,0,6120,59.5,42111,37,"make release THREADS=8 (run R5, clean clone of commit d18e5d9)","flow's extracted report with the flow's 20 ps input hold margin on la_* and dp_*; 1_synth.v and 9_final.def equal to run R4's by sha256"
 2026-12-25T22:54,signoff release (run R5),63.9,0,257.6,12.2,3.9,0,0,6039,59.5,42111,5230,"make release THREADS=8 (run R5, clean clone of commit d18e5d9)","SIGNOFF PASS with --release: 29 passed, record 24 of 24; check-layout, own checks, views, check-records and their bad inputs pass; make exit 0 after 5230 s in all"
+2026-12-26T00:02,8_global_route (run G1),10.3,0,220.8,21.5,6.0,0,,6129,59.5,42177,519,make global-route THREADS=8,"monitor path below the keep-out, gated-branch delay buffers behind the gates (174), 20 ps input hold margin on every input; 1271 hold buffers at global route; idle 11.09% of full load on estimated parasitics (run R4's global route 13.27%)"
+2026-12-26T00:30,8_global_route (run G2),14.0,0,205.8,17.4,-5.8,0,,6042,59.0,41381,583,make global-route THREADS=4,"G1 and clock_tree_synthesis -dont_use_dummy_load -delay_buffer_derate 0: no dummy loads, 28 builder delay buffers remain, 96 own delay buffers; idle 10.88% on estimated parasitics"
+2026-12-26T00:57,8_global_route (run G3),10.5,0,190.5,19.6,-3.3,0,,6071,59.2,41623,525,make global-route THREADS=8,"G2 with the builder's 30 delay buffers taken out: 463 own delay buffers, many on free-running branches; idle 14.02% on estimated parasitics, rejected"

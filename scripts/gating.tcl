@@ -69,6 +69,7 @@ proc clock_source {iterm} {
 set counts [dict create gate 0 port 0 other 0 none 0]
 set cells 0
 set slvt 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set cell_kind [dict get $kind [$master getName]]
@@ -76,6 +77,15 @@ foreach inst [$block getInsts] {
     incr cells
     if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
     if {$cell_kind ne "flop"} continue
+
+    # A spare flop whose clock still hangs on its set's tie net holds no
+    # state of the design. An ECO that uses one clocks and stitches it,
+    # and it counts from then on.
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {[string match spare_* [$inst getName]] && $clock_net ne "NULL" && [string match spare_tie_* [$clock_net getName]]} {
+        incr spare_flops
+        continue
+    }
     set clock_pin ""
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} { set clock_pin $iterm }
@@ -98,8 +108,8 @@ foreach {name value limit pass} [list \
     puts [format "%-30s %10.2f %10s %8s" $name $value $limit [expr {$pass ? "pass" : "FAIL"}]]
     if {!$pass} { set failed 1 }
 }
-puts [format "flops %d: %d behind a clock gate, %d on a clock port, %d on other cells, %d without a clock" \
-    $flops [dict get $counts gate] [dict get $counts port] [dict get $counts other] [dict get $counts none]]
+puts [format "flops %d: %d behind a clock gate, %d on a clock port, %d on other cells, %d without a clock; %d spare flops apart" \
+    $flops [dict get $counts gate] [dict get $counts port] [dict get $counts other] [dict get $counts none] $spare_flops]
 puts "cells $cells (macros, taps and fill apart): $slvt SLVT"
 if {$failed} {
     puts "gating: FAIL"

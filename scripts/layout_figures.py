@@ -1,5 +1,6 @@
 import argparse
 import csv
+import math
 import os
 import re
 import statistics
@@ -137,25 +138,59 @@ def pins(folder):
     return lines
 
 
+def span(low, high):
+    return f"{low:.3f} to {high:.3f}"
+
+
 def keepout(folder):
-    rows = read_table(folder, "keepout")
+    rows = {row["object"]: row for row in read_table(folder, "keepout")}
     die = {row["item"]: row for row in read_table(folder, "outline")}["die"]
     die_width, die_height = number(die["x1"], "die"), number(die["y1"], "die")
-    boxes = {}
-    for row in rows:
-        box = tuple(number(row[key], "keep-out") for key in ("x0", "y0", "x1", "y1"))
-        name = "placement blockage" if row["kind"] == "placement" else row["layer"]
-        boxes.setdefault(box, []).append(name)
     table = []
-    for box, names in boxes.items():
-        x0, y0, x1, y1 = box
-        blockage = [name for name in names if name == "placement blockage"]
-        layers = [name for name in names if name != "placement blockage"]
-        parts = blockage + ([f"obstructions on {layers[0]} to {layers[-1]}" if len(layers) > 1 else
-                             f"obstruction on {layers[0]}"] if layers else [])
+    for name, label in (("keepout", "keep-out"), ("path", "monitor path")):
+        if name not in rows:
+            raise FigureError(f"keep-out: no {label}")
+        row = rows[name]
+        x0, y0, x1, y1 = (number(row[key], label) for key in ("x0", "y0", "x1", "y1"))
+        layers = row["layers"].split()
+        levels = [int(layer[1:]) for layer in layers]
+        if len(layers) > 1 and levels == list(range(levels[0], levels[0] + len(levels))):
+            routing = f"{layers[0]} to {layers[-1]}"
+        else:
+            routing = ", ".join(layers)
+        if row["blockage_x0"] == "-":
+            placement = "none"
+        else:
+            bx0, by0, bx1, by1 = (number(row[f"blockage_{key}"], label) for key in ("x0", "y0", "x1", "y1"))
+            if (bx0, by0, bx1, by1) == (x0, y0, x1, y1):
+                placement = "whole box"
+            elif (bx0, bx1) == (x0, x1):
+                placement = f"y {span(by0, by1)}"
+            elif (by0, by1) == (y0, y1):
+                placement = f"x {span(bx0, bx1)}"
+            else:
+                placement = f"{point(bx0, by0)} to {point(bx1, by1)}"
         centre = f"({(x0 + x1) / 2 / die_width:.3f} W, {(y0 + y1) / 2 / die_height:.3f} H)"
-        table.append([", ".join(parts), point(x0, y0), point(x1, y1), f"{x1 - x0:.3f} x {y1 - y0:.3f}", centre])
-    return grid_table(["object", "lower left (um)", "upper right (um)", "size (um)", "centre"], table)
+        tracks = row["m3_tracks"] if name == "path" else "--"
+        reaches = f"{row['reaches']} edge" if name == "path" else "--"
+        table.append([label, routing, placement, point(x0, y0), point(x1, y1), f"{x1 - x0:.3f} x {y1 - y0:.3f}",
+                      centre, tracks, reaches])
+    return grid_table(["object", "obstructed layers", "placement blockage", "lower left (um)", "upper right (um)",
+                       "size (um)", "centre", "M3 tracks", "reaches"], table)
+
+
+def monitor_supply(folder):
+    table = []
+    for row in sorted(read_table(folder, "monitor_supply"), key=lambda row: number(row["x0"], row["net"])):
+        where = f"{row['net']} stripe"
+        x0, y0, x1, y1, width = (number(row[key], where) for key in ("x0", "y0", "x1", "y1", "width"))
+        table.append([row["net"], row["layer"], span(x0, x1), f"{width:.3f}", f"{y1 - y0:.3f}",
+                      row["vias"], row["cuts"]])
+    for net in ("VDD", "VSS"):
+        if not any(line[0] == net for line in table):
+            raise FigureError(f"monitor supply: no {net} stripe over the keep-out")
+    return grid_table(["net", "layer", "x (um)", "width (um)", "length over the keep-out (um)", "M5-M6 vias",
+                       "via cuts"], table)
 
 
 def macros(folder):
@@ -204,6 +239,58 @@ def straps(folder):
                           f"{axis} {centres[0]:.3f} to {centres[-1]:.3f}", pitch, extent])
     return grid_table(["net", "layer", "direction", "lines", "width (um)", "centres (um)", "pitch (um)",
                        "extent (um)"], table)
+
+
+def spares(folder):
+    sets = {}
+    for row in read_table(folder, "spares"):
+        match = re.match(r"spare_([^_]+)_", row["instance"])
+        if not match:
+            raise FigureError(f"spares: {row['instance']} names no set")
+        box = tuple(number(row[key], row["instance"]) for key in ("x0", "y0", "x1", "y1"))
+        sets.setdefault(match.group(1), []).append((row["master"], box))
+
+    masters = sorted({master for cells in sets.values() for master, box in cells})
+    table = []
+    total_cells, total_area = 0, 0.0
+    for master in masters:
+        counts = [sum(1 for name, box in cells if name == master) for cells in sets.values()]
+        area = sum((x1 - x0) * (y1 - y0) for cells in sets.values() for name, (x0, y0, x1, y1) in cells
+                   if name == master)
+        each = str(counts[0]) if min(counts) == max(counts) else f"{min(counts)} to {max(counts)}"
+        table.append([master, each, str(sum(counts)), f"{area:.3f}"])
+        total_cells += sum(counts)
+        total_area += area
+    sizes = [len(cells) for cells in sets.values()]
+    each = str(sizes[0]) if min(sizes) == max(sizes) else f"{min(sizes)} to {max(sizes)}"
+    table.append(["all", each, str(total_cells), f"{total_area:.3f}"])
+
+    centres = []
+    for cells in sets.values():
+        boxes = [box for master, box in cells]
+        centres.append(((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                        (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2))
+    # Distance from each row site's centre to the nearest set's centre
+    largest, farthest, sites = -1.0, None, 0
+    for row in read_table(folder, "sites"):
+        where = f"row at y {row['y']}"
+        y, first, pitch = (number(row[key], where) for key in ("y", "x", "pitch"))
+        count = int(number(row["sites"], where))
+        offsets = [(cx, (y - cy) ** 2) for cx, cy in centres]
+        for k in range(count):
+            x = first + k * pitch
+            nearest = min((x - cx) ** 2 + dy for cx, dy in offsets)
+            if nearest > largest:
+                largest, farthest = nearest, (x, y)
+        sites += count
+    if farthest is None:
+        raise FigureError("spares: no row site")
+
+    lines = grid_table(["master", "in each set", "cells", "area (um2)"], table)
+    lines += ["", f"The {len(sets)} sets hold {total_cells} cells. No row site of the standard-cell area "
+                  f"({sites:,} sites) lies farther than {math.sqrt(largest):.3f} um from the centre of its nearest "
+                  f"set. The farthest is at {point(*farthest)} um."]
+    return lines
 
 
 def scan_chains(folder):
@@ -281,8 +368,10 @@ FRAGMENTS = {
     "outline": outline,
     "pins": pins,
     "keepout": keepout,
+    "monitor_supply": monitor_supply,
     "macros": macros,
     "straps": straps,
+    "spares": spares,
     "scan_chains": scan_chains,
     "port_slack": port_slack,
     "clock_arrival": clock_arrival,

@@ -125,16 +125,111 @@ if {$session eq "layout"} {
     }
     write_table pins {pin layer edge x y width depth region} $rows
 
-    # KEEP-OUT
-    set rows {}
-    foreach blockage [$block getBlockages] {
-        lappend rows [concat placement - [box_row [$blockage getBBox]]]
-    }
+    # KEEP-OUT AND MONITOR PATH
+    # The keep-out is the one box obstructed on exactly M1 to M4, and the
+    # path the obstructed box that runs from its lower edge to the south
+    # edge of the die
+    set obstructed {}
     foreach obstruction [$block getObstructions] {
         set box [$obstruction getBBox]
-        lappend rows [concat routing [[$box getTechLayer] getName] [box_row $box]]
+        dict lappend obstructed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [[$box getTechLayer] getName]
     }
-    write_table keepout {kind layer x0 y0 x1 y1} $rows
+    dict for {box layers} $obstructed { dict set obstructed $box [lsort -dictionary -unique $layers] }
+    set keepouts [dict keys [dict filter $obstructed value {M1 M2 M3 M4}]]
+    if {[llength $keepouts] != 1} { error "keep-out: [llength $keepouts] boxes are obstructed on exactly M1 to M4" }
+    lassign [lindex $keepouts 0] keepout_left keepout_bottom keepout_right keepout_top
+
+    set paths {}
+    dict for {box layers} $obstructed {
+        lassign $box left bottom right top
+        if {$top == $keepout_bottom && $bottom == [$die yMin] && $left >= $keepout_left && $right <= $keepout_right} {
+            lappend paths $box
+        }
+    }
+    if {![llength $paths]} {
+        error "monitor path: no obstruction runs from the keep-out's lower edge (y [microns $keepout_bottom]) to the south edge of the die"
+    }
+    if {[llength $paths] > 1} { error "monitor path: [llength $paths] obstructed boxes run from the keep-out to the south edge" }
+    set path [lindex $paths 0]
+
+    # A track counts when a wire of minimum width on it stays clear of the
+    # path's edges, since a wire on an edge would touch the block's wires
+    set m3 [[ord::get_db_tech] findLayer M3]
+    set grid [$block findTrackGrid $m3]
+    if {$grid eq "NULL"} { error "no track grid on M3" }
+    if {[$m3 getDirection] ne "VERTICAL"} { error "M3 is not vertical" }
+    set half_width [expr {[$m3 getWidth] / 2.0}]
+    lassign $path left bottom right top
+    set tracks 0
+    foreach x [$grid getGridX] {
+        if {$x - $half_width > $left && $x + $half_width < $right} { incr tracks }
+    }
+
+    set rows {}
+    foreach {name box reach} [list keepout [lindex $keepouts 0] - path $path south] {
+        lassign $box left bottom right top
+        set covered {}
+        foreach blockage [$block getBlockages] {
+            set area [$blockage getBBox]
+            if {[$area xMin] >= $left && [$area yMin] >= $bottom && [$area xMax] <= $right && [$area yMax] <= $top} {
+                lappend covered $area
+            }
+        }
+        set placement {- - - -}
+        if {[llength $covered]} {
+            set placement [lmap {function edge} {min xMin min yMin max xMax max yMax} {
+                microns [tcl::mathfunc::$function {*}[lmap area $covered { $area $edge }]]
+            }]
+        }
+        set count [expr {$name eq "path" ? $tracks : "-"}]
+        lappend rows [concat $name [list [dict get $obstructed $box]] [lmap value $box { microns $value }] $placement $count $reach]
+    }
+    write_table keepout {object layers x0 y0 x1 y1 blockage_x0 blockage_y0 blockage_x1 blockage_y1 m3_tracks reaches} $rows
+
+    # MONITOR SUPPLY
+    # The M5 stripes of the grid over the keep-out, cut to its box, each
+    # with the M5 to M6 vias that stand on it there
+    set rows {}
+    foreach name {VDD VSS} {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "no supply net $name" }
+        set stripes {}
+        set vias {}
+        foreach swire [$net getSWires] {
+            foreach shape [$swire getWires] {
+                if {[$shape xMax] <= $keepout_left || [$shape xMin] >= $keepout_right ||
+                    [$shape yMax] <= $keepout_bottom || [$shape yMin] >= $keepout_top} continue
+                if {![$shape isVia]} {
+                    if {[[$shape getTechLayer] getName] eq "M5"} { lappend stripes $shape }
+                    continue
+                }
+                set via [$shape getBlockVia]
+                if {$via eq "NULL"} { set via [$shape getTechVia] }
+                if {[[$via getBottomLayer] getName] ne "M5" || [[$via getTopLayer] getName] ne "M6"} continue
+                set cuts 0
+                foreach box [$via getBoxes] {
+                    if {[[$box getTechLayer] getType] eq "CUT"} { incr cuts }
+                }
+                lappend vias [list [$shape xMin] [$shape xMax] [expr {([$shape yMin] + [$shape yMax]) / 2}] $cuts]
+            }
+        }
+        if {![llength $stripes]} { error "monitor supply: no $name stripe on M5 crosses the keep-out" }
+        foreach stripe $stripes {
+            set bottom [expr {max([$stripe yMin], $keepout_bottom)}]
+            set top [expr {min([$stripe yMax], $keepout_top)}]
+            set count 0
+            set cut_count 0
+            foreach via $vias {
+                lassign $via via_left via_right via_y cuts
+                if {$via_left < [$stripe xMin] || $via_right > [$stripe xMax] || $via_y < $bottom || $via_y > $top} continue
+                incr count
+                incr cut_count $cuts
+            }
+            lappend rows [list $name M5 [microns [expr {max([$stripe xMin], $keepout_left)}]] [microns $bottom] \
+                [microns [expr {min([$stripe xMax], $keepout_right)}]] [microns $top] [microns [$stripe getDX]] $count $cut_count]
+        }
+    }
+    write_table monitor_supply {net layer x0 y0 x1 y1 width vias cuts} $rows
 
     # MACROS
     set rows {}
@@ -157,6 +252,50 @@ if {$session eq "layout"} {
         }
     }
     write_table straps {net layer x0 y0 x1 y1} $rows
+
+    # SPARE CELLS
+    set rows {}
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]]} continue
+        lappend rows [concat [$inst getName] [[$inst getMaster] getName] [box_row [$inst getBBox]]]
+    }
+    if {![llength $rows]} { error "spares: no instance named spare_*" }
+    write_table spares {instance master x0 y0 x1 y1} $rows
+
+    # ROW SITES
+    # The standard-cell area is every row site whose centre lies outside
+    # the placement blockages and the SRAMs
+    set blocked {}
+    foreach blockage [$block getBlockages] { lappend blocked [$blockage getBBox] }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend blocked [$inst getBBox] }
+    }
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set pitch [$row getSpacing]
+        set first_centre [expr {[$box xMin] + [[$row getSite] getWidth] / 2.0}]
+        set pieces [list [list 0 [expr {[$row getSiteCount] - 1}]]]
+        foreach area $blocked {
+            if {[$area yMin] >= [$box yMax] || [$area yMax] <= [$box yMin]} continue
+            set low [expr {int(floor(([$area xMin] - $first_centre) / $pitch))}]
+            set high [expr {int(ceil(([$area xMax] - $first_centre) / $pitch))}]
+            set cut {}
+            foreach piece $pieces {
+                lassign $piece start end
+                if {$high <= $start || $low >= $end} { lappend cut $piece; continue }
+                if {$low >= $start} { lappend cut [list $start $low] }
+                if {$high <= $end} { lappend cut [list $high $end] }
+            }
+            set pieces $cut
+        }
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        foreach piece $pieces {
+            lassign $piece start end
+            lappend rows [list [microns $y] [microns [expr {$first_centre + $start * $pitch}]] [microns $pitch] [expr {$end - $start + 1}]]
+        }
+    }
+    write_table sites {y x pitch sites} $rows
 
     # SCAN CHAINS
     # A chain runs from scan_in[i] through scan flops, SI to QN, and the

@@ -64,7 +64,17 @@ def main():
             if pin in connections:
                 drivers[connections[pin]] = instance
 
-    scan_flops = {instance for instance, cell in netlist.cells.items() if SCAN_FLOP.match(cell)}
+    # A spare flop whose clock still hangs on its set's tie net holds no
+    # state of the design and stays off the chains. An ECO that uses one
+    # stitches it into a chain, and it counts from then on.
+    spare_flops = {
+        instance
+        for instance, cell in netlist.cells.items()
+        if SCAN_FLOP.match(cell)
+        and instance.startswith("spare_")
+        and (netlist.connections[instance].get("CLK") or "").startswith("spare_tie_")
+    }
+    scan_flops = {instance for instance, cell in netlist.cells.items() if SCAN_FLOP.match(cell)} - spare_flops
     visited = set()
     rows = []
     errors = []
@@ -109,8 +119,8 @@ def main():
     print(f"{'chain':>5}  {'flops':>5}  {'inverted':>8}  clock")
     for index, length, inverted, clocks in rows:
         print(f"{index:>5}  {length:>5}  {'yes' if inverted else 'no':>8}  {clocks}")
-    left = len(scan_flops) - len(visited)
-    print(f"scan flops: {len(scan_flops)}, on chains {len(visited)}, off chains {left}")
+    left = len(scan_flops - visited)
+    print(f"scan flops: {len(scan_flops)}, on chains {len(visited)}, off chains {left}; spare flops apart: {len(spare_flops)}")
     for row in rows:
         if "," in row[3] or row[3] == "None":
             errors.append(f"chain {row[0]}: flops on clocks {row[3]}")
