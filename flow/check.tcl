@@ -34,8 +34,15 @@ verdict flow_sdc_names [unmatched $text]
 # set_max_delay instead
 set asynchronous_inputs {rst_pix_n rst_ring_n}
 set problems {}
-foreach error [sta::check_timing_cmd 0 1 1 1 0 1 1] {
+foreach error [sta::check_timing_cmd 0 1 1 0 0 1 1] {
     lappend problems [lindex $error 0] {*}[lrange $error 1 10]
+}
+
+# Spare flops have their clock on their set's tie cell
+foreach error [sta::check_timing_cmd 0 0 0 1 0 0 0] {
+    foreach pin [lrange $error 1 end] {
+        if {![regexp {^spare_[0-9]+_} $pin]} { lappend problems "unclocked: $pin" }
+    }
 }
 foreach error [sta::check_timing_cmd 1 0 0 0 0 0 0] {
     foreach port [lrange $error 1 end] {

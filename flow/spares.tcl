@@ -130,6 +130,7 @@ for {set j 0} {$j < $tile_rows} {incr j} {
 # are dont_touch; the flop is not, because a dont_touch flop stops the
 # tree builder (ODB-0370).
 set types {}
+set untouchable {}
 set number 0
 set centres {}
 foreach anchor $anchors {
@@ -161,13 +162,18 @@ foreach anchor $anchors {
                 $iterm connect $tie_net
             }
         }
-        if {![$master isSequential]} { $inst setDoNotTouch 1 }
+        if {![$master isSequential]} { lappend untouchable $inst }
         dict incr types $type
         set x [expr {$x + [$master getWidth]}]
     }
-    $tie_net setDoNotTouch 1
+    lappend untouchable $tie_net
     incr number
 }
+
+# The supplies are joined before dont_touch is set, since a dont_touch
+# cell keeps its pins off every net
+global_connect
+foreach object $untouchable { $object setDoNotTouch 1 }
 
 # REACH
 # The distance from every row site to its nearest set. Each row piece is

@@ -105,12 +105,17 @@ set registers [all_registers -edge_triggered -clock_pins]
 set falling [all_registers -edge_triggered -clock_pins -fall_clock [all_clocks]]
 set macros [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fakeram*" *] -filter "name == clk"]
 set unclocked {}
+set spares 0
 foreach pin [concat $registers $macros] {
+    if {[regexp {^spare_[0-9]+_} [get_full_name $pin]]} {
+        incr spares
+        continue
+    }
     set edge [expr {$pin in $falling ? "fall" : "rise"}]
     set arrival [get_property $pin arrival_max_$edge]
     if {![string is double -strict $arrival] || abs($arrival) > 1e12} { lappend unclocked [get_full_name $pin] }
 }
-record "[llength $registers] registers and [llength $macros] SRAMs, [llength $unclocked] unclocked[expr {[llength $unclocked] ? " ([join [lrange $unclocked 0 2] {, }][expr {[llength $unclocked] > 3 ? ", ..." : ""}])" : ""}]"
+record "[expr {[llength $registers] - $spares}] registers and [llength $macros] SRAMs ($spares spare flops apart, whose clock is tied), [llength $unclocked] unclocked[expr {[llength $unclocked] ? " ([join [lrange $unclocked 0 2] {, }][expr {[llength $unclocked] > 3 ? ", ..." : ""}])" : ""}]"
 if {![llength $registers]} { fail "no register found" }
 if {[llength $unclocked]} { fail "[llength $unclocked] registers unclocked" }
 

@@ -65,6 +65,9 @@ set scan_flops 0
 set unclocked {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
+
+    # Spare flops are on no chain and their clock is tied
+    if {[regexp {^spare_[0-9]+_} [$inst getName]]} continue
     incr scan_flops
     set pin [sta::find_pin "[$inst getName]/SI"]
     if {$pin eq "NULL" || [get_property $pin slack_max] eq "INF" || [get_property $pin slack_min] eq "INF"} {
