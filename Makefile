@@ -175,9 +175,9 @@ signoff:
 	exit $$status
 
 # RELEASE
-# The same clean build, judged by the release bars. A release keeps the
-# signed-off layout, so its netlist and DEF must equal run R4's.
-RELEASE_LAYOUT ?= runs/layout_r4.sha256
+# The same clean build, judged by the release bars. A release rebuilds
+# the signed-off layout, so its netlist and DEF must equal run R6's.
+RELEASE_LAYOUT ?= runs/layout_r6.sha256
 
 release:
 	$(MAKE) clean-flow
