@@ -7,26 +7,25 @@ seven SRAMs stand in a row along the north edge and the display path fills the
 area below them. The streams enter on the west edge and the outputs leave on
 the east edge.
 
-The block is signed off. Every layout figure in these notes belongs to run R4, one
-clean ``make signoff`` of commit 5c46ef5, which gave SIGNOFF PASS. Run R3 gave
-the same layout, byte for byte. The tables that are read from the final layout
-are written by ``make records`` and included here as generated, and
-``make check-records`` fails when they no longer match the layout. The other
-figures come from run R4's sign-off report, as the next table and each section
+Every layout figure in these notes belongs to run R6, the layout of release
+1.1, whose ``signoff run`` gave SIGNOFF PASS. The tables that are read from the
+final layout are written by ``make records`` and included here as generated,
+and ``make check-records`` fails when they no longer match the layout. The other
+figures come from run R6's sign-off report, as the next table and each section
 state. Figures that rest on the SRAMs' abstract, typical-only models are marked
 as estimates.
 
 =================================  ==================================
-figure (run R4's sign-off report)  value
+figure (run R6's sign-off report)  value
 =================================  ==================================
-setup slack, SS                    +63.9 ps
-hold slack, SS, TT, FF             +12.2, +7.7, +3.9 ps
-clock skew                         39.3 ps
-clock-pin slew at TT               47.4 ps
-static IR drop, worst rail         1.53% (estimate)
-power at TT, workload              27.3 mW, 13.1 mW of it SRAM
+setup slack, SS                    +38.0 ps
+hold slack, SS, TT, FF             +15.1, +10.3, +5.7 ps
+clock skew                         61.4 ps
+clock-pin slew at TT               48.1 ps
+static IR drop, worst rail         1.51% (estimate)
+power at TT, workload              26.3 mW, 13.1 mW of it SRAM
                                    (estimate)
-cells placed                       42,111
+cells placed                       41,821, 418 of them spare
 =================================  ==================================
 
 Outline and pins
@@ -76,7 +75,7 @@ functional-mode constraints, one corner per tool session with only that
 corner's Liberty loaded, and each pin's arrival is taken midway between its
 early and its late path. The SRAM clock pins are counted apart from the
 registers, since the tree clocks each SRAM ahead of its request registers. The
-register means equal the mean arrivals of run R4's sign-off report to 0.1 ps.
+register means equal the mean arrivals of run R6's sign-off report to 0.1 ps.
 
 .. include:: generated/clock_arrival.rst
 
@@ -85,15 +84,15 @@ clock pin. The constraints take as reference the register whose arrival is
 nearest the mean. The level above therefore treats each clock pin of the block
 as a sink whose insertion delay is the register mean at that corner, and
 balances its own tree to it. For example, a display-stream input may reach its
-pin 380 ps after the edge reaches the block's registers, which at SS is 697.1 ps
-after the edge at ``clk_pix`` (the mean of 317.1 ps plus 380 ps). The timing
+pin 380 ps after the edge reaches the block's registers, which at SS is 662.7 ps
+after the edge at ``clk_pix`` (the mean of 282.7 ps plus 380 ps). The timing
 models state the tree's latency on both clock pins as ``min_clock_tree_path``
 and ``max_clock_tree_path``, and their port arcs include it.
 
-By run R4's sign-off report, the registers on port paths lie within 14.7 ps of
+By run R6's sign-off report, the registers on port paths lie within 20.6 ps of
 the mean arrival on ``clk_pix`` at SS, against sign-off's limit of 5% of the
-period (42.1 ps), and within 17.0 ps on ``clk_ring`` (limit 1 ns). The
-clock-pin slew is at most 47.4 ps at TT (limit 60 ps).
+period (42.1 ps), and within 6.7 ps on ``clk_ring`` (limit 1 ns). The
+clock-pin slew is at most 48.1 ps at TT (limit 60 ps).
 
 The two clocks are asynchronous. The crossings inside the block pass a two-flop
 synchronizer or the qualified snapshot and are bounded by 0.8 ns, so the level
@@ -190,12 +189,12 @@ below to hold.
 ======  ======================  ==============================
 rail    limit                   static drop (estimate)
 ======  ======================  ==============================
-VDD     2%                      1.20% (8.4 mV)
-VSS     2%                      1.53% (10.7 mV)
+VDD     2%                      1.22% (8.5 mV)
+VSS     2%                      1.51% (10.6 mV)
 ======  ======================  ==============================
 
-The drops are those of run R4's sign-off report, relative to a 0.7 V supply, with
-the workload's power of 27.3 mW, of which 13.1 mW is SRAM power from the
+The drops are those of run R6's sign-off report, relative to a 0.7 V supply, with
+the workload's power of 26.3 mW, of which 13.1 mW is SRAM power from the
 abstract models and the specification's estimates per macro, so both figures
 are estimates. The bump positions and points above are those of the sign-off
 configuration. The 2% per rail is the block's share, from the M9 straps down.
@@ -274,7 +273,7 @@ served, and words for other nodes pass unchanged. The registers are listed in
 the interface description (Registers).
 
 ``RING_NODE`` is a parameter of the RTL, so the node number is fixed in the hard
-block. The hard block of run R4 is built with the default, 0. Another node
+block. The hard block of run R6 is built with the default, 0. Another node
 number needs a new synthesis and layout, for example
 ``make gds TOP_PARAMETERS="RING_NODE 5"``.
 
@@ -290,7 +289,7 @@ Latency and lookahead
 
 The display path has a fixed latency of 17 cycles at any K, against the
 specification's limit of 20. A pair sampled at edge n of ``clk_pix`` drives
-``front_*`` and ``rear_*`` from edge n+16 until edge n+17. Run R4's sign-off
+``front_*`` and ``rear_*`` from edge n+16 until edge n+17. Run R6's sign-off
 bench measured 17 cycles in all its runs and 2 pixels per cycle sustained.
 
 The lookahead stream leads the display stream by 16(K+3) lines. Each lookahead
@@ -305,7 +304,7 @@ height.
 K    lead (lines)  accepted age (lines)    SRAMs   built
 ===  ============  ======================  ======  ====================
 3    96            92 to 112               6       no
-4    112           108 to 128              7       hard block, R4
+4    112           108 to 128              7       hard block, R6
 5    128           124 to 144              8       no
 6    144           140 to 160              9       no
 ===  ============  ======================  ======  ====================
@@ -367,9 +366,10 @@ The longest chain shifts in 4.72 us at 100 MHz. Chain order and pin positions
 change with each layout, so test patterns are generated from the final
 netlist.
 
-In run R4's own checks on the final netlist, the shift simulation moved all 16
+In run R6's own checks on the final netlist, the shift simulation moved all 16
 chains for 1,008 cycles with no wrong bit, and the project's shift timing with
-the enables free passed at SS (hold +12.2 ps) and FF (hold +3.9 ps).
+the enables free passed at SS (hold +15.1 ps) and FF (hold +5.7 ps). The 38
+spare flops are on no chain.
 
 Known limits
 ------------
@@ -431,16 +431,18 @@ in OpenSTA: 6,906 clock pins without their edge and 13,347 unconstrained
 endpoints. ``make check-views`` states the unclocked registers and the
 unconstrained endpoints of each mode, and fails on any unclocked register and
 on more than two unconstrained endpoints (the first stages of the reset
-synchronizers, which sample a constant). On run R4's layout with the corrected
-constraints it found 0 unclocked registers and those two endpoints in both
-modes, and shift-mode hold of +12.3 ps at SS and +3.9 ps at FF. A level above
+synchronizers, which sample a constant). The spare flops, whose clock is tied,
+are counted apart. On run R6's layout it found 0 unclocked registers and those
+two endpoints in both modes, and shift-mode hold of +15.1 ps at SS and +5.7 ps
+at FF. A level above
 that times shift in OpenSTA reads the view as it is.
 
 What these notes rest on
 ------------------------
 
-The tables marked as generated are written by ``make records`` from run R4's
+The tables marked as generated are written by ``make records`` from run R6's
 final database, its SPEF, the kit's Liberty at SS, TT and FF, and the sign-off
 constraints of the functional mode, one corner per tool session. The other
-figures come from run R4's sign-off report, its own checks, its view checks and
-its flow logs. A layout at K other than 4 was not run.
+figures come from run R6's sign-off report, its own checks, its view checks and
+its flow logs. The monitor's supply figures rest on a resistance calculation,
+not on an IR run with the monitor's load. A layout at K other than 4 was not run.

@@ -411,15 +411,15 @@ hold check. Hold misses left on the routed database are repaired first by giving
 the driver of each short path its slower Vt twin, which keeps every wire, and
 then by hold buffers routed incrementally.
 
-The signed-off tree is that of run R4, one clean ``make signoff`` of commit
-5c46ef5. Run R3 gave the same layout, byte for byte. In R4's flow logs the
-gated branches of ``clk_pix`` reached their flops between 202.2 and 215.5 ps at
-FF, against 184.0 to 213.9 ps as the builder left them, with 122 delay buffers
-on ``clk_pix`` and one on ``clk_ring``. Hold took 2,141 buffers (1,103 after the
-tree and 1,038 at global route) and three Vt swaps. R4's sign-off report gives a
-clock skew of 39.3 ps, and port registers within 14.7 ps of the mean arrival on
-``clk_pix`` at SS and within 17.0 ps on ``clk_ring``. The insertion delay of
-both clocks at SS, TT and FF, read from R4's final layout, is tabled in the
+The signed-off tree is that of run R6, whose layout release 1.1 holds. In R6's
+flow logs the gated branches of ``clk_pix`` reached their flops between 180.9
+and 194.9 ps at FF, against 163.8 to 194.9 ps as the builder left them, with 96
+delay buffers on ``clk_pix`` (84 behind gates, 12 ahead of the leaf buffers of
+free flops) and none on ``clk_ring``. Hold took 2,090 buffers (927 after the
+tree and 1,163 at global route) and no Vt swap. R6's sign-off report gives a
+clock skew of 61.4 ps, and port registers within 20.6 ps of the mean arrival on
+``clk_pix`` at SS and within 6.7 ps on ``clk_ring``. The insertion delay of
+both clocks at SS, TT and FF, read from R6's final layout, is tabled in the
 Rosella-DLS integration notes (Clocks), since the level above balances its tree
 to it.
 
@@ -450,21 +450,21 @@ ring_*              8 ns        north edge, on clk_ring
 Budgets count from the mean clock arrival at the registers. Every port is driven
 by ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF.
 
-In run R4 (commit 5c46ef5) the block keeps 63.9 ps of setup at SS. The ten
-worst endpoints all lie in the record queue of the stream timing. Each path
-starts at the valid flop of the display input register and crosses 11 or 12
-cells to a slot register of the queue, beside the monitor keep-out, as the
-worst-path record of run R4 (``make worst-paths``) lists. That path reaches zero
-slack at a period of about 778 ps (1.29 GHz) with the uncertainty unchanged.
-The port budgets are fixed in picoseconds, so a shorter period comes off their
-slack in full. At SS the rear outputs keep 123.4 ps, the display inputs
-128.7 ps, the lookahead inputs 183.0 ps and the front outputs 203.3 ps
-(Rosella-DLS integration notes, Port budgets), so near 1.39 GHz the rear
-outputs and the display inputs run out next. A faster clock therefore needs
-the record match taken off the input register's valid first. Hold does not
-depend on the period. It is tightest at FF on ``scan_in`` into the division
-lanes and iteration stage 2, with 3.9 ps in both modes, since the flow's extra
-input hold margin covers ``la_*`` and ``dp_*`` only.
+In run R6, the layout of release 1.1, the block keeps 38.0 ps of setup at SS.
+The ten worst endpoints all lie in iteration stage 3. Each path starts at the
+window's left-edge flag and crosses 14 cells to a neighbour register, and the
+launching flop is clocked 33 ps after the capturing ones, as the worst-path
+record of run R6 (``make worst-paths``) lists. That path reaches zero slack at a
+period of about 804 ps (1.24 GHz) with the uncertainty unchanged. The port
+budgets are fixed in picoseconds, so a shorter period comes off their slack in
+full. At SS the display inputs keep 128.5 ps, the rear outputs 140.7 ps, the
+lookahead inputs 183.3 ps and the front outputs 220.6 ps (Rosella-DLS
+integration notes, Port budgets). A faster clock therefore needs the clock of
+that flag brought earlier first. Hold does not depend on the period. It is
+tightest at FF on an SRAM's write data (+5.8 ps) and in the display path, in
+both modes, and no input port is among the ten worst hold endpoints, since
+every input now carries the flow's extra hold margin (``scan_in`` keeps
++20.6 ps at FF, against +3.9 ps in run R4).
 
 Power
 -----
@@ -477,6 +477,15 @@ then mostly the clock tree above the gates, the gates' own clock pins and
 leakage. The targets are idle at most 15% and partial load at most 60% of full
 load standard-cell power, and at least 92% of the flops behind clock gates.
 
+The clock tree decides idle power, so delay that balances the gated branches
+stands behind the gates, where it toggles only while a gate is enabled, and the
+tree has no dummy loads. In run R6 idle standard-cell power is 1.89 mW, 12.1%
+of the full load's 15.57 mW (``make power-groups``). Of the idle power, the tree
+ahead of the gates takes 42% (the builder's 28 delay buffers 16%), and the 303
+free-running flops and their branches 49%. Both follow from the RTL's free
+registers and the tree's depth, so further savings need fewer free registers or
+a shallower tree, not placement.
+
 Floorplan
 ---------
 
@@ -484,14 +493,13 @@ The outline is fixed. It comes from the frozen RTL's synthesized cells
 (5,054 um2) and SRAMs, held at 54% starting utilization with an aspect of 1.3:1
 and rounded to whole sites and row pairs. At K = 4 the macros take 5,267 um2
 (one 256x32 of 8.36 x 42 um, five 256x64 of 16.72 x 42 um and one 256x128 of
-16.72 x 84 um). The die and core of the signed-off layout, run R4 of commit
-5c46ef5, are:
+16.72 x 84 um). The die and core of the signed-off layout, run R6, are:
 
 .. include:: generated/outline.rst
 
-In R4's flow logs the routed cells took 6,120 um2, which with the SRAMs fills
-59.5% of the core, and global routing used 14.7% of the routing resources with
-no overflow. Run R3 gave the same layout, byte for byte.
+In R6's flow logs the routed cells took 6,093 um2, which with the SRAMs fills
+59.3% of the core, and global routing used 14.6% of the routing resources with
+no overflow.
 
 * The lookahead SRAMs form a row along the north edge in data-flow order, west
   to east: block maximum, dilation, iterations 1 to K. They stand in mirrored
@@ -500,7 +508,7 @@ no overflow. Run R3 gave the same layout, byte for byte.
 * At K = 4 the 256x128 stands at the east end of the row, flush with the north
   and east edges, pins west, with its own channel toward the display logic.
   For K of 5 or more it stands below the east end of the row, 10 um clear of
-  the east edge. The SRAMs of run R4 are placed as follows:
+  the east edge. The SRAMs of run R6 are placed as follows:
 
   .. include:: generated/macros.rst
 
@@ -515,9 +523,9 @@ no overflow. Run R3 gave the same layout, byte for byte.
   front_* and rear_* on the east edge, and the ring, clocks, resets and scan on
   the north edge.
 * Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 stripes, and M8
-  and M9 straps fed from the top, with M7 joining them. Every layer of run R4's
+  and M9 straps fed from the top, with M7 joining them. Every layer of run R6's
   grid, with its widths and pitches, is tabled in the Rosella-DLS integration
-  notes (Power hookup), together with run R4's static IR drop.
+  notes (Power hookup), together with run R6's static IR drop.
 
 Monitor access
 ~~~~~~~~~~~~~~
@@ -563,7 +571,10 @@ edge and takes the supply from its own grid over the keep-out.
   R4 run from the display input registers to the record queue just above the
   keep-out (y = 48 to 51 um), north of the path, so the path leaves their
   routes alone. We judge the change at global route against run R4 by worst
-  setup slack and congestion.
+  setup slack and congestion. At global route run R6 kept 15.0 ps of setup at
+  SS (run R4 17.2 ps) and used 14.6% of the routing resources (R4 14.7%),
+  with no overflow in either, and its worst setup paths lie in iteration
+  stage 3, away from the keep-out.
 
 Spare cells
 ~~~~~~~~~~~

@@ -8,16 +8,16 @@ rosella_dls,bench_latency_cycles,17
 rosella_dls,bench_partial_end_ns,40731.3
 rosella_dls,bench_partial_start_ns,13140.7
 rosella_dls,bench_pixels_per_cycle,2
-rosella_dls,cell_area_um2,6038.64
+rosella_dls,cell_area_um2,6007.21
 rosella_dls,core_area_um2,19151.6
 rosella_dls,die_area_um2,19759.1
 rosella_dls,excepted_endpoints,188
 rosella_dls,exceptions,11
-rosella_dls,hold_slack_ns,0.003884
+rosella_dls,hold_slack_ns,0.005746
 rosella_dls,max_delays_ns,0.8
 rosella_dls,period_ns,0.8417
-rosella_dls,power_mw,27.2661
-rosella_dls,setup_slack_ns,0.063902
+rosella_dls,power_mw,26.3325
+rosella_dls,setup_slack_ns,0.037974
 rosella_dls,synth_cells,38558
 rosella_dls,timed_endpoints,37689
-rosella_dls,wire_length_um,193665
+rosella_dls,wire_length_um,192009

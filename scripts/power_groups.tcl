@@ -131,6 +131,7 @@ set labels {
     free_flop   "free-running flops"
     free_tree   "buffers of free-running branches"
     hold        "hold buffers"
+    spare       "spare cells"
     logic       "other logic"
     physical    "tie, tap, decap and filler"
     unclassified "not classified"
@@ -171,6 +172,8 @@ foreach inst [$block getInsts] {
                 }
             }
         }
+    } elseif {[regexp {^spare_[0-9]+_} $name]} {
+        set kind spare
     } elseif {[$master getType] in $physical_types} {
         set kind physical
     } elseif {[$master isSequential]} {
