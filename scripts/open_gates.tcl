@@ -19,9 +19,11 @@ foreach inst [$block getInsts] {
     incr removed
 }
 
-# Every cell that has an SLVT twin takes it
+# Every cell that has an SLVT twin takes it, but for the spare cells,
+# which are dont_touch
 set swapped 0
 foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} continue
     set name [[$inst getMaster] getName]
     if {![regsub {_ASAP7_75t_L$} $name _ASAP7_75t_SL twin]} continue
     set master [$db findMaster $twin]
