@@ -42,3 +42,8 @@ date_utc,stage,setup_wns_ss_ps,setup_tns_ss_ps,setup_wns_ff_ps,hold_wns_ss_ps,ho
 2026-12-26T00:02,8_global_route (run G1),10.3,0,220.8,21.5,6.0,0,,6129,59.5,42177,519,make global-route THREADS=8,"monitor path below the keep-out, gated-branch delay buffers behind the gates (174), 20 ps input hold margin on every input; 1271 hold buffers at global route; idle 11.09% of full load on estimated parasitics (run R4's global route 13.27%)"
 2026-12-26T00:30,8_global_route (run G2),14.0,0,205.8,17.4,-5.8,0,,6042,59.0,41381,583,make global-route THREADS=4,"G1 and clock_tree_synthesis -dont_use_dummy_load -delay_buffer_derate 0: no dummy loads, 28 builder delay buffers remain, 96 own delay buffers; idle 10.88% on estimated parasitics"
 2026-12-26T00:57,8_global_route (run G3),10.5,0,190.5,19.6,-3.3,0,,6071,59.2,41623,525,make global-route THREADS=8,"G2 with the builder's 30 delay buffers taken out: 463 own delay buffers, many on free-running branches; idle 14.02% on estimated parasitics, rejected"
+2026-12-26T02:12,8_global_route (run R6),15.0,0,206.2,18.3,1.1,0,,6093,59.3,41821,507,make gds THREADS=8,"G2 with 38 spare sets (418 cells); 927 hold buffers after the tree, 1163 at global route"
+2026-12-26T02:58,8_routed (run R6),,,,,,0,0,6093,59.3,41821,2905,make gds THREADS=8,"10367, 1258, 877, 34, 0 violations by pass; a run beside it at 8 threads"
+2026-12-26T02:59,8_eco (run R6),38.0,0,215.6,15.1,5.7,0,0,6093,59.3,41821,35,make gds THREADS=8,"no Vt swap and no cell needed"
+2026-12-26T03:00,9_final (run R6),38.0,0,215.6,4.5,-2.3,0,0,6093,59.3,41821,47,make gds THREADS=8,"flow's extracted report with the flow's 20 ps input hold margin on every input"
+2026-12-26T03:27,signoff (run R6),38.0,0,263.3,15.1,5.7,0,0,6007,59.3,41821,1228,signoff run signoff/rosella_dls.toml -j 4,"28 passed; record failed on run R4's figures (setup, power), written again by signoff run --record"

@@ -130,9 +130,54 @@ markers. Area is standard-cell area, the SRAMs (5,267 um2) apart.
      - 6,039
      - 42,111
      - ``release_1.0.1.rst``, ``release_r5.txt``
-
+   * - G1
+     - a877dc4 with the tree and hold-margin changes of c9bdb8b, no spares
+     - global route
+     - +10.3
+     - 0
+     - +6.0
+     - 0
+     - --
+     - 6,129
+     - 42,177
+     - ``release_1.1.rst``, ``idle_power_r4.rst``
+   * - G2
+     - G1 with -dont_use_dummy_load -delay_buffer_derate 0
+     - global route
+     - +14.0
+     - 0
+     - -5.8
+     - 0
+     - --
+     - 6,042
+     - 41,381
+     - ``release_1.1.rst``
+   * - G3
+     - G2 without the builder's delay buffers
+     - global route, rejected
+     - +10.5
+     - 0
+     - -3.3
+     - 0
+     - --
+     - 6,071
+     - 41,623
+     - ``release_1.1.rst``
+   * - R6
+     - 89e964e
+     - GDS, whole sign-off (record failed on run R4's figures)
+     - +38.0
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 6,007
+     - 41,821
+     - ``release_1.1.rst``, ``signoff_r6.txt``, ``own_checks_r6.txt``, ``worst_paths_r6.rst``, ``eco_cells.rst``
 The per-stage figures of the flow, with run times and commands, are in
 ``flow_runs.csv``. Run R4 gave the same synthesized netlist and DEF as run R3,
 byte for byte, and the same figures; it is the clean sign-off of record.
 Run R5, the release run of release 1.0.1, gave run R4's netlist and DEF again,
 byte for byte.
+Runs G1 to G3 were judged at global route (the flow's own figures, hold with the
+flow's margins), run R6 by its sign-off. Run R6 is the layout of release 1.1.

@@ -11,31 +11,36 @@ fine clock gating.
 
 ![routed layout](runs/layout.png)
 
-The routed layout of run R4: the SRAM row along the north edge (block maximum,
-dilation, four iteration stages, and the upsampler's 256x128 at the east end),
-the monitor keep-out in the lower-left quadrant, the display path below the
-row. The picture is generated: `make picture-final` on run R4's build, scaled
-to 520 pixels with 128 colours (ImageMagick `convert -resize 520x -colors 128`).
+The routed layout of run R6, release 1.1: the SRAM row along the north edge
+(block maximum, dilation, four iteration stages, and the upsampler's 256x128 at
+the east end), the monitor keep-out in the lower-left quadrant with its path to
+the south edge, the display path below the row. The picture is generated: `make
+picture-final` on run R6's build, scaled to 520 pixels with 128 colours
+(ImageMagick `convert -resize 520x -colors 128`).
 
 ## Status
 
-`rosella_dls` is signed off on run R4, one uninterrupted `make signoff
-THREADS=8` in a clean clone of commit 5c46ef5 with an empty build folder. It
-built synthesis to GDS with the ECO stage, ran every own check with its bad
-input, wrote and read back the views, and ended in SIGNOFF PASS (29 checks
-passed, record 24 of 24 included; frozen, antenna, rebuilt, levels and faults
-not applicable), with exit status 0 after 5,054 s (runs/signoff_r4.txt,
-runs/own_checks_r4.txt). Run R4 repeated run R3 exactly, and nothing stands in
-signoff/pending.
+Release 1.1 is a new layout of the frozen RTL, built by run R6 (`make gds
+THREADS=8` in the working build with the flow of commit 89e964e) and held by `make release` to its sha256 (runs/layout_r6.sha256). On
+run R6's layout, `signoff run` passed every check but the record, whose
+figures were run R4's (runs/signoff_r6.txt); `signoff run --record` then wrote
+runs/signoff.csv from run R6's layout. Run R7, `make release THREADS=8` of
+commit e1ab1c6 in a fresh clone with an empty build folder and an empty HOME,
+started at 03:42:49 UTC; its result is recorded in runs/release_1.1.rst.
 
-Release 1.0.1 is signed off on run R5, one `make release THREADS=8` in a clean
-clone of commit d18e5d9 with an empty build folder and an empty HOME. It
-ended in SIGNOFF PASS with the release bars (29 checks passed, record 24 of
-24), with every own check, view read-back and figure check passing and
-failing on its bad input, and with exit status 0 after 5,230 s
-(runs/release_1.0.1.rst, runs/release_r5.txt). Its synthesized netlist and DEF
-are run R4's, byte for byte, by sha256 (runs/layout_r4.sha256), so the layout
-of release 1.0.1 is that of release 1.0.
+Release 1.1 gives the chip's monitor a path from its keep-out to the south
+edge and supply pins over the keep-out, balances the gated branches behind the
+gates, gives every input that reaches a register the flow's hold margin, and
+holds 38 sets of spare cells and a cell-adding ECO that routes clean. Idle
+power came down from 14.3% to 12.1% of full load, against a target of 12.0%
+for this release (the specification's limit is 15%), so that target is missed
+by 0.14 points (Open items).
+
+Release 1.0.1 is signed off on run R5, `make release THREADS=8` in a clean
+clone of commit d18e5d9, which rebuilt run R4's layout (release 1.0) byte for
+byte (runs/release_1.0.1.rst). It stays buildable from its commit: `git
+checkout d18e5d9 && make release THREADS=8` builds it and holds it to
+runs/layout_r4.sha256 of that commit.
 
 ## Releases
 
@@ -43,6 +48,7 @@ of release 1.0.1 is that of release 1.0.
 |---|---|---|---|
 | 1.0 | 5c46ef5 | R4, `make signoff`; then `signoff run --release` on its build: SIGNOFF PASS, 29 passed (runs/release_r4.txt) | the first signed-off layout |
 | 1.0.1 | d18e5d9 | R5, `make release` from a clean checkout: SIGNOFF PASS, 29 passed, exit 0 in 5,230 s (runs/release_1.0.1.rst) | layout unchanged (netlist and DEF held to run R4's sha256, runs/layout_r4.sha256); shift-mode constraints leave scan_en free, so that OpenSTA clocks every register (runs/shift_constraints.rst); check-views states unclocked registers and unconstrained endpoints of each mode; reset-pin crossing entry covers both modes; integration notes and plan carry run R4's figures alone, written by `make records` and held by `make check-records`; worst-path records (runs/worst_paths_r4.rst); the stage-3 mutant survivor shown equivalent; runs/signoff.csv written again on run R4's layout for the shift mode's timed endpoints |
+| 1.1 | e1ab1c6 | R7, `make release` from a clean checkout (runs/release_1.1.rst) | new layout of the frozen RTL (run R6, runs/layout_r6.sha256; 1_synth.v unchanged): monitor path and supply pins, delay buffers behind the gates and no dummy loads (idle 12.1% of full load), hold margin on every input, 38 spare sets, cell-adding ECO clean in DRC (runs/release_1.1.rst) |
 
 ## Targets and results
 
@@ -54,68 +60,56 @@ of release 1.0.1 is that of release 1.0.
 | K = 3, 5, 6 | runs | pass, 3 frames back to back each | `make bench-k` (RTL only) |
 | coverage, lines and branches | 90% | 99.4%, 99.2% | signoff `coverage` |
 | mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 14 of 20 | signoff `mutants` |
-| cells | about 48,000, at most 96,000 | 42,111 placed, 37,169 logic | signoff `placement`, `size` |
+| cells | about 48,000, at most 96,000 | 41,821 placed (418 of them spare), 37,169 logic | signoff `placement`, `size` |
 | die area | 19,750 to 19,770 um2 | 19,759 um2 | signoff `goals` |
-| setup slack, SS, functional | at least 0 | +63.9 ps | signoff `slack` |
-| hold slack, SS, TT, FF, both modes | at least 0 | +12.2, +7.7, +3.9 ps | signoff `slack` |
-| clock-pin slew at TT | at most 60 ps | 47.4 ps | signoff `clocks` |
-| port-register skew | within 5% of the period (42.1 ps) | 14.7 ps on clk_pix (17.0 ps on clk_ring, limit 1 ns; 26.3 ps in shift mode, limit 500 ps) | signoff `clocks` |
-| static IR drop | at most 2% per rail | 1.53% | signoff `ir` |
+| setup slack, SS, functional | at least 0 | +38.0 ps | signoff `slack` |
+| hold slack, SS, TT, FF, both modes | at least 0 | +15.1, +10.3, +5.7 ps | signoff `slack` |
+| clock-pin slew at TT | at most 60 ps | 48.1 ps | signoff `clocks` |
+| port-register skew | within 5% of the period (42.1 ps) | 20.6 ps on clk_pix (6.7 ps on clk_ring, limit 1 ns; 37.7 ps in shift mode, limit 500 ps) | signoff `clocks` |
+| static IR drop | at most 2% per rail | 1.51% | signoff `ir` |
 | DRC, LVS, routing, equivalence, crossings | clean | pass | signoff |
-| idle power | at most 15% of full load | 14.3% (2.37 of 16.61 mW) | `make check-power` |
-| partial-load power | at most 60% of full load | 57.9% (9.61 of 16.61 mW) | `make check-power` |
+| idle power | at most 15% of full load (12.0% targeted for release 1.1) | 12.14% (1.89 of 15.57 mW) | `make check-power` |
+| partial-load power | at most 60% of full load | 56.8% (8.85 of 15.57 mW) | `make check-power` |
 | operand toggles in stages without a pixel | none | 0 in 369 operand flops | `make check-operands` |
-| flops behind clock gates | at least 92% | 95.8% | `make check-gating` |
-| SLVT cells | at most 32% | 0.7% | `make check-gating` |
+| flops behind clock gates | at least 92% | 95.8% (spare flops apart) | `make check-gating` |
+| SLVT cells | at most 32% | 0.02% | `make check-gating` |
 | control outputs known after reset | all | pass | `make check-xcheck` (Icarus) |
 | scan shift through every chain | 16 chains | pass | `make check-scan` |
-| shift timing, enables free, SS and FF | no violation | hold +12.2 ps SS, +3.9 ps FF | `make check-shift-timing` |
-| floorplan, keep-out, pins, chains | as planned | pass | `make check-floorplan` |
-| views read back | every view, every register clocked | pass, 0 unclocked registers in both modes | `make check-views` |
+| shift timing, enables free, SS and FF | no violation | hold +15.1 ps SS, +5.7 ps FF | `make check-shift-timing` |
+| floorplan, keep-out, monitor path, pins, chains | as planned | pass, no cell or wire of the block in the path | `make check-floorplan` |
+| views read back | every view, every register clocked, monitor path open | pass, 0 unclocked registers in both modes | `make check-views` |
+| input ports among the ten worst hold endpoints at FF | none | none in either mode (`scan_in` +20.6 ps) | `make worst-paths` (runs/worst_paths_r6.rst) |
+| cell-adding ECO on the routed database | routes clean | on a copy of run R6's routed database (runs/eco_cells.rst) | `scripts/eco_cells.tcl` (runs/eco_cells.rst) |
 
-Sign-off figures come from the `signoff run` of run R4 (runs/signoff_r4.txt).
-With release 1.0.1's shift-mode constraints, `signoff run --record` on run R4's
-layout at commit af6e93b gave SIGNOFF PASS with the same figures, but for 37,689
-timed endpoints and 11 exceptions (30,346 and 12 before), and wrote
-runs/signoff.csv (runs/signoff_record_r4.txt). The own checks
-come from `make own-checks` on run R4's layout with its extracted parasitics
-(runs/own_checks_r4.txt). Run R5, the release run of release 1.0.1, gave the
-same sign-off and own-check figures on the same layout (runs/release_1.0.1.rst). Power is
-standard-cell power at TT from the bench's activity on the final netlist, for
-256 x 128 frames at K = 4 (runs/power_r3.rst; run R4 measured the same
-figures). Every figure that touches an
-SRAM is an estimate, since the SRAM views are typical only; sign-off's total of
-27.3 mW includes 13.1 mW of SRAM power taken from the specification's stated
-figures.
+Sign-off figures come from the `signoff run` of run R6 (runs/signoff_r6.txt).
+The own checks come from `make own-checks` on run R6's layout with its
+extracted parasitics (runs/own_checks_r6.txt), and the power split by group from
+`make power-groups` (runs/release_1.1.rst). Power is standard-cell
+power at TT from the bench's activity on the final netlist, for 256 x 128
+frames at K = 4. Every figure that touches an SRAM is an estimate, since the
+SRAM views are typical only; sign-off's total of 26.3 mW includes 13.1 mW of
+SRAM power taken from the specification's stated figures.
 
-Run R3 is `make signoff` in a clean clone of commit 911212c with an empty
-build folder, at 8 threads. Its ECO stage, which added buffers and routed them
-incrementally, stopped twice in detailed routing with DRT-1231 on a scan input
-that it had not touched. The ECO stage now swaps the driver of each short path
-to its slower Vt twin and changes no wire (commit 1cbc368), and run R3 went on
-from its ECO stage with that script: `make gds`, the own checks, the views and
-`signoff run --record`. The project's shift-timing check then failed on the
-flow's extra input margin, which it had taken over by mistake; with sign-off's
-input delays (commit 66be923) it passed on the same layout. Run R4 then ran
-the whole target once, uninterrupted, at commit 5c46ef5, and gave the same
-layout and figures.
+Run R4's figures, the layout of releases 1.0 and 1.0.1, are kept in
+runs/signoff_r4.txt, runs/own_checks_r4.txt and runs/worst_paths_r4.rst.
 
 ## Closure
 
-| figure | run R2 | run R3 and R4 |
-|---|---|---|
-| gated branches, spread at FF | 184.0 to 213.9 ps | 202.2 to 215.5 ps (122 delay buffers) |
-| hold buffers after the tree | 5,009 | 1,103 |
-| hold buffers at global route | 266 | 1,038 |
-| Vt swaps in the ECO | -- | 3 |
-| port registers from the mean arrival (sign-off, worst of both clocks) | 26.4 ps | 17.0 ps (clk_ring; 14.7 ps on clk_pix) |
-| clock skew (sign-off) | 107 ps (second pass) | 39.3 ps |
-| setup WNS at SS (sign-off) | +99.3 ps | +63.9 ps |
-| hold WNS at FF (sign-off) | -4.9 ps | +3.9 ps |
-| cells | 45,119 | 42,111 |
+| figure | run R2 | run R3 and R4 | run R6 |
+|---|---|---|---|
+| gated branches, spread at FF | 184.0 to 213.9 ps | 202.2 to 215.5 ps (122 delay buffers ahead of the gates) | 180.9 to 194.9 ps (84 delay buffers behind the gates, 12 on free leaves) |
+| hold buffers after the tree | 5,009 | 1,103 | 927 |
+| hold buffers at global route | 266 | 1,038 | 1,163 |
+| Vt swaps in the ECO | -- | 3 | 0 |
+| port registers from the mean arrival (sign-off, clk_pix) | 26.4 ps | 14.7 ps | 20.6 ps |
+| clock skew (sign-off) | 107 ps (second pass) | 39.3 ps | 61.4 ps |
+| setup WNS at SS (sign-off) | +99.3 ps | +63.9 ps | +38.0 ps |
+| hold WNS at FF (sign-off) | -4.9 ps | +3.9 ps | +5.7 ps |
+| idle power, share of full load | 12.3% | 14.3% | 12.1% |
+| cells | 45,119 | 42,111 | 41,821 (418 spare) |
 
-The record of this work is runs/clock_tree.rst; the run table is runs/index.rst
-and runs/flow_runs.csv.
+The records of this work are runs/clock_tree.rst, runs/idle_power_r4.rst and
+runs/release_1.1.rst; the run table is runs/index.rst and runs/flow_runs.csv.
 
 ## Using it
 
@@ -142,10 +136,12 @@ database. Other targets:
 | `make own-checks` | the project's own checks on the final layout, each with its bad input |
 | `make bench-k` | the workload at K = 3, 5 and 6 on copies of the top and bench |
 | `make signoff` | a clean build to GDS with its ECO, the own checks, the views and the whole `signoff run` |
-| `make release` | the same clean build, with the layout held to run R4's sha256 (`make check-layout`) and the generated figures to the layout (`make check-records`), judged by `signoff run --release` |
+| `make release` | the same clean build, with the layout held to run R6's sha256 (`make check-layout`) and the generated figures to the layout (`make check-records`), judged by `signoff run --release` |
+| `make power-groups` | standard-cell power of the checked layout split by clock structure, from `make check-power`'s inputs |
 | `make records` | the layout figures of the integration notes in build/records, from build/flow; `make check-records` compares them with doc/generated |
 | `make worst-paths` | the ten worst setup paths at SS and hold paths at FF in both modes, in build/records/worst_paths.rst |
 | `make cases` | regenerates tests/cases from the model |
+| `scripts/eco_cells.tcl` | a cell or spare-cell ECO on a copy of a routed database, routed incrementally (runs/eco_cells.rst) |
 
 Stages rerun when the content of their inputs changes, and build/ is a
 disposable folder.
@@ -176,23 +172,22 @@ floorplan script as numbers: a core of 157.626 x 121.500 um in a die of
 
 ## Open items
 
-- The flow's extra input hold margin covers `la_*` and `dp_*` but not
-  `scan_in`, so the scan inputs carry the block's worst hold: +3.9 ps at FF
-  from `scan_in[13]` into division lane 1, in both modes
-  (runs/worst_paths_r4.rst), and three scan inputs needed an RVT swap at the
-  ECO.
-- Idle power is 14.3% of full load against the limit of 15%
-  (runs/own_checks_r4.txt), 0.7 points to spare. The delay buffers that
-  balance the gated branches add clock power ahead of the gates.
-- An ECO that adds cells on the routed database stops in detailed routing
-  with DRT-1231 on this layout. Only the Vt-swap ECO is in the flow, so a hold
-  miss that needs a new buffer can't be repaired without routing again.
-- The monitor keep-out, (38.394, 27.675) to (58.394, 47.675) um, is open on
-  M1 to M4 inside the abstract but enclosed by the block's M1 to M4
-  obstructions on every side, and M5 to M9 are obstructed over it. The block
-  reserves no route out of the square, so the monitor's connections to the
-  chip are not provided for, and placing the monitor needs a change of the
-  block's floorplan or abstract.
+- Idle power is 12.14% of full load (1.89 of 15.57 mW), against the 12.0%
+  targeted for release 1.1 (the specification allows 15%). Three layouts were
+  judged and the best released (runs/release_1.1.rst): the rest is the tree
+  ahead of the gates, its builder's 28 delay buffers among it, and the 303
+  free-running flops with their branches, which the frozen RTL sets.
+- The setup margin at SS fell from +63.9 ps (run R4) to +38.0 ps. The worst
+  paths lie in iteration stage 3, whose left-edge flag is clocked 33 ps after
+  its neighbour registers (runs/worst_paths_r6.rst).
+- The monitor's supply limit (1 mA a rail, taken from all four stripes of each
+  net) rests on a resistance calculation. No IR run with the monitor's load was
+  made, and sign-off's IR analysis does not include the monitor.
+- The cell-adding ECO reroutes the whole die (about 13 minutes a pass at 8
+  threads), since the routed database reads 339 to 350 markers in
+  `drt::check_drc` where the router's last pass read none. Sign-off was not run
+  on an ECO result. The check that finds nets meeting a pin off its access
+  points looks at the preferred access point and gcell lines only.
 - A width change to less than about half the previous width can make a flush
   step meet a lookahead step, which sets the alignment flag and loses rows of
   that frame (doc/plan.rst, Block-row steps).
