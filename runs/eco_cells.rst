@@ -168,3 +168,186 @@ What failed and what is unchecked
   spare cells has been routed yet.
 * Sign-off was not run on the ECO results, so their DRC rests on the router's
   count and the comparison above.
+
+Cell and spare-cell ECO on run R6's layout
+------------------------------------------
+
+Run R6's layout is the first routed one with spare cells (38 sets). We ran
+``scripts/eco_cells.tcl`` once on a copy of its ``8_routed.odb`` and
+``8_eco_input.spef``, in a folder of its own, at 6 threads while another
+routing run used 8 threads beside it::
+
+    export FLOW_HOME=/opt/orfs/flow FLOW_DIR=<copy> FLOW_SCRIPTS=flow TOP=rosella_dls \
+        THREADS=6 FLOW_SDC=constraints/flow.sdc
+    export ECO_ODB=<copy>/8_routed.odb ECO_SPEF=<copy>/8_eco_input.spef \
+        ECO_CELLS=<edits>.tcl ECO_DIR=<copy>/eco
+    openroad -no_init -exit scripts/eco_cells.tcl
+
+The edit list held two kinds of change:
+
+* Three ``hold_buffer`` lines (``BUFx2``) ahead of the D pins of
+  ``u_display_path.pixel5[39]``, ``u_display_path.g_lane[1].u_division_lane.pixel7[29]``
+  and ``u_display_path.pixel3[65]``, three of the flop inputs with the least
+  hold slack at FF (+7.1 to +7.4 ps).
+* A metal-only change on the closest scan input at FF,
+  ``u_display_path.g_lane[1].u_interpolator.rear_level[1]/SI`` (+6.1 ps).
+  ``connect_spare spare_12_bufx4f_8 {A _00420_ Y eco_spare_net_1}`` put the
+  spare ``BUFx4f`` of set 12, the set nearest the pin (6.7 um), on the pin's
+  net ``_00420_``, and the SI pin was then moved from ``_00420_`` to
+  ``eco_spare_net_1`` with ``disconnect`` and ``connect`` in the list. The net
+  now runs from ``floor6[10]/QN`` through the spare buffer to the SI pin, and
+  the spare keeps its place and its dont_touch mark.
+
+The tool's lines:
+
+::
+
+    eco: 58226 decap and fill cells taken out
+    eco: BUFx2_ASAP7_75t_L ahead of u_display_path.pixel5\[39\]$_DFF_P_/D
+    eco: BUFx2_ASAP7_75t_L ahead of u_display_path.g_lane\[1\].u_division_lane.pixel7\[29\]$_DFF_P_/D
+    eco: BUFx2_ASAP7_75t_L ahead of u_display_path.pixel3\[65\]$_DFF_P_/D
+    eco: spare_12_bufx4f_8 connected (A _00420_ Y eco_spare_net_1)
+    eco: 3 cells added, 0 moved, 9 nets with changed pins and 28 more meeting a pin off its access points to route again
+    [INFO DPL-0001] Placed 58223 filler instances.
+    [INFO DRT-0199]   Number of violations = 0.
+    eco: detailed routing left 0 markers, 0 listed in .../eco/eco_drc.rpt
+    eco_after: ss setup WNS 38.3 ps, TNS 0 ps, hold WNS 24.5 ps, TNS 0 ps
+    eco_after: ff setup WNS 215.6 ps, TNS 0 ps, hold WNS 5.6 ps, TNS 0 ps
+    eco: 44 s to load and edit, 4218 s to place and route, 30 s to extract and time
+
+Detailed placement moved the three buffers by 1.7 um in all (0.9 um at
+most). The nine nets with changed pins are the three D nets and the three
+buffer outputs, ``_00420_``, ``eco_spare_net_1`` and the spare set's tie net
+``spare_tie_12``, which lost the buffer's A pin. The new cells took the names
+``eco_hold_13774``, ``eco_hold_23775`` and ``eco_hold_33776``, because
+``insert_buffer`` adds a number to the name it is given. The 28 nets that
+meet a pin off its access points on this layout are again all on ``SDFHx1``
+D, SE and SI bars:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - pin
+   * - ``_00549_``
+     - ``g_iteration[3].u_iteration.blur_7[2]/SI``
+   * - ``_00728_``
+     - ``g_iteration[2].u_iteration.u_window.slot_1[0]/SI``
+   * - ``_02222_``
+     - ``u_display_path.g_lane[1].u_division_lane.quotient14_blue[16]/SI``
+   * - ``_02640_``
+     - ``u_display_path.g_lane[1].u_division_lane.pixel8[7]/SI``
+   * - ``_02656_``
+     - ``u_display_path.g_lane[1].u_division_lane.mantissa8[3]/SI``
+   * - ``_03285_``
+     - ``u_display_path.g_lane[0].u_division_lane.pixel7[21]/SI``
+   * - ``_04289_``
+     - ``u_display_path.u_upsampler.g_cache[3].g_half[0].codes[13]/SI``
+   * - ``_04568_``
+     - ``u_display_path.u_upsampler.g_cache[0].g_half[1].codes[51]/SI``
+   * - ``_04940_``
+     - ``g_iteration[2].u_iteration.center_dilated[4]/SI``
+   * - ``_04942_``
+     - ``g_iteration[2].u_iteration.center_dilated[9]/SI``
+   * - ``_06501_``
+     - ``g_iteration[3].u_iteration.u_window.u_sram.write_data_q[3]/SI``
+   * - ``_07169_``
+     - ``u_display_path.u_upsampler.g_cache[2].g_half[1].codes[47]/SI``
+   * - ``net3118``
+     - ``g_iteration[0].u_iteration.u_window.newer_row[13]/SI``
+   * - ``net1460``
+     - ``u_display_path.u_upsampler.u_sram.write_data_q[59]/SE``
+   * - ``net1537``
+     - ``u_display_path.pixel3[32]/SE``
+   * - ``net1548``
+     - ``u_display_path.g_lane[0].u_division_lane.estimate_sum11[10]/SE``
+   * - ``net1662``
+     - ``u_la_input.data_q[68]/SE``
+   * - ``net1533``
+     - ``u_display_path.g_lane[1].u_division_lane.g_stage13[1].part_sum_q[14]/SE``
+   * - ``net1620``
+     - ``g_iteration[1].u_iteration.u_window.newer_row[16]/SE``
+   * - ``net1593``
+     - ``g_iteration[1].u_iteration.center_sum[3]/SE``
+   * - ``net1614``
+     - ``u_dilation.output_block[3]/SE``
+   * - ``la0_data[13]``
+     - ``u_stream_timing.la1_data[13]/D``
+   * - ``u_display_path.g_lane[0].u_division_lane.product_rows[149]``
+     - ``u_display_path.g_lane[0].u_division_lane.seed9[6]/D``
+   * - ``u_display_path.g_lane[0].u_interpolator.offset_v[1]``
+     - ``u_display_path.g_lane[0].u_interpolator.offset_v3[1]/D``
+   * - ``u_display_path.g_lane[1].u_division_lane.g_stage13[0].part_sum[8]``
+     - ``u_display_path.g_lane[1].u_division_lane.g_stage13[0].part_sum_q[8]/D``
+   * - ``u_display_path.g_lane[1].u_division_lane.g_stage13[2].part_sum[26]``
+     - ``u_display_path.g_lane[1].u_division_lane.g_stage13[2].part_sum_q[26]/D``
+   * - ``u_display_path.pixel5[29]``
+     - ``u_display_path.pixel6[29]/D``
+   * - ``u_snapshot.u_align_seen_sync.stage1``
+     - ``u_snapshot.u_align_seen_sync.stage2/D``
+
+Detailed routing ran seven passes with 1,045, 956, 929, 6, 2, 2 and 0
+markers (20:24, 17:44, 14:16, 11:29, 0:12, 0:07 and 2:54 minutes), 1:07:10
+in all, and ended without DRT-1231 and with an empty DRC report. The whole
+script took 4,294 s. Detailed routing took longer than the 46 to 48 minutes
+of fixes A and B because it ran at 6 threads instead of 8, on a loaded
+machine.
+
+Timing from the flow's extraction of the copy before the ECO and of the ECO
+result, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - setup WNS, SS
+     - +38.0
+     - +38.3
+   * - hold WNS, SS
+     - +15.1
+     - +24.5
+   * - setup WNS, FF
+     - +215.6
+     - +215.6
+   * - hold WNS, FF
+     - +5.7
+     - +5.6
+   * - hold at FF, ``pixel5[39]/D``
+     - +7.1
+     - +16.8
+   * - hold at FF, ``g_lane[1]...pixel7[29]/D``
+     - +7.3
+     - +18.2
+   * - hold at FF, ``pixel3[65]/D``
+     - +7.4
+     - +16.7
+   * - hold at FF, ``rear_level[1]/SI``
+     - +6.1
+     - +26.6
+   * - setup at SS, ``rear_level[1]/SI``
+     - +700.4
+     - +661.2
+
+Every edited endpoint gained 9 to 20 ps of hold at FF. The worst hold at FF
+did not improve because it was never edited. Before the ECO it was the SRAM
+input ``g_iteration[0].u_iteration.u_window.u_sram.u_macro/wd_in[33]``
+(+5.7 ps, +6.6 ps after). After the ECO it is
+``u_display_path.u_upsampler.word_codes[76]/SI`` at +5.6 ps, which was
++7.4 ps before although no edit touched it. Its loss comes from the
+rework of the whole die in the router's second and third passes. TNS
+stays 0 at both corners.
+
+What failed and what is unchecked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``drt::check_drc`` is not part of the script. Run separately on the ECO
+  result at 6 threads, it grew to 32 GB and was killed by the kernel's OOM
+  killer before it reported. Its run on the unchanged copy was stopped at
+  20 GB so that the routing run beside it would not be put at risk. So the DRC
+  of this result rests on the router's 0 markers and empty report alone.
+* The spare buffer is judged by timing only. Scan shift through
+  ``rear_level[1]/SI`` was not simulated, and equivalence was not run on the
+  changed netlist.
+* Sign-off was not run on the ECO result.

@@ -119,7 +119,15 @@ The cause of DRT-1231 is in ``eco_cells.rst``: on a routed database the
 router's later passes rebuild each net from its wire, and where a wire joint
 sits on a gcell line inside an M2 pin bar whose access points lie in the other
 gcell, the worker finds the pin without an access point. The ECO now takes the
-wires off those nets too.
+wires off those nets too. On a copy of run R6's routed database,
+``scripts/eco_cells.tcl`` added three hold buffers ahead of flop inputs and
+hung a spare ``BUFx4f`` (``spare_12_bufx4f_8``) on a scan input's net, and
+routed 9 changed nets and 28 nets that met a pin off its access points again:
+detailed routing ended with 0 markers and an empty DRC report (1,045, 956,
+929, 6, 2, 2 and 0 markers by pass, 67 minutes at 6 threads beside run R7).
+Hold at FF on the edited pins rose from +6.1 to +7.4 ps to +16.7 to +26.6 ps.
+``drt::check_drc`` on the result ran out of memory and gave no count, and
+sign-off was not run on it (``eco_cells.rst``).
 
 What failed on the way
 ----------------------

@@ -79,7 +79,7 @@ runs/layout_r4.sha256 of that commit.
 | floorplan, keep-out, monitor path, pins, chains | as planned | pass, no cell or wire of the block in the path | `make check-floorplan` |
 | views read back | every view, every register clocked, monitor path open | pass, 0 unclocked registers in both modes | `make check-views` |
 | input ports among the ten worst hold endpoints at FF | none | none in either mode (`scan_in` +20.6 ps) | `make worst-paths` (runs/worst_paths_r6.rst) |
-| cell-adding ECO on the routed database | routes clean | on a copy of run R6's routed database (runs/eco_cells.rst) | `scripts/eco_cells.tcl` (runs/eco_cells.rst) |
+| cell-adding ECO on the routed database | routes clean | 0 markers, empty DRC report: 3 hold buffers and a spare BUFx4f on a copy of run R6's routed database, 37 nets rerouted (sign-off not run on it) | `scripts/eco_cells.tcl` (runs/eco_cells.rst) |
 
 Sign-off figures come from the `signoff run` of run R6 (runs/signoff_r6.txt).
 The own checks come from `make own-checks` on run R6's layout with its
