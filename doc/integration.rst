@@ -8,8 +8,8 @@ area below them. The streams enter on the west edge and the outputs leave on
 the east edge.
 
 Every layout figure in these notes belongs to run R6, the layout of release
-1.1, which the project's release run rebuilds byte for byte and judges by
-``signoff run --release``. The tables that are read from the
+1.1, which the release run R7 rebuilt byte for byte from a clean checkout and
+signed off (SIGNOFF PASS with ``signoff run --release``). The tables that are read from the
 final layout are written by ``make records`` and included here as generated,
 and ``make check-records`` fails when they no longer match the layout. The other
 figures come from run R6's sign-off report, as the next table and each section

@@ -174,6 +174,17 @@ markers. Area is standard-cell area, the SRAMs (5,267 um2) apart.
      - 6,007
      - 41,821
      - ``release_1.1.rst``, ``signoff_r6.txt``, ``own_checks_r6.txt``, ``worst_paths_r6.rst``, ``eco_cells.rst``
+   * - R7
+     - e1ab1c6
+     - one clean ``make release``, SIGNOFF PASS (release 1.1)
+     - +38.0
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 6,007
+     - 41,821
+     - ``release_1.1.rst``, ``release_r7.txt``
 The per-stage figures of the flow, with run times and commands, are in
 ``flow_runs.csv``. Run R4 gave the same synthesized netlist and DEF as run R3,
 byte for byte, and the same figures; it is the clean sign-off of record.

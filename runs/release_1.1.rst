@@ -188,4 +188,23 @@ tree without dummy loads allows. The port-register skew rose from 14.7 to
 Release run
 -----------
 
-Run R7 started at 03:42:49 UTC from a fresh clone of commit e1ab1c6.
+Run R7 is ``make release THREADS=8`` in a fresh clone of commit e1ab1c6, with an
+empty build folder, an empty HOME and the locked files beside the clone. It
+started at 03:42:49 and ended at 05:25:51 UTC with exit status 0 after
+6,182 s, and ended in SIGNOFF PASS with the release bars (29 checks passed; ``release_r7.txt``). A run beside
+it at 6 threads slowed its detailed routing to 3,038 s.
+
+======================  ================================================================  ===============
+file                    sha256                                                            runs
+======================  ================================================================  ===============
+build/flow/1_synth.v    2f13e4501bdbeed50ab7e73ab589517441812f935a76a22ad3386e924bdada90  R4, R5, R6, R7
+build/flow/9_final.def  5edbbc61745bf4addbe41d4b716265db427c009f5d6476cdf1b79cb054829634  R6, R7
+======================  ================================================================  ===============
+
+The synthesized netlist is run R4's, since the RTL and synthesis did not
+change. ``make check-layout`` held run R7's netlist and DEF to run R6's
+(``layout_r6.sha256``) and failed on a DEF with one cell moved. The final
+netlist of run R7 equals run R6's byte for byte, its SPEF equals run R6's but
+for the ``*DATE`` line, and KLayout's ``LayoutDiff`` finds the GDS files
+identical (97 cells each). Every own check, view read-back and figure check
+passed on run R7's layout and failed on its bad input, with run R6's figures.

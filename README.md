@@ -26,7 +26,9 @@ run R6's layout, `signoff run` passed every check but the record, whose
 figures were run R4's (runs/signoff_r6.txt); `signoff run --record` then wrote
 runs/signoff.csv from run R6's layout. Run R7, `make release THREADS=8` of
 commit e1ab1c6 in a fresh clone with an empty build folder and an empty HOME,
-started at 03:42:49 UTC; its result is recorded in runs/release_1.1.rst.
+rebuilt run R6's layout byte for byte (netlist and DEF by sha256) and ended in SIGNOFF PASS with the release bars
+(29 checks passed), with exit status 0 after 6,182 s
+(runs/release_1.1.rst, runs/release_r7.txt). Release 1.1 is signed off on run R7.
 
 Release 1.1 gives the chip's monitor a path from its keep-out to the south
 edge and supply pins over the keep-out, balances the gated branches behind the
@@ -48,7 +50,7 @@ runs/layout_r4.sha256 of that commit.
 |---|---|---|---|
 | 1.0 | 5c46ef5 | R4, `make signoff`; then `signoff run --release` on its build: SIGNOFF PASS, 29 passed (runs/release_r4.txt) | the first signed-off layout |
 | 1.0.1 | d18e5d9 | R5, `make release` from a clean checkout: SIGNOFF PASS, 29 passed, exit 0 in 5,230 s (runs/release_1.0.1.rst) | layout unchanged (netlist and DEF held to run R4's sha256, runs/layout_r4.sha256); shift-mode constraints leave scan_en free, so that OpenSTA clocks every register (runs/shift_constraints.rst); check-views states unclocked registers and unconstrained endpoints of each mode; reset-pin crossing entry covers both modes; integration notes and plan carry run R4's figures alone, written by `make records` and held by `make check-records`; worst-path records (runs/worst_paths_r4.rst); the stage-3 mutant survivor shown equivalent; runs/signoff.csv written again on run R4's layout for the shift mode's timed endpoints |
-| 1.1 | e1ab1c6 | R7, `make release` from a clean checkout (runs/release_1.1.rst) | new layout of the frozen RTL (run R6, runs/layout_r6.sha256; 1_synth.v unchanged): monitor path and supply pins, delay buffers behind the gates and no dummy loads (idle 12.1% of full load), hold margin on every input, 38 spare sets, cell-adding ECO clean in DRC (runs/release_1.1.rst) |
+| 1.1 | e1ab1c6 | R7, `make release` from a clean checkout: SIGNOFF PASS, 29 passed, exit 0 in 6,182 s (runs/release_1.1.rst) | new layout of the frozen RTL (run R6, runs/layout_r6.sha256; 1_synth.v unchanged): monitor path and supply pins, delay buffers behind the gates and no dummy loads (idle 12.1% of full load), hold margin on every input, 38 spare sets, cell-adding ECO clean in DRC (runs/release_1.1.rst) |
 
 ## Targets and results
 
