@@ -12,7 +12,9 @@ read_spef $::env(VIEWS_SPEF)
 # The model is written without the ports' driving cells, which the level
 # above supplies with its own nets
 set ::timing_views 1
-foreach file {constraints/func.sdc constraints/rosella_dls.sdc} { read_sdc $file }
+# The files are the functional mode's of the sign-off configuration
+if {[llength $::env(VIEW_SDC_FILES)] == 0} { error "views: no functional constraints given" }
+foreach file $::env(VIEW_SDC_FILES) { read_sdc $file }
 report_slack views_$corner
 
 # TIMING MODEL

@@ -72,8 +72,11 @@ $(VIEW).lef $(VIEW).v $(VIEWS_KEEPOUT) &: $(VIEWS_WORK)/final.odb scripts/views_
 $(VIEW)_ss.lib: VIEW_CORNER := SS
 $(VIEW)_ff.lib: VIEW_CORNER := FF
 
-$(VIEW)_%.lib: $(VIEWS_WORK)/final.odb $(VIEW).spef flow/views.tcl flow/setup.tcl $(VIEWS_SDC_FILES)
-	$(call views_session,VIEW_CORNER=$(VIEW_CORNER) VIEWS_ODB=$< VIEWS_SPEF=$(VIEW).spef VIEWS_LIB=$@ $(VIEWS_OPENROAD) flow/views.tcl,liberty_$*)
+# The functional mode's files come from the configuration, so that the
+# ECO's models are written with its patched constraints
+$(VIEW)_%.lib: $(VIEWS_WORK)/final.odb $(VIEW).spef flow/views.tcl flow/setup.tcl $(VIEWS_SDC_FILES) $(VIEWS_CONFIG)
+	$(call views_session,VIEW_CORNER=$(VIEW_CORNER) VIEW_SDC_FILES="$(call views_mode_sdc,func)" VIEWS_ODB=$< VIEWS_SPEF=$(VIEW).spef VIEWS_LIB=$@ \
+		$(VIEWS_OPENROAD) flow/views.tcl,liberty_$*)
 
 # MODE CONSTRAINTS
 $(VIEW)_%.sdc: $(VIEWS_WORK)/final.odb $(VIEW).spef scripts/views_sdc.tcl flow/setup.tcl $(VIEWS_SDC_FILES) $(VIEWS_CONFIG)
