@@ -235,8 +235,16 @@ floorplan script as numbers: a core of 157.626 x 121.500 um in a die of
 - A width change to less than about half the previous width can make a flush
   step meet a lookahead step, which sets the alignment flag and loses rows of
   that frame (doc/plan.rst, Block-row steps).
-- Alignment events that come within about three ring cycles of each other are
-  merged by the toggle crossing, so STATUS shows them as one.
+- Alignment events that come within about four ring cycles of each other are
+  merged by the toggle crossing, so STATUS shows them as one; in release 1.2
+  STATUS 3:1 show every cause among them, and STATUS still counts no events
+  (doc/integration.rst).
+- Known limit of releases 1.0 to 1.1: a pixel reset that begins while an
+  alignment event is in the crossing sets the flag again in two of every three
+  ring cycles until the pixel side's first snapshot is applied, so a clearing
+  write during the reset is undone (`make eco-loop-r11`: 10 STATUS reads return
+  the flag after the clearing write). Release 1.2 fixes it (doc/interface.rst,
+  doc/design_review.rst E1).
 - The mutants check passes at its bars exactly (26 of 30, 14 of 20). Of the
   ten survivors, three are shown unobservable by proof (the stage-3
   centre-column neighbour among them) and seven by an argument from the RTL
