@@ -94,10 +94,18 @@ ECO_CHECKS_VARS = CHECKS=$(ECO)/checks CHECKS_ODB=$(ECO_FLOW)/9_final.odb CHECKS
 	CHECKS_SYNTH=$(ECO_FLOW)/1_synth.v CHECKS_FUNC_SDC="$(ECO_SDC)" \
 	CHECKS_TB=$(ECO_SRC)/tb/rosella_dls_tb.sv CHECKS_CASES=$(ECO_SRC)/tests/cases
 
+# Operand hold on the ECO's final netlist, with the patched bench and cases
+ECO_OPERANDS_VARS = OPERANDS=$(ECO)/checks/operands OPERANDS_NETLIST=$(ECO_FLOW)/9_final.v \
+	OPERANDS_TB=$(ECO_SRC)/tb/rosella_dls_tb.sv OPERANDS_PLUSARGS=+cases=$(ECO_SRC)/tests/cases
+
+eco-operands: $(ECO_FLOW)/9_final.gds
+	$(MAKE) check-operands check-operands-fails $(ECO_OPERANDS_VARS)
+
 eco-own-checks: $(ECO_FLOW)/9_final.gds
 	status=0; \
 	$(MAKE) -k checks checks-fails $(ECO_CHECKS_VARS) || status=1; \
 	$(MAKE) -k check-floorplan check-floorplan-fails CHECK_ROUTED_ODB=$(ECO_FLOW)/9_final.odb || status=1; \
+	$(MAKE) -k check-operands check-operands-fails $(ECO_OPERANDS_VARS) || status=1; \
 	exit $$status
 
 eco-views: $(ECO_FLOW)/9_final.gds
@@ -106,7 +114,7 @@ eco-views: $(ECO_FLOW)/9_final.gds
 eco-signoff: $(ECO_FLOW)/9_final.gds
 	signoff run signoff/rosella_dls_eco1.toml --out build/signoff/eco1 -j $(THREADS)
 
-.PHONY: eco-route eco-gds eco-check-layout eco-own-checks eco-views eco-signoff
+.PHONY: eco-route eco-gds eco-check-layout eco-own-checks eco-operands eco-views eco-signoff
 
 # RELEASE 1.1'S RESET LOOP
 # The patched bench's pixel-reset phase on release 1.1's RTL, comparing

@@ -4,6 +4,9 @@ OPERANDS_NETLIST ?= $(FLOW)/9_final.v
 OPERANDS_RUNS := idle partial
 OPERANDS_THREADS ?= 4
 OPERANDS_MODELS := $(wildcard sim/fakeram*_model.sv)
+# The bench and its plusargs; the ECO's layout takes the patched bench
+OPERANDS_TB ?= tb/rosella_dls_tb.sv
+OPERANDS_PLUSARGS ?=
 OPERANDS_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps -j $(OPERANDS_THREADS)
 OPERANDS_SOURCE = $<
 
@@ -31,14 +34,14 @@ $(OPERANDS)/%/operand_probes.svh: $(OPERANDS)/%/netlist.v scripts/operand_hold.p
 		--out $@ --units $(@D)/units.json
 
 $(OPERANDS)/%/sim: $(OPERANDS)/%/netlist.v $(OPERANDS)/%/operand_probes.svh $(OPERANDS)/cells.v $(OPERANDS_MODELS) \
-		tb/rosella_dls_tb.sv scripts/operand_hold.sv
-	@echo "operands: building the bench on $<"
+		$(OPERANDS_TB) scripts/operand_hold.sv
+	@echo "operands: building the bench $(OPERANDS_TB) on $<"
 	@$(OPERANDS_VERILATOR) --top-module operand_hold -I$(@D) --Mdir $(@D)/obj -o ../sim \
-		$< $(OPERANDS)/cells.v $(OPERANDS_MODELS) tb/rosella_dls_tb.sv scripts/operand_hold.sv > $(@D)/build.log 2>&1 \
+		$< $(OPERANDS)/cells.v $(OPERANDS_MODELS) $(OPERANDS_TB) scripts/operand_hold.sv > $(@D)/build.log 2>&1 \
 		|| { tail -20 $(@D)/build.log; echo "operands: FAIL the bench does not build, see $(@D)/build.log"; exit 1; }
 
 check-operands: $(OPERANDS)/design/sim
-	PYTHON=$(PYTHON) scripts/operand_hold.sh $(OPERANDS)/design $(TOP) $(OPERANDS_RUNS)
+	PYTHON=$(PYTHON) OPERANDS_PLUSARGS="$(OPERANDS_PLUSARGS)" scripts/operand_hold.sh $(OPERANDS)/design $(TOP) $(OPERANDS_RUNS)
 
 # BAD INPUTS
 # A gate tied open: the gate trace must fail. The toggle counts cannot see
@@ -76,6 +79,6 @@ endef
 check-operands-fails: $(OPERANDS)/tied_gate/netlist.v $(OPERANDS)/open_gates/sim
 	$(call operands_expect_fail,$(PYTHON) scripts/operand_hold.py gates --netlist $< --top $(TOP) \
 		--out $(OPERANDS)/tied_gate/gates.json,$(OPERANDS)/tied_gate/check.log,^operands: FAIL the enable of .*u_gate12.* tied to a constant)
-	$(call operands_expect_fail,PYTHON=$(PYTHON) scripts/operand_hold.sh $(OPERANDS)/open_gates $(TOP) $(OPERANDS_RUNS),\
+	$(call operands_expect_fail,PYTHON=$(PYTHON) OPERANDS_PLUSARGS="$(OPERANDS_PLUSARGS)" scripts/operand_hold.sh $(OPERANDS)/open_gates $(TOP) $(OPERANDS_RUNS),\
 		$(OPERANDS)/open_gates/check.log,^operands: FAIL lane 0 (red|green|blue) product: [0-9]+ operand toggles)
 	@echo "check-operands: fails on both bad inputs, as it must"

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Usage: operand_hold.sh DIR TOP RUN...
+# Usage: [OPERANDS_PLUSARGS=...] operand_hold.sh DIR TOP RUN...
 set -uo pipefail
 dir=$1
 top=$2
@@ -15,7 +15,8 @@ $python scripts/operand_hold.py gates --netlist "$dir/netlist.v" --top "$top" --
 # The runs go side by side, one thread each
 pids=()
 for run in "$@"; do
-    "$dir/sim" +test="$run" > "$dir/$run.log" 2>&1 &
+    # OPERANDS_PLUSARGS holds the bench's further plusargs, split at spaces
+    "$dir/sim" +test="$run" ${OPERANDS_PLUSARGS:-} > "$dir/$run.log" 2>&1 &
     pids+=($!)
 done
 index=0
