@@ -196,6 +196,17 @@ markers. Area is standard-cell area, the SRAMs (5,267 um2) apart.
      - 6,007
      - 41,821
      - ``eco1.rst``, ``signoff_eco1.txt``, ``own_checks_eco1.txt``, ``worst_paths_eco1.rst``, ``eco1_mapping.csv``, ``eco1_route_nets.txt``
+   * - R8
+     - 5a080d1
+     - one clean ``make release`` of both layouts, SIGNOFF PASS for release 1.1 and release 1.2
+     - +38.0
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 6,007
+     - 41,821
+     - ``release_1.2.rst``, ``release_r8.txt``
 
 The per-stage figures of the flow, with run times and commands, are in
 ``flow_runs.csv``. Run R4 gave the same synthesized netlist and DEF as run R3,
@@ -205,4 +216,6 @@ byte for byte.
 Runs G1 to G3 were judged at global route (the flow's own figures, hold with the
 flow's margins), run R6 by its sign-off. Run R6 is the layout of release 1.1.
 Run E1 is the metal-only ECO of release 1.2 on run R6's layout, in the working
-build; no clean release run of it has been made yet.
+build. Run R8, the release run of release 1.2, rebuilt run R6's layout and run
+E1's ECO from a fresh clone, netlists and DEFs equal by sha256, and signed off
+both; its hold figure is the ECO's at FF.

@@ -21,22 +21,30 @@ pixels with 128 colours (ImageMagick `convert -resize 520x -colors 128`).
 
 ## Status
 
-Release 1.2 is in progress: a metal-only functional ECO of release 1.1 that
-reports the cause of each alignment event in STATUS 3:1, stops a pixel reset
-from setting the flag again and again, and reads the layout revision (1) in
-INFO 11:8 (doc/interface.rst, doc/plan.rst). The RTL, model, bench and
-constraint changes are patches in `eco/` that `make eco-sources` applies to a
-copy under build/eco/src; rtl/, model/, constraints/ and tb/ stay as released.
-`flow/eco1_map.tcl` maps the patched logic onto 73 spare cells of release 1.1's
-routed database, and `flow/eco1_route.tcl` routes the 150 changed nets while
-every other wire is held. Run E1, the ECO on run R6's layout in the working
-build, ended in SIGNOFF PASS with the release bars for its own configuration,
-`signoff/rosella_dls_eco1.toml` (30 checks passed, its `[frozen]` table and
-targets among them: no cell added, removed, moved or resized, 150 nets routed
-again, V6 to M9 unchanged), and every own check, view check and the route
-check passed on it (runs/eco1.rst, runs/signoff_eco1.txt,
-runs/own_checks_eco1.txt). Release 1.2 is not released yet: the clean `make
-release THREADS=8` of both layouts from a fresh clone has not been run.
+Release 1.2 is signed off on run R8. It is a metal-only functional ECO of
+release 1.1 that reports the cause of each alignment event in STATUS 3:1,
+stops a pixel reset from setting the flag again and again, and reads the
+layout revision (1) in INFO 11:8 (doc/interface.rst, doc/plan.rst). The RTL,
+model, bench and constraint changes are patches in `eco/` that `make
+eco-sources` applies to a copy under build/eco/src; rtl/, model/, constraints/
+and tb/ stay as released. `flow/eco1_map.tcl` maps the patched logic onto 73
+spare cells of release 1.1's routed database, and `flow/eco1_route.tcl` routes
+the 150 changed nets while every other wire is held. Run E1 made the ECO in the
+working build (runs/eco1.rst). Run R8, `make release THREADS=8` of commit
+5a080d1 in a fresh clone with an empty build folder and an empty HOME, rebuilt
+release 1.1's layout (run R6's netlist and DEF by sha256) and the ECO (run E1's
+netlist and DEF by sha256), passed every own check, view check, layout,
+configuration and route check on it, and ended with exit status 0 after
+7,441 s in SIGNOFF PASS with the release bars for both configurations:
+`signoff/rosella_dls_eco1.toml` on the ECO's layout (30 checks passed, its
+`[frozen]` table and targets among them: no cell added, removed, moved or
+resized, 150 nets routed again, V0, V6 to M9 and Pad unchanged) and
+`signoff/rosella_dls.toml` on release 1.1's layout (29 passed)
+(runs/release_1.2.rst, runs/release_r8.txt). Run R8's own checks left out
+operand hold on the ECO's layout; commit 849b6e5 adds it to `make
+eco-own-checks`, and on run E1's netlist (the same by sha256) it passed and
+failed on both bad inputs. Run R9, the clean `make release` of a commit that
+holds it, is the next step.
 
 Release 1.1 is a new layout of the frozen RTL, built by run R6 (`make gds
 THREADS=8` in the working build with the flow of commit 89e964e) and held by `make release` to its sha256 (runs/layout_r6.sha256). On
@@ -69,43 +77,49 @@ runs/layout_r4.sha256 of that commit.
 | 1.0 | 5c46ef5 | R4, `make signoff`; then `signoff run --release` on its build: SIGNOFF PASS, 29 passed (runs/release_r4.txt) | the first signed-off layout |
 | 1.0.1 | d18e5d9 | R5, `make release` from a clean checkout: SIGNOFF PASS, 29 passed, exit 0 in 5,230 s (runs/release_1.0.1.rst) | layout unchanged (netlist and DEF held to run R4's sha256, runs/layout_r4.sha256); shift-mode constraints leave scan_en free, so that OpenSTA clocks every register (runs/shift_constraints.rst); check-views states unclocked registers and unconstrained endpoints of each mode; reset-pin crossing entry covers both modes; integration notes and plan carry run R4's figures alone, written by `make records` and held by `make check-records`; worst-path records (runs/worst_paths_r4.rst); the stage-3 mutant survivor shown equivalent; runs/signoff.csv written again on run R4's layout for the shift mode's timed endpoints |
 | 1.1 | e1ab1c6 | R7, `make release` from a clean checkout: SIGNOFF PASS, 29 passed, exit 0 in 6,182 s (runs/release_1.1.rst) | new layout of the frozen RTL (run R6, runs/layout_r6.sha256; 1_synth.v unchanged): monitor path and supply pins, delay buffers behind the gates and no dummy loads (idle 12.1% of full load), hold margin on every input, 38 spare sets, cell-adding ECO clean in DRC (runs/release_1.1.rst) |
-| 1.2 (in progress) | main, f36e194 and later | E1, ECO on run R6's layout in the working build: SIGNOFF PASS with the release bars, 30 passed (runs/signoff_eco1.txt); no clean release run yet | metal-only ECO of release 1.1 (runs/eco1.rst): STATUS 3:1 give each alignment event's cause, a pixel reset sets STATUS at most once, INFO 11:8 read the layout revision; 73 spare cells, 150 nets routed again, every other wire held (runs/layout_eco1.sha256) |
+| 1.2 | 5a080d1 | R8, `make release` from a clean checkout: SIGNOFF PASS for 1.2 (30 passed) and for 1.1 (29 passed), exit 0 in 7,441 s (runs/release_1.2.rst) | metal-only ECO of release 1.1 (run E1, runs/eco1.rst): STATUS 3:1 give each alignment event's cause, a pixel reset sets STATUS at most once, INFO 11:8 read the layout revision; 73 spare cells, 150 nets routed again, every other wire held (runs/layout_eco1.sha256) |
 
 ## Targets and results
 
-| target | limit | measured | source |
-|---|---|---|---|
-| throughput | 2 pixels a cycle | 2.0 | bench `workload` |
-| latency, display input to outputs | at most 20 cycles | 17 | bench, every run |
-| bench runs, bit-exact against the model | all | 12 of 12, and 24 of 24 on the netlists | signoff `bench`, `gatesim` |
-| K = 3, 5, 6 | runs | pass, 3 frames back to back each | `make bench-k` (RTL only) |
-| coverage, lines and branches | 90% | 99.4%, 99.2% | signoff `coverage` |
-| mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 14 of 20 | signoff `mutants` |
-| cells | about 48,000, at most 96,000 | 41,821 placed (418 of them spare), 37,169 logic | signoff `placement`, `size` |
-| die area | 19,750 to 19,770 um2 | 19,759 um2 | signoff `goals` |
-| setup slack, SS, functional | at least 0 | +38.0 ps | signoff `slack` |
-| hold slack, SS, TT, FF, both modes | at least 0 | +15.1, +10.3, +5.7 ps | signoff `slack` |
-| clock-pin slew at TT | at most 60 ps | 48.1 ps | signoff `clocks` |
-| port-register skew | within 5% of the period (42.1 ps) | 20.6 ps on clk_pix (6.7 ps on clk_ring, limit 1 ns; 37.7 ps in shift mode, limit 500 ps) | signoff `clocks` |
-| static IR drop | at most 2% per rail | 1.51% | signoff `ir` |
-| DRC, LVS, routing, equivalence, crossings | clean | pass | signoff |
-| idle power | at most 15% of full load (12.0% targeted for release 1.1) | 12.14% (1.89 of 15.57 mW) | `make check-power` |
-| partial-load power | at most 60% of full load | 56.8% (8.85 of 15.57 mW) | `make check-power` |
-| operand toggles in stages without a pixel | none | 0 in 369 operand flops | `make check-operands` |
-| flops behind clock gates | at least 92% | 95.8% (spare flops apart) | `make check-gating` |
-| SLVT cells | at most 32% | 0.02% | `make check-gating` |
-| control outputs known after reset | all | pass | `make check-xcheck` (Icarus) |
-| scan shift through every chain | 16 chains | pass | `make check-scan` |
-| shift timing, enables free, SS and FF | no violation | hold +15.1 ps SS, +5.7 ps FF | `make check-shift-timing` |
-| floorplan, keep-out, monitor path, pins, chains | as planned | pass, no cell or wire of the block in the path | `make check-floorplan` |
-| views read back | every view, every register clocked, monitor path open | pass, 0 unclocked registers in both modes | `make check-views` |
-| input ports among the ten worst hold endpoints at FF | none | none in either mode (`scan_in` +20.6 ps) | `make worst-paths` (runs/worst_paths_r6.rst) |
-| cell-adding ECO on the routed database | routes clean | 0 markers, empty DRC report: 3 hold buffers and a spare BUFx4f on a copy of run R6's routed database, 37 nets rerouted (sign-off not run on it) | `scripts/eco_cells.tcl` (runs/eco_cells.rst) |
+| target | limit | release 1.1 (run R6) | release 1.2 (runs E1, R8) | source |
+| --- | --- | --- | --- | --- |
+| throughput | 2 pixels a cycle | 2.0 | 2.0 | bench `workload` |
+| latency, display input to outputs | at most 20 cycles | 17 | 17 | bench, every run |
+| bench runs, bit-exact against the model | all | 12 of 12, and 24 of 24 on the netlists | 12 of 12 with the new phases, and 24 of 24 on the netlists | signoff `bench`, `gatesim` |
+| K = 3, 5, 6 | runs | pass, 3 frames back to back each | not run on the patched RTL | `make bench-k` (RTL only) |
+| coverage, lines and branches | 90% | 99.4%, 99.2% | 99.6%, 99.5% | signoff `coverage` |
+| mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | signoff `mutants` |
+| cells | about 48,000, at most 96,000 | 41,821 placed (418 of them spare), 37,169 logic | 41,821 placed (345 spare unused), 37,248 logic | signoff `placement`, `size` |
+| die area | 19,750 to 19,770 um2 | 19,759 um2 | 19,759 um2 | signoff `goals` |
+| setup slack, SS, functional | at least 0 | +38.0 ps | +38.0 ps | signoff `slack` |
+| hold slack, SS, TT, FF, both modes | at least 0 | +15.1, +10.3, +5.7 ps | +15.1, +10.4, +5.4 ps | signoff `slack` |
+| clock-pin slew at TT | at most 60 ps | 48.1 ps | 48.1 ps | signoff `clocks` |
+| port-register skew | within 5% of the period (42.1 ps) | 20.6 ps on clk_pix (6.7 ps on clk_ring, limit 1 ns; 37.7 ps in shift mode, limit 500 ps) | 20.6 ps on clk_pix (8.2 ps on clk_ring; 40.1 ps in shift mode) | signoff `clocks` |
+| static IR drop | at most 2% per rail | 1.51% | 1.51% | signoff `ir` |
+| DRC, LVS, routing, equivalence, crossings | clean | pass | pass | signoff |
+| metal-only change (release 1.2 only) | no cell added, removed, moved or resized; at most 150 nets rerouted; V0, V6 to M9, Pad unchanged | -- | 0, 0, 0, 0; 150; unchanged | signoff `goals`, `frozen` |
+| idle power | at most 15% of full load (12.0% targeted for release 1.1) | 12.14% (1.89 of 15.57 mW) | 12.25% (1.91 of 15.60 mW) | `make check-power` |
+| partial-load power | at most 60% of full load | 56.8% (8.85 of 15.57 mW) | 56.9% (8.87 of 15.60 mW) | `make check-power` |
+| operand toggles in stages without a pixel | none | 0 in 369 operand flops | 0 in 369 operand flops (E1, commit 849b6e5) | `make check-operands`, `make eco-operands` |
+| flops behind clock gates | at least 92% | 95.8% (spare flops apart) | 95.6% (the 11 new flops counted) | `make check-gating` |
+| SLVT cells | at most 32% | 0.02% | 0.02% | `make check-gating` |
+| control outputs known after reset | all | pass | pass | `make check-xcheck` (Icarus) |
+| scan shift through every chain | 16 chains | pass | pass (chains 1 and 3: 475 flops, 15: 126) | `make check-scan` |
+| shift timing, enables free, SS and FF | no violation | hold +15.1 ps SS, +5.7 ps FF | hold +15.1 ps SS, +5.4 ps FF | `make check-shift-timing` |
+| floorplan, keep-out, monitor path, pins, chains | as planned | pass, no cell or wire of the block in the path | pass, no wire of the ECO in the path or the keep-out | `make check-floorplan` |
+| views read back | every view, every register clocked, monitor path open | pass, 0 unclocked registers in both modes | pass, from the ECO's layout | `make check-views` |
+| input ports among the ten worst hold endpoints at FF | none | none in either mode (`scan_in` +20.6 ps) | none in either mode | `make worst-paths` (runs/worst_paths_r6.rst, runs/worst_paths_eco1.rst) |
+| cell-adding ECO on the routed database | routes clean | 0 markers, empty DRC report: 3 hold buffers and a spare BUFx4f on a copy of run R6's routed database, 37 nets rerouted (sign-off not run on it) | -- | `scripts/eco_cells.tcl` (runs/eco_cells.rst) |
 
-Sign-off figures come from the `signoff run` of run R6 (runs/signoff_r6.txt).
-The own checks come from `make own-checks` on run R6's layout with its
-extracted parasitics (runs/own_checks_r6.txt), and the power split by group from
-`make power-groups` (runs/release_1.1.rst). Power is standard-cell
+Release 1.1's sign-off figures come from the `signoff run` of run R6
+(runs/signoff_r6.txt), its own checks from `make own-checks` on run R6's layout
+with its extracted parasitics (runs/own_checks_r6.txt), and the power split by
+group from `make power-groups` (runs/release_1.1.rst). Release 1.2's come from
+`signoff run signoff/rosella_dls_eco1.toml` and `make eco-own-checks` on run
+E1's layout (runs/signoff_eco1.txt, runs/own_checks_eco1.txt); run R8 rebuilt
+that layout byte for byte and gave the same sign-off figures
+(runs/release_1.2.rst). Operand hold on the ECO's layout ran at commit 849b6e5
+on run E1's netlist. Power is standard-cell
 power at TT from the bench's activity on the final netlist, for 256 x 128
 frames at K = 4. Every figure that touches an SRAM is an estimate, since the
 SRAM views are typical only; sign-off's total of 26.3 mW includes 13.1 mW of
@@ -200,13 +214,6 @@ floorplan script as numbers: a core of 157.626 x 121.500 um in a die of
 
 ## Open items
 
-- Release 1.2 has no clean release run: `make release THREADS=8` of the
-  release commit from a fresh clone (release 1.1's layout, then the ECO, and
-  sign-off of both configurations) is the next step, and `make release` holds
-  the ECO's netlist and DEF to runs/layout_eco1.sha256 of run E1.
-  `signoff run signoff/rosella_dls.toml --release` on run R6's layout at
-  commit 8a9006f still ends in SIGNOFF PASS, 29 passed
-  (runs/signoff_r6_at_eco1.txt).
 - In release 1.2, an event that waits behind an earlier change when a pixel
   reset begins is lost, and an event while a ring reset acts is dropped or set
   after the reset by the parity of the earlier changes, as in release 1.1
