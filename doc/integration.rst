@@ -11,7 +11,8 @@ The layout figures in the text and the next table belong to run R6, the layout
 of release 1.1, which the release run R7 rebuilt byte for byte from a clean
 checkout and signed off (SIGNOFF PASS with ``signoff run --release``). Release
 1.2 changes that layout in metal alone (Metal-only change of release 1.2), and
-the tables that are read from the final layout come from its layout, run E1.
+the tables that are read from the final layout come from its layout, run E1,
+which the release run R8 rebuilt byte for byte and signed off.
 They are written by ``make records`` and included here as generated, and
 ``make check-records`` fails when they no longer match the layout. The other
 figures come from run R6's sign-off report, as the next table and each section
