@@ -52,3 +52,4 @@ date_utc,stage,setup_wns_ss_ps,setup_tns_ss_ps,setup_wns_ff_ps,hold_wns_ss_ps,ho
 2026-12-26T09:45,9_final (run E1),38.0,0,263.9,15.1,5.4,0,0,6093,59.3,41821,42,make eco-gds THREADS=8,"flow's extracted report on the ECO's layout"
 2026-12-26T10:05,signoff release (run E1),38.0,0,,15.1,5.4,0,0,6007,59.3,41821,866,signoff run signoff/rosella_dls_eco1.toml --release -j 8,"SIGNOFF PASS, 30 passed; frozen: ports, pins, placement, base layers, clock tree but the 11 new sinks, V6 to M9 unchanged; nets_rerouted 150"
 2026-12-26T13:19,signoff release (run R8),38.0,0,,15.1,5.4,0,0,6007,59.3,41821,7441,"make release THREADS=8 (run R8, clean clone of commit 5a080d1)","release 1.1 and release 1.2 both SIGNOFF PASS with --release (29 and 30 passed); 1_synth.v and 9_final.def equal to run R6's, the ECO's 9_final.v and 9_final.def equal to run E1's by sha256; exit 0"
+2026-12-26T15:29,signoff release (run R9),38.0,0,,15.1,5.4,0,0,6007,59.3,41821,7294,"make release THREADS=8 (run R9, clean clone of commit 849b6e5)","release 1.1 and release 1.2 both SIGNOFF PASS with --release (29 and 30 passed); operand hold on the ECO's netlist passes and fails on both bad inputs; the four layout files equal to run R8's by sha256, every sign-off figure equal; exit 0"

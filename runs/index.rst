@@ -207,6 +207,17 @@ markers. Area is standard-cell area, the SRAMs (5,267 um2) apart.
      - 6,007
      - 41,821
      - ``release_1.2.rst``, ``release_r8.txt``
+   * - R9
+     - 849b6e5
+     - one clean ``make release`` of both layouts with operand hold on the ECO's layout, SIGNOFF PASS for release 1.1 and release 1.2 (release 1.2)
+     - +38.0
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 6,007
+     - 41,821
+     - ``release_1.2.rst``, ``release_r9.txt``
 
 The per-stage figures of the flow, with run times and commands, are in
 ``flow_runs.csv``. Run R4 gave the same synthesized netlist and DEF as run R3,
@@ -218,4 +229,6 @@ flow's margins), run R6 by its sign-off. Run R6 is the layout of release 1.1.
 Run E1 is the metal-only ECO of release 1.2 on run R6's layout, in the working
 build. Run R8, the release run of release 1.2, rebuilt run R6's layout and run
 E1's ECO from a fresh clone, netlists and DEFs equal by sha256, and signed off
-both; its hold figure is the ECO's at FF.
+both; its hold figure is the ECO's at FF. Run R9 did the same at the release
+commit of release 1.2, whose own checks include operand hold on the ECO's
+layout, and gave run R8's files and figures.

@@ -21,7 +21,7 @@ pixels with 128 colours (ImageMagick `convert -resize 520x -colors 128`).
 
 ## Status
 
-Release 1.2 is signed off on run R8. It is a metal-only functional ECO of
+Release 1.2 is signed off on run R9. It is a metal-only functional ECO of
 release 1.1 that reports the cause of each alignment event in STATUS 3:1,
 stops a pixel reset from setting the flag again and again, and reads the
 layout revision (1) in INFO 11:8 (doc/interface.rst, doc/plan.rst). The RTL,
@@ -30,21 +30,20 @@ eco-sources` applies to a copy under build/eco/src; rtl/, model/, constraints/
 and tb/ stay as released. `flow/eco1_map.tcl` maps the patched logic onto 73
 spare cells of release 1.1's routed database, and `flow/eco1_route.tcl` routes
 the 150 changed nets while every other wire is held. Run E1 made the ECO in the
-working build (runs/eco1.rst). Run R8, `make release THREADS=8` of commit
-5a080d1 in a fresh clone with an empty build folder and an empty HOME, rebuilt
-release 1.1's layout (run R6's netlist and DEF by sha256) and the ECO (run E1's
-netlist and DEF by sha256), passed every own check, view check, layout,
-configuration and route check on it, and ended with exit status 0 after
-7,441 s in SIGNOFF PASS with the release bars for both configurations:
+working build (runs/eco1.rst). Run R9, `make release THREADS=8` of the release
+commit 849b6e5 in a fresh clone with an empty build folder and an empty HOME,
+rebuilt release 1.1's layout (run R6's netlist and DEF by sha256) and the ECO
+(run E1's netlist and DEF by sha256), passed every own check (operand hold
+among them), view check, layout, configuration and route check on the ECO's
+layout, each failing on its bad input, and ended with exit status 0 after
+7,294 s in SIGNOFF PASS with the release bars for both configurations:
 `signoff/rosella_dls_eco1.toml` on the ECO's layout (30 checks passed, its
 `[frozen]` table and targets among them: no cell added, removed, moved or
 resized, 150 nets routed again, V0, V6 to M9 and Pad unchanged) and
 `signoff/rosella_dls.toml` on release 1.1's layout (29 passed)
-(runs/release_1.2.rst, runs/release_r8.txt). Run R8's own checks left out
-operand hold on the ECO's layout; commit 849b6e5 adds it to `make
-eco-own-checks`, and on run E1's netlist (the same by sha256) it passed and
-failed on both bad inputs. Run R9, the clean `make release` of a commit that
-holds it, is the next step.
+(runs/release_1.2.rst, runs/release_r9.txt). Run R8, the same target at commit
+5a080d1 before operand hold joined the ECO's own checks, gave the same files
+and figures (runs/release_r8.txt).
 
 Release 1.1 is a new layout of the frozen RTL, built by run R6 (`make gds
 THREADS=8` in the working build with the flow of commit 89e964e) and held by `make release` to its sha256 (runs/layout_r6.sha256). On
@@ -55,6 +54,10 @@ commit e1ab1c6 in a fresh clone with an empty build folder and an empty HOME,
 rebuilt run R6's layout byte for byte (netlist and DEF by sha256) and ended in SIGNOFF PASS with the release bars
 (29 checks passed), with exit status 0 after 6,182 s
 (runs/release_1.1.rst, runs/release_r7.txt). Release 1.1 is signed off on run R7.
+It stays buildable from its commit: `git checkout e1ab1c6 && make release
+THREADS=8` builds and signs off it alone and holds it to runs/layout_r6.sha256,
+and `make release` of release 1.2 builds it first and signs it off with its own
+configuration (run R9: SIGNOFF PASS, 29 passed).
 
 Release 1.1 gives the chip's monitor a path from its keep-out to the south
 edge and supply pins over the keep-out, balances the gated branches behind the
@@ -77,11 +80,11 @@ runs/layout_r4.sha256 of that commit.
 | 1.0 | 5c46ef5 | R4, `make signoff`; then `signoff run --release` on its build: SIGNOFF PASS, 29 passed (runs/release_r4.txt) | the first signed-off layout |
 | 1.0.1 | d18e5d9 | R5, `make release` from a clean checkout: SIGNOFF PASS, 29 passed, exit 0 in 5,230 s (runs/release_1.0.1.rst) | layout unchanged (netlist and DEF held to run R4's sha256, runs/layout_r4.sha256); shift-mode constraints leave scan_en free, so that OpenSTA clocks every register (runs/shift_constraints.rst); check-views states unclocked registers and unconstrained endpoints of each mode; reset-pin crossing entry covers both modes; integration notes and plan carry run R4's figures alone, written by `make records` and held by `make check-records`; worst-path records (runs/worst_paths_r4.rst); the stage-3 mutant survivor shown equivalent; runs/signoff.csv written again on run R4's layout for the shift mode's timed endpoints |
 | 1.1 | e1ab1c6 | R7, `make release` from a clean checkout: SIGNOFF PASS, 29 passed, exit 0 in 6,182 s (runs/release_1.1.rst) | new layout of the frozen RTL (run R6, runs/layout_r6.sha256; 1_synth.v unchanged): monitor path and supply pins, delay buffers behind the gates and no dummy loads (idle 12.1% of full load), hold margin on every input, 38 spare sets, cell-adding ECO clean in DRC (runs/release_1.1.rst) |
-| 1.2 | 5a080d1 | R8, `make release` from a clean checkout: SIGNOFF PASS for 1.2 (30 passed) and for 1.1 (29 passed), exit 0 in 7,441 s (runs/release_1.2.rst) | metal-only ECO of release 1.1 (run E1, runs/eco1.rst): STATUS 3:1 give each alignment event's cause, a pixel reset sets STATUS at most once, INFO 11:8 read the layout revision; 73 spare cells, 150 nets routed again, every other wire held (runs/layout_eco1.sha256) |
+| 1.2 | 849b6e5 | R9, `make release` from a clean checkout: SIGNOFF PASS for 1.2 (30 passed) and for 1.1 (29 passed), exit 0 in 7,294 s (runs/release_1.2.rst; run R8 of 5a080d1 the same) | metal-only ECO of release 1.1 (run E1, runs/eco1.rst): STATUS 3:1 give each alignment event's cause, a pixel reset sets STATUS at most once, INFO 11:8 read the layout revision; 73 spare cells, 150 nets routed again, every other wire held (runs/layout_eco1.sha256); `git checkout 849b6e5 && make release THREADS=8` rebuilds it |
 
 ## Targets and results
 
-| target | limit | release 1.1 (run R6) | release 1.2 (runs E1, R8) | source |
+| target | limit | release 1.1 (run R6) | release 1.2 (runs E1, R8, R9) | source |
 | --- | --- | --- | --- | --- |
 | throughput | 2 pixels a cycle | 2.0 | 2.0 | bench `workload` |
 | latency, display input to outputs | at most 20 cycles | 17 | 17 | bench, every run |
@@ -100,7 +103,7 @@ runs/layout_r4.sha256 of that commit.
 | metal-only change (release 1.2 only) | no cell added, removed, moved or resized; at most 150 nets rerouted; V0, V6 to M9, Pad unchanged | -- | 0, 0, 0, 0; 150; unchanged | signoff `goals`, `frozen` |
 | idle power | at most 15% of full load (12.0% targeted for release 1.1) | 12.14% (1.89 of 15.57 mW) | 12.25% (1.91 of 15.60 mW) | `make check-power` |
 | partial-load power | at most 60% of full load | 56.8% (8.85 of 15.57 mW) | 56.9% (8.87 of 15.60 mW) | `make check-power` |
-| operand toggles in stages without a pixel | none | 0 in 369 operand flops | 0 in 369 operand flops (E1, commit 849b6e5) | `make check-operands`, `make eco-operands` |
+| operand toggles in stages without a pixel | none | 0 in 369 operand flops | 0 in 369 operand flops (E1 and R9) | `make check-operands`, `make eco-operands` |
 | flops behind clock gates | at least 92% | 95.8% (spare flops apart) | 95.6% (the 11 new flops counted) | `make check-gating` |
 | SLVT cells | at most 32% | 0.02% | 0.02% | `make check-gating` |
 | control outputs known after reset | all | pass | pass | `make check-xcheck` (Icarus) |
@@ -118,8 +121,8 @@ group from `make power-groups` (runs/release_1.1.rst). Release 1.2's come from
 `signoff run signoff/rosella_dls_eco1.toml` and `make eco-own-checks` on run
 E1's layout (runs/signoff_eco1.txt, runs/own_checks_eco1.txt); run R8 rebuilt
 that layout byte for byte and gave the same sign-off figures
-(runs/release_1.2.rst). Operand hold on the ECO's layout ran at commit 849b6e5
-on run E1's netlist. Power is standard-cell
+(runs/release_1.2.rst), and run R9 again, with operand hold on the ECO's
+netlist. Power is standard-cell
 power at TT from the bench's activity on the final netlist, for 256 x 128
 frames at K = 4. Every figure that touches an SRAM is an estimate, since the
 SRAM views are typical only; sign-off's total of 26.3 mW includes 13.1 mW of
