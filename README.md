@@ -180,7 +180,7 @@ and `signoff run --early` on the placed database. Other targets:
 | `make eco-function` | signoff's function checks of the release 1.2 configuration on the patched copies |
 | `make eco-map`, `make eco-gds` | the ECO's mapping onto spare cells, then its route, final views and GDS, in build/eco/flow |
 | `make check-eco-route` | every net that the ECO did not route again keeps its released shapes; the changed layers |
-| `make eco-own-checks`, `make eco-timing`, `make eco-views` | the own checks, the new registers' clock and slack at SS and FF, and the hand-off views, of the ECO's layout |
+| `make eco-own-checks`, `make eco-timing`, `make eco-views` | the own checks (operand hold among them, also alone as `make eco-operands`), the new registers' clock and slack at SS and FF, and the hand-off views, of the ECO's layout |
 | `make eco-loop-r11` | the patched bench's pixel-reset phase on release 1.1's RTL, which shows release 1.1's reset loop |
 | `make power-groups` | standard-cell power of the checked layout split by clock structure, from `make check-power`'s inputs |
 | `make records` | the layout figures of the integration notes in build/records, from build/flow; `make check-records` compares them with doc/generated |
