@@ -153,6 +153,13 @@ full-queue wires swapped, the overrun cause tied low, revision 0, the toggle
 copying the ring side during a reset, and held causes cleared by the pixel
 reset. The model's ten new tests each fail on a wrong model of their own.
 
+On the ECO's layout, sign-off's ``gatesim`` of the release 1.2 configuration
+runs the twelve runs with these phases on the resynthesized patched netlist
+and on the ECO's final netlist, each from four initial states (24 of 24 in
+runs R8 and R9), and ``make eco-operands`` runs the ``idle`` and ``partial``
+runs of the patched bench on the final netlist with the operand probes
+(BENCH PASS in both, run R9).
+
 Mutants
 -------
 
