@@ -36,7 +36,7 @@ endef
 
 .PHONY: synth floorplan scan grid global place tree cts global-route route eco final gds signoff release check-layout check-layout-fails own-checks ci check-flow-ci check-signoff-ci \
 	model-test cases bench bench-k function \
-	check-flow check-flow-fails check-floorplan check-floorplan-fails early report picture picture-final clean-flow FORCE eco-sources eco-map eco-function eco-function-ci eco-model-test
+	check-flow check-flow-fails check-floorplan check-floorplan-fails early report picture picture-final clean-flow FORCE
 
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_floorplan.odb
@@ -148,7 +148,7 @@ $(FLOW)/9_final.gds: $(FLOW)/9_final.odb flow/gds.sh
 # LAYOUT FIGURES
 -include mk/records.mk
 
-# METAL-ONLY ECO
+# METAL-ONLY ECO ROUTE
 -include mk/eco.mk
 
 # WORST PATHS
@@ -171,35 +171,26 @@ own-checks:
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) gds THREADS=$(THREADS)
-	$(MAKE) eco-gds THREADS=$(THREADS)
 	status=0; \
 	signoff run signoff/rosella_dls.toml --out build/signoff/full -j $(THREADS) || status=1; \
-	$(MAKE) eco-config-check eco-config-check-fails check-eco-route check-eco-route-fails || status=1; \
-	$(MAKE) eco-own-checks eco-timing THREADS=$(THREADS) || status=1; \
-	$(MAKE) eco-views || status=1; \
-	signoff run signoff/rosella_dls_eco1.toml --out build/signoff/eco1 -j $(THREADS) || status=1; \
+	$(MAKE) own-checks THREADS=$(THREADS) || status=1; \
+	$(MAKE) views check-views check-views-fails || status=1; \
 	exit $$status
 
 # RELEASE
-# The same clean build, judged by the release bars. Release 1.2 rebuilds
-# release 1.1's layout, whose netlist and DEF must equal run R6's, and
-# the metal-only ECO on it, whose netlist and DEF must equal those that
-# were signed off. The hand-off views, records and worst paths come from
-# the ECO's layout.
-RELEASE_LAYOUT ?= runs/layout_r6.sha256
+# The same clean build, judged by the release bars. The netlist and DEF
+# must equal those of the run that was signed off.
+RELEASE_LAYOUT ?= runs/layout_r10.sha256
 
 release:
 	$(MAKE) clean-flow
 	$(MAKE) gds THREADS=$(THREADS)
-	$(MAKE) eco-gds THREADS=$(THREADS)
 	status=0; \
 	$(MAKE) check-layout check-layout-fails || status=1; \
-	$(MAKE) eco-check-layout eco-check-layout-fails eco-config-check eco-config-check-fails check-eco-route check-eco-route-fails || status=1; \
-	$(MAKE) eco-own-checks eco-timing THREADS=$(THREADS) || status=1; \
-	$(MAKE) eco-views || status=1; \
-	$(MAKE) eco-records eco-records-fails eco-worst-paths || status=1; \
+	$(MAKE) own-checks THREADS=$(THREADS) || status=1; \
+	$(MAKE) views check-views check-views-fails || status=1; \
+	$(MAKE) records check-records check-records-fails worst-paths || status=1; \
 	signoff run signoff/rosella_dls.toml --release --out build/signoff/release -j $(THREADS) || status=1; \
-	signoff run signoff/rosella_dls_eco1.toml --release --out build/signoff/release_eco1 -j $(THREADS) || status=1; \
 	exit $$status
 
 check-layout:
@@ -299,25 +290,15 @@ cases:
 function:
 	signoff run signoff/rosella_dls.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
 
-# The ECO's function checks run on the patched copies
-eco-function: eco-sources
-	signoff run signoff/rosella_dls_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco1_function -j $(THREADS)
-
-eco-model-test: eco-sources
-	cd $(ECO_SRC) && $(PYTHON) -m pytest -q model
-
-eco-function-ci: eco-sources
-	signoff run signoff/rosella_dls_eco1.toml --only lock,design,bench --out build/signoff/eco1_function -j $(THREADS)
-
 # CI
 check-flow-ci: check-flow check-flow-fails check-floorplan check-floorplan-fails
 
 check-signoff-ci: early
 
-ci: model-test function eco-model-test eco-function-ci check-signoff-ci check-flow-ci
+ci: model-test function check-signoff-ci check-flow-ci
 
 clean-flow:
 	rm -rf $(FLOW)/*.odb $(FLOW)/*.stamp $(FLOW)/*.log $(FLOW)/*.v $(FLOW)/*.def $(FLOW)/*.gds $(FLOW)/*.spef
-	rm -rf $(ECO)/flow
+	rm -rf $(ECO_FLOW)
 
 FORCE:

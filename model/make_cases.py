@@ -5,14 +5,44 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-from rosella_model import (GRAD_STEP, HEIGHT, INFO, LATENCY, REAR_FLOOR, STATUS, WIDTH,
-                           Block, Reset, RingWord, lead_lines, pack_pair)
+from rosella_model import (GRAD_STEP, HEIGHT, INFO, LATENCY, REAR_FLOOR, RING_CYCLE, STATUS, WIDTH,
+                           Block, Reset, RingWord, Sweep, lead_lines, pack_pair)
 
 COMMAND = "python3 model/make_cases.py --out tests/cases"
 RING_PERIOD_NS = 20
 FIRST_SLOT = 1000
 RING_SPACING = 30
 TAIL = 100
+
+# RING EDGES
+# A case that places events against clk_ring asks the bench to align it: after
+# cycle 0 the clock rises RING_OFFSET_PS after the edge of cycle 0 and every
+# ring period after that. PIXEL_PERIOD_PS is the bench's clk_pix period, made
+# of two whole half periods.
+PIXEL_PERIOD_PS = 842
+RING_PERIOD_PS = 1000 * RING_PERIOD_NS
+RING_OFFSET_PS = 421
+
+
+def ring_edge_after(cycle):
+    """Index of the first clk_ring edge after the edge of a cycle."""
+    return (cycle * PIXEL_PERIOD_PS - RING_OFFSET_PS) // RING_PERIOD_PS + 1
+
+
+def cycle_after_edge(edge):
+    """First cycle whose edge follows a clk_ring edge."""
+    return (RING_OFFSET_PS + edge * RING_PERIOD_PS) // PIXEL_PERIOD_PS + 1
+
+
+def cycle_before_edge(edge):
+    """Last cycle whose edge precedes a clk_ring edge, so that a word of that cycle is presented there."""
+    return (RING_OFFSET_PS + edge * RING_PERIOD_PS - 1) // PIXEL_PERIOD_PS
+
+
+def just_after_edge(cycle):
+    """The first cycle from this one on that is the first after a clk_ring edge."""
+    edge = ring_edge_after(cycle) - 1
+    return cycle if cycle_after_edge(edge) == cycle else cycle_after_edge(edge + 1)
 
 
 # IMAGES
@@ -230,7 +260,11 @@ class Schedule:
         self.end = max(cycle + self.images[frame].shape[1] // 2 for lines in self.lines for cycle, frame, _ in lines)
 
     def stimulus(self, cycles):
-        rows = [[0, 0, 0, 0] for _ in range(cycles)]
+        return self.overlay([(0, 0, 0, 0)] * cycles)
+
+    def overlay(self, stimulus):
+        """The stimulus with this schedule's lines added, which must meet no pair of it."""
+        rows = [list(row) for row in stimulus]
         for stream, lines in enumerate(self.lines):
             for cycle, frame, y in lines:
                 image = self.images[frame]
@@ -256,9 +290,24 @@ class Ring:
         self.words.append(RingWord(cycle, True, address, data))
         return cycle + RING_SPACING
 
-    def read(self, cycle, address, check=False):
-        self.words.append(RingWord(cycle, False, address, check=check))
+    def read(self, cycle, address, check=False, alternatives=False):
+        self.words.append(RingWord(cycle, False, address, check=check, alternatives=alternatives))
         return cycle + RING_SPACING
+
+    def sweep(self, group, trial, event, offset, later):
+        """One trial of a sweep: a clearing write `offset` ring cycles after the first clk_ring edge
+        after the event, a STATUS read in the next ring cycle and another at `later`.
+
+        The bench requires that exactly one trial of the group meets the
+        event's ring cycle, so the trials' events must lie at one phase of
+        clk_ring."""
+        edge = ring_edge_after(event) + offset
+        clear = cycle_before_edge(edge)
+        self.words.append(RingWord(clear, True, STATUS, 0x0001))
+        self.words.append(RingWord(clear + 1, False, STATUS, check=True, chained=True,
+                                   sweep=Sweep(group, trial, 1, clear)))
+        self.words.append(RingWord(later, False, STATUS, check=True, sweep=Sweep(group, trial, 2, clear)))
+        return later + RING_SPACING
 
     def reset(self, cycle, domain, length=4):
         self.resets.append(Reset(cycle, domain, length))
@@ -274,10 +323,10 @@ class Ring:
 
     def check_spacing(self):
         reset_cycles = {reset.cycle for reset in self.resets if reset.domain == "ring"}
-        cycles = sorted(word.cycle for word in self.words)
-        for before, after in zip(cycles, cycles[1:]):
-            assert after - before >= RING_SPACING or after in reset_cycles or before in reset_cycles, \
-                f"ring words at {before} and {after} too close"
+        words = sorted(self.words, key=lambda word: word.cycle)
+        for before, after in zip(words, words[1:]):
+            assert after.cycle - before.cycle >= RING_SPACING or after.chained or after.cycle in reset_cycles \
+                or before.cycle in reset_cycles, f"ring words at {before.cycle} and {after.cycle} too close"
 
 
 @dataclass
@@ -291,6 +340,8 @@ class Case:
     ring: Ring
     extra: int = 0
     events: list = field(default_factory=list)    # alignment events that the stream walk does not see
+    tail: Schedule = None                         # lines added after the timeline
+    aligned: bool = False                         # clk_ring aligned to cycle 0
 
 
 # RUNS
@@ -488,33 +539,74 @@ def run_resets_flight():
     after = ring.write(after, GRAD_STEP, 24)
     ring.write(after, REAR_FLOOR, 200)
 
+    tail = Schedule()
+    reset_crossings(tail, ring, timeline.end + 2000, random_codes(256, 16, generator))
+
     about = ("PIXRESET with display pairs in flight: 4 cycles with both starts of frame in the first cycle after it, "
              "300 cycles with both 4 and 3 cycles after it, and 4 cycles together with a 4-cycle RINGRESET "
-             "in mid-line; 256x112 frames, so that each display start of frame meets a lookahead one")
-    return Case("resets_flight", 4, 256, 112, about, timeline, ring)
+             "in mid-line; 256x112 frames, so that each display start of frame meets a lookahead one; "
+             "then each reset alone with an alignment event in the crossing, and STATUS cleared during a "
+             f"PIXRESET of {LONG_PIXEL_RESET} cycles")
+    return Case("resets_flight", 4, 256, 112, about, timeline, ring, tail=tail)
 
 
-def run_abandon():
-    """A 512-pixel frame, then a 256-pixel frame whose lookahead lines 12 to 14 take 128 cycles.
+LONG_PIXEL_RESET = 1300         # 1.09 us at 841.7 ps
+CROSSING_RESET_RING_CYCLES = 6
 
-    Display line 15 of frame a starts the flush step of row 2 80 cycles into
-    lookahead line 12 of frame b, and the step line 15 of frame b starts
-    before that step of 32 blocks can end.
+
+def reset_crossings(schedule, ring, start, image):
+    """Each reset alone, beginning one ring cycle after an alignment event, while its change is in the crossing.
+
+    The event is a display start of frame that finds no record. A pixel
+    reset lets it set STATUS at most once, and a clearing write during the
+    reset must stay cleared to its end and after it. A ring reset clears
+    STATUS, and the event may set it once more after the reset."""
+    frame = schedule.add(image)
+    cycle = ring.write(start, STATUS, 0x0001)
+    ring.read(cycle, STATUS, check=True)
+
+    # pixel reset
+    event = start + 700
+    schedule.line(1, event, frame, 0)
+    reset = event + RING_CYCLE
+    ring.reset(reset, "pix", LONG_PIXEL_RESET)
+    ring.read(event + 650, STATUS, check=True, alternatives=True)
+    cycle = ring.write(event + 700, STATUS, 0x0001)
+    while cycle + RING_SPACING <= reset + LONG_PIXEL_RESET + 4:
+        cycle = ring.read(cycle, STATUS, check=True)
+    ring.read(reset + LONG_PIXEL_RESET + 4, STATUS, check=True)
+    ring.read(reset + LONG_PIXEL_RESET + 700, STATUS, check=True)
+
+    # ring reset
+    event = reset + LONG_PIXEL_RESET + 2000
+    schedule.line(1, event, frame, 0)
+    reset = event + RING_CYCLE
+    ring.reset(reset, "ring", CROSSING_RESET_RING_CYCLES)
+    settled = reset + RING_CYCLE * (CROSSING_RESET_RING_CYCLES + 3) + 700
+    cycle = ring.read(settled, STATUS, check=True, alternatives=True)
+    cycle = ring.write(cycle, STATUS, 0x0001)
+    ring.read(cycle, STATUS, check=True)
+    ring.read(cycle + 700, STATUS, check=True)
+
+
+def abandon_trial(schedule, wide, narrow, start, display_lines=24):
+    """A 512-pixel frame from `start`, then a 256-pixel frame whose lookahead lines 12 to 14 take 128 cycles.
+
+    Display line 15 of the wide frame starts the flush step of its row 2 80
+    cycles into lookahead line 12 of the narrow frame. That step issues 40
+    slots, one every 8 cycles, and the step line 15 of the narrow frame
+    starts 304 cycles after it, before its last slot. Returns the cycles of
+    the wide frame's display start of frame, of the narrow frame's start of
+    frame and step line 15, and of the end of its last line.
     """
-    generator = np.random.default_rng(12)
-    schedule = Schedule()
-    wide = schedule.add(dark_left(random_blocks(512, 112, generator), generator))
-    narrow = schedule.add(dark_left(random_blocks(256, 112, generator), generator))
-
-    start = FIRST_SLOT
     for y in range(112):
         schedule.line(0, start + 256 * y, wide, y)
     display = start + 256 * 112
-    for y in range(24):
+    for y in range(display_lines):
         schedule.line(1, display + 256 * y, wide, y)
 
-    # Lines from 32 on follow quickly too, since the display of frame a has
-    # stopped by then. It stops before row 2, which is lost.
+    # Lines from 32 on follow quickly too, since the display of the wide
+    # frame has stopped by then. It stops before row 2, which is lost.
     line_12 = display + 256 * 15 - 80
     line_31 = line_12 + 128 * 3 + 256 * 16
     for y in range(112):
@@ -525,20 +617,125 @@ def run_abandon():
         else:
             cycle = line_31 - 256 * (31 - y) if y <= 31 else line_31 + 128 * (y - 31)
         schedule.line(0, cycle, narrow, y)
-    display_b = line_31 + 128 * 81 + 200
+
+    step = line_12 + 128 * 3
+    assert step - (display + 256 * 15) < 8 * (32 + 8)
+    return display, line_12 - 256 * 12, step, line_31 + 128 * 81
+
+
+ABANDON_STEP = 256 * 112 + 256 * 15 - 80 + 128 * 3     # from the wide frame's start to the step line
+
+
+WIDE_BLOCKS = 480
+CAUSE_3_OFFSETS = (1, 2, 3, 4)  # ring cycles from the first clk_ring edge after the step line to the clear
+
+
+def wide_to_narrow(schedule, ring, start, wide, narrow):
+    """A 7,680-pixel frame, then a 256-pixel frame, both without display.
+
+    After the last step of the wide frame its K+1 final rows are owed, and
+    the first step of the narrow frame, at its line 15, carries them through
+    the units: 480 + 8 slots, one every 8 cycles, 3,904 cycles at least. The
+    narrow frame's lines 0 to 31 take 128 cycles, so its step line 31 starts
+    2,048 cycles after line 15, while that step still runs. From line 32 on
+    its lines take 300 cycles, so that a step that carries the wide width,
+    at most W/2 + 112 = 3,952 cycles, ends before the next step line.
+    Returns the narrow frame's start of frame, its step line 31 and its end.
+    """
+    for y in range(112):
+        schedule.line(0, start + 3840 * y, wide, y)
+    narrow_start = start + 3840 * 112
+    for y in range(112):
+        schedule.line(0, narrow_start + (128 * y if y <= 32 else 128 * 32 + 300 * (y - 32)), narrow, y)
+    overrun = narrow_start + 128 * 31
+    assert 128 * 16 < 8 * (WIDE_BLOCKS + 8)
+    assert 128 + 300 * 15 > 8 * WIDE_BLOCKS + 112
+    assert 3840 + 128 * 15 > 8 * WIDE_BLOCKS + 112
+    return narrow_start, overrun, narrow_start + 128 * 32 + 300 * 80
+
+
+def run_abandon():
+    """A 512-pixel frame, then a 256-pixel frame whose lookahead lines 12 to 14 take 128 cycles.
+
+    Display line 15 of frame a starts the flush step of row 2 80 cycles into
+    lookahead line 12 of frame b, and the step line 15 of frame b starts
+    before that step of 32 blocks can end. The later phases take a lookahead
+    step over a running one after a 7,680-pixel frame, give all three causes
+    of STATUS, and sweep a clearing write across the ring cycle of an
+    abandoned flush step.
+    """
+    generator = np.random.default_rng(12)
+    schedule = Schedule()
+    wide = schedule.add(dark_left(random_blocks(512, 112, generator), generator))
+    narrow = schedule.add(dark_left(random_blocks(256, 112, generator), generator))
+
+    start = FIRST_SLOT
+    _, _, abandoned, narrow_end = abandon_trial(schedule, wide, narrow, start)
+    display_b = narrow_end + 200
     for y in range(48):
         schedule.line(1, display_b + 128 * y, narrow, y)
 
     ring = Ring()
     ring.setup(8, 32, 7, 24, 200)
     ring.write(start + 2000, WIDTH, 16)
-    abandoned = line_12 + 128 * 3
     ring.read(abandoned + 700, STATUS, check=True)
+    events = [(abandoned, "flush step abandoned")]
+
+    # 7,680 to 256 pixels, a lookahead step over a running one
+    start = display_b + 128 * 48 + 2000
+    seven_k = schedule.add(np.zeros((112, 7680, 3), dtype=np.int64))
+    short = schedule.add(dark_left(random_blocks(256, 112, generator), generator))
+    ring.write(start - 1500, WIDTH, WIDE_BLOCKS)
+    cycle = ring.write(start - 1400, STATUS, 0x0001)
+    ring.read(cycle, STATUS, check=True)
+    ring.write(start + 10000, WIDTH, 16)
+    short_start, overrun, end = wide_to_narrow(schedule, ring, start, seven_k, short)
+    events.append((overrun, "lookahead step while a step runs"))
+    cycle = ring.read(overrun + 700, STATUS, check=True)
+    cycle = ring.write(cycle, STATUS, 0x0001)
+    ring.read(cycle, STATUS, check=True)
+    ring.read(end + 700, STATUS, check=True)
+    ring.write(short_start + 10000, WIDTH, 32)
+
+    # All three causes: the first wide frame finds the queue full, and a
+    # display start of frame with no record meets the abandoned step.
+    start = end + 2000
+    cycle = ring.write(start - 700, STATUS, 0x0001)
+    ring.read(cycle, STATUS, check=True)
+    ring.write(start + 2000, WIDTH, 16)
+    _, narrow_start, abandoned, end = abandon_trial(schedule, wide, narrow, start, display_lines=16)
+    events.append((abandoned, "flush step abandoned"))
+    schedule.line(1, abandoned, narrow, 0)
+    ring.read(start + 700, STATUS, check=True)
+    ring.read(abandoned + 700, STATUS, check=True)
+    ring.write(narrow_start + 1000, WIDTH, 32)
+
+    # Clearing write swept across the ring cycle of an abandoned flush step,
+    # with a display start of frame of no record before it. Each trial is
+    # moved so that the step line starts in the first clk_pix cycle after a
+    # clk_ring edge.
+    for trial, offset in enumerate(CAUSE_3_OFFSETS):
+        start = end + 1000
+        start += just_after_edge(start + ABANDON_STEP) - start - ABANDON_STEP
+        _, narrow_start, abandoned, end = abandon_trial(schedule, wide, narrow, start)
+        assert abandoned == start + ABANDON_STEP
+        events.append((abandoned, "flush step abandoned"))
+        other = start + 256 * 60
+        ring.write(other - 700, STATUS, 0x0001)
+        schedule.line(1, other, narrow, 0)
+        ring.read(other + 700, STATUS, check=True)
+        ring.write(start + 2000, WIDTH, 16)
+        ring.sweep(3, trial, abandoned, offset, abandoned + 700)
+        ring.write(narrow_start + 1000, WIDTH, 32)
 
     about = ("width 512 to 256 with 128-cycle lookahead lines, so that a lookahead step falls due during a flush "
-             "step, which is abandoned; the display of the wide frame stops before the lost row")
-    case = Case("abandon", 4, 512, 112, about, schedule, ring)
-    case.events.append((abandoned, "flush step abandoned"))
+             "step, which is abandoned; the display of the wide frame stops before the lost row; then width "
+             "7,680 to 256, so that a lookahead step falls due while the step that carries the owed rows runs; "
+             "all three causes of STATUS, the queue full at a wide frame and a display start of frame with no "
+             "record in the cycle of an abandoned flush step; a clearing write swept across the ring cycle of "
+             "four abandoned flush steps")
+    case = Case("abandon", 4, 512, 112, about, schedule, ring, aligned=True)
+    case.events.extend(events)
     return case
 
 
@@ -667,11 +864,66 @@ def run_misaligned():
     # no flush step abandoned during frame A
     ring.read(timeline.line_cycle(len(MISALIGNED_ORDER) - 1, 15) + 700, STATUS, check=True)
 
+    tail = Schedule()
+    status_sweeps(tail, ring, timeline.end + 2000, random_codes(256, 16, generator))
+
     about = ("display starts of frame at ages 128 with two records queued, 129, 107, 108 with an older record "
              "waiting, 110 with display lines 124 cycles into the lookahead line, whose rows the lookahead steps push, "
              "and 111; two dropped display frames and two full queues; step lines 18 to 41 cycles late in "
-             "192-cycle line periods; STATUS write-1-to-clear")
-    return Case("misaligned", 4, 256, 112, about, timeline, ring)
+             "192-cycle line periods; STATUS write-1-to-clear; then lone starts of frame that find no record or a "
+             "full queue, with a clearing write swept across the ring cycle of each kind, and both kinds in one "
+             "cycle and in one crossing")
+    return Case("misaligned", 4, 256, 112, about, timeline, ring, tail=tail, aligned=True)
+
+
+SWEEP_OFFSETS = range(7)        # ring cycles from the first clk_ring edge after the event to the clear
+
+
+def status_sweeps(schedule, ring, start, image):
+    """Alignment events that find no record or a full queue, each with the other's bit set before it
+    and a clearing write swept across its ring cycle, then both in one cycle and in one crossing.
+
+    Lone start-of-frame lines keep the record queue full and its records
+    young: every lookahead start of frame drops the oldest record, and no
+    display start of frame finds a record of its age. Each event falls in
+    the first clk_pix cycle after a clk_ring edge, so that every trial of a
+    sweep meets clk_ring at the same phase."""
+    frame = schedule.add(image)
+
+    def lookahead(cycle):
+        schedule.line(0, cycle, frame, 0)
+
+    def display(cycle):
+        schedule.line(1, cycle, frame, 0)
+
+    cycle = ring.write(start, STATUS, 0x0001)
+    ring.read(cycle, STATUS, check=True)
+    lookahead(start + 200)
+    lookahead(start + 400)
+
+    # each cause alone, clear swept across its ring cycle
+    cycle = start + 1100
+    for group, (other, event) in enumerate(((lookahead, display), (display, lookahead))):
+        for trial, offset in enumerate(SWEEP_OFFSETS):
+            ring.write(cycle, STATUS, 0x0001)
+            other(cycle + 700)
+            read = ring.read(cycle + 1400, STATUS, check=True)
+
+            # bits 1 to 3 of a write are ignored
+            if trial == 0:
+                read = ring.write(read, STATUS, 0x000E)
+                ring.read(read, STATUS, check=True)
+
+            moment = just_after_edge(cycle + 1600)
+            event(moment)
+            cycle = ring.sweep(group + 1, trial, moment, offset, moment + 700) + 100
+
+    # both causes in one cycle, and each following the other within one crossing
+    for first, second, apart in ((lookahead, display, 0), (lookahead, display, 30), (display, lookahead, 30)):
+        ring.write(cycle, STATUS, 0x0001)
+        first(cycle + 700)
+        second(cycle + 700 + apart)
+        cycle = ring.read(cycle + 1400 + apart, STATUS, check=True) + 100
 
 
 def run_gradient():
@@ -761,14 +1013,28 @@ def run_snapshot():
     return Case("snapshot", 4, 256, 128, about, timeline, ring)
 
 
-def generate(case, folder):
+def case_stimulus(case):
+    """The stimulus of a whole case, one row a cycle."""
     timeline = case.timeline
     timeline.build()
+    end = timeline.end
+    if case.tail:
+        case.tail.build()
+        end = max(end, case.tail.end)
     ring = case.ring
     ring.check_spacing()
     last_ring = max([word.cycle for word in ring.words] + [reset.cycle for reset in ring.resets])
-    cycles = max(timeline.end + LATENCY, last_ring + 4 * 24) + TAIL + case.extra
+    cycles = max(end + LATENCY, last_ring + 4 * 24) + TAIL + case.extra
     stimulus = timeline.stimulus(cycles)
+    if case.tail:
+        stimulus = case.tail.overlay(stimulus)
+    return stimulus
+
+
+def generate(case, folder):
+    stimulus = case_stimulus(case)
+    cycles = len(stimulus)
+    ring = case.ring
 
     block = Block(case.iterations)
     block.events.extend(case.events)
@@ -794,7 +1060,15 @@ def generate(case, folder):
         if word.write:
             text = f"{word.cycle} W {word.address:02x} {word.data:04x}"
         else:
-            expect = "-" if word.expect is None else f"{word.expect:04x}"
+            if word.expect is None:
+                expect = "-"
+            elif word.sweep:
+                sweep = word.sweep
+                expect = f"sweep:{sweep.group}:{sweep.trial}:{sweep.read}:{word.expect:04x}"
+            elif isinstance(word.expect, list):
+                expect = "|".join(f"{value:04x}" for value in word.expect)
+            else:
+                expect = f"{word.expect:04x}"
             text = f"{word.cycle} R {word.address:02x} {expect}"
         lines.append((word.cycle, 1, text))
     with open(folder / "ring.txt", "w") as handle:
@@ -808,6 +1082,9 @@ def generate(case, folder):
         handle.write(f"height {case.height}\n")
         handle.write(f"cycles {cycles}\n")
         handle.write(f"ring_period_ns {RING_PERIOD_NS}\n")
+        if case.aligned:
+            handle.write(f"ring_offset_ps {RING_OFFSET_PS}\n")
+            handle.write(f"pixel_period_ps {PIXEL_PERIOD_PS}\n")
         handle.write(f"about {case.about}\n")
     return cycles, result
 

@@ -27,6 +27,25 @@ SNAPSHOT_MARGIN = 600
 
 RING_CYCLE = 24                 # clk_pix cycles per clk_ring cycle, rounded up
 
+# STATUS AND INFO
+ALIGNMENT_FLAG = 0x1
+NO_RECORD = 0x2
+QUEUE_FULL = 0x4
+STEP_OVERRUN = 0x8
+LAYOUT_REVISION = 1             # INFO 11:8, 0 in releases 1.0 to 1.1
+
+EVENT_CAUSES = {
+    "display start of frame with no record": NO_RECORD,
+    "lookahead start of frame with a full queue": QUEUE_FULL,
+    "flush step abandoned": STEP_OVERRUN,
+    "lookahead step while a step runs": STEP_OVERRUN,
+}
+
+# The interface gives no time from an event to STATUS. The model takes an
+# event as set within this many clk_pix cycles, and a read or clear nearer
+# than that to an event as unpredictable.
+STATUS_MARGIN = SNAPSHOT_MARGIN
+
 LATENCY = 17                    # register stages from the input pins to the outputs
 
 # PIXEL RESET
@@ -305,6 +324,15 @@ class DisplayFrame:
 # BLOCK WALK
 
 @dataclass
+class Sweep:
+    """A trial of a sweep: its clearing write and which of its two reads this is."""
+    group: int
+    trial: int
+    read: int
+    clear: int
+
+
+@dataclass
 class RingWord:
     cycle: int
     write: bool
@@ -312,6 +340,9 @@ class RingWord:
     data: int = 0
     expect: object = None
     check: bool = False
+    alternatives: bool = False     # a STATUS read that may return one of several values
+    chained: bool = False          # presented in the ring cycle after the word before it
+    sweep: Sweep = None
 
 
 @dataclass
@@ -342,6 +373,7 @@ class Block:
         self.display_frames = []
         self.ring_changes = []
         self.ring_resets = []
+        self.pixel_resets = []
         self.reset_pixel_side(0, 0)
 
     def reset_pixel_side(self, cycle, length):
@@ -355,6 +387,8 @@ class Block:
 
         # first start of frame that is accepted
         end = cycle + length
+        if length:
+            self.pixel_resets.append((cycle, end))
         ring_busy = [finish for _, finish in self.ring_resets if finish > end - READY_RESET]
         self.first_accept = end + FIRST_ACCEPT
         if length >= READY_RESET and not ring_busy:
@@ -375,21 +409,21 @@ class Block:
                 self.registers[address] = word.data & REGISTER_MASKS[address]
                 self.ring_changes.append((word.cycle, word.cycle))
             elif address == STATUS and word.data & 1:
-                self.status_clears.append(word.cycle)
+                self.status_clears.append((word.cycle, word.cycle))
             return
         if address in REGISTER_MASKS:
             word.expect = self.registers[address]
         elif address == INFO:
-            word.expect = self.iterations
+            word.expect = LAYOUT_REVISION << 8 | self.iterations
         elif address == STATUS:
-            word.expect = "status"
+            word.expect = "sweep" if word.sweep else "status"
         else:
             word.expect = 0
 
     def ring_reset(self, reset):
         self.registers = dict(RESET_VALUES)
-        self.status_clears.append(reset.cycle)
         window = (reset.cycle, reset.cycle + RING_CYCLE * (reset.length + 3))
+        self.status_clears.append(window)
         self.ring_changes.append(window)
         self.ring_resets.append(window)
 
@@ -489,24 +523,78 @@ class Block:
         self.resolve_status(ring_words, resets)
         return Result(self.frame_outputs(), self.events, self.records, self.display_frames)
 
-    def resolve_status(self, ring_words, resets):
-        event_cycles = [cycle for cycle, _ in self.events]
-        ring_resets = [(reset.cycle, reset.cycle + RING_CYCLE * (reset.length + 3))
-                       for reset in resets if reset.domain == "ring"]
-        for word in ring_words:
-            if word.expect != "status":
+    def delivery(self, cycle):
+        """Cycles in which an event can set STATUS, and whether it must."""
+        latest = cycle + STATUS_MARGIN
+        certain = True
+
+        # A pixel reset that begins while the event is in the crossing lets
+        # it set STATUS at most once.
+        for start, _ in self.pixel_resets:
+            if start - STATUS_MARGIN < cycle <= start + RESET_SYNC:
+                certain = False
+
+        # A ring reset clears STATUS, and the event may set it again once
+        # the reset has ended.
+        for start, end in self.ring_resets:
+            if start - STATUS_MARGIN < cycle < end:
+                latest = max(latest, end + STATUS_MARGIN)
+                certain = False
+        return latest, certain
+
+    def status_values(self, cycle):
+        """Every value that a STATUS read at this cycle may return."""
+        clears = [end for start, end in self.status_clears if start < cycle]
+        last_clear = max(clears, default=-1)
+        settled = 0
+        optional = []
+        for event, reason in self.events:
+            latest, certain = self.delivery(event)
+            if latest <= last_clear or event > cycle:
                 continue
-            clears = [cycle for cycle in self.status_clears if cycle < word.cycle]
-            last_clear = max(clears, default=-1)
-            doubtful = any(word.cycle - SNAPSHOT_MARGIN < event <= word.cycle for event in event_cycles)
-            doubtful |= any(abs(event - last_clear) < SNAPSHOT_MARGIN for event in event_cycles)
-            doubtful |= any(start - SNAPSHOT_MARGIN < event < end + SNAPSHOT_MARGIN
-                            for start, end in ring_resets for event in event_cycles)
-            if doubtful:
-                assert not word.check, f"STATUS read at {word.cycle} is not predictable"
-                word.expect = None
+
+            # An event near a clear may meet it in its ring cycle, which
+            # keeps this event's causes and clears the others, as a clear
+            # before the event would.
+            bits = ALIGNMENT_FLAG | EVENT_CAUSES[reason]
+            if certain and event > last_clear + RING_CYCLE and latest < cycle:
+                settled |= bits
             else:
-                word.expect = int(any(last_clear < event < word.cycle for event in event_cycles))
+                optional.append(bits)
+
+        values = {settled}
+        for bits in optional:
+            values |= {value | bits for value in values}
+        return sorted(values)
+
+    def sweep_value(self, word):
+        """Flag and causes of the one event whose ring cycle a sweep trial's clear may meet."""
+        clear = word.sweep.clear
+        near = [(event, reason) for event, reason in self.events if abs(event - clear) < STATUS_MARGIN]
+        assert near and len({event for event, _ in near}) == 1, \
+            f"sweep trial of the clear at {clear} must meet exactly one event, not {near}"
+        event = near[0][0]
+        assert self.delivery(event)[1], f"event at {event} of a sweep trial lies near a reset"
+        if word.sweep.read == 2:
+            assert word.cycle > event + STATUS_MARGIN, f"later read at {word.cycle} comes before the event has settled"
+        value = ALIGNMENT_FLAG
+        for _, reason in near:
+            value |= EVENT_CAUSES[reason]
+        return value
+
+    def resolve_status(self, ring_words, resets):
+        for word in ring_words:
+            if word.expect == "sweep":
+                word.expect = self.sweep_value(word)
+            elif word.expect == "status":
+                values = self.status_values(word.cycle)
+                if len(values) == 1:
+                    word.expect = values[0]
+                elif word.alternatives:
+                    word.expect = values
+                else:
+                    assert not word.check, f"STATUS read at {word.cycle} may return any of {values}"
+                    word.expect = None
 
     def frame_outputs(self):
         outputs = []

@@ -1,9 +1,12 @@
+import dataclasses
+import functools
+
 import numpy as np
 import pytest
 
 import make_cases
 import rosella_model
-from rosella_model import (SEED, Block, blur, block_code, block_max, code_level, dilate, front_value,
+from rosella_model import (INFO, SEED, STATUS, Block, blur, block_code, block_max, code_level, dilate, front_value,
                            gradient, iterate, neighbour, rear_level, rear_levels, reciprocal, split_frame)
 
 
@@ -362,3 +365,120 @@ def test_reset_rule_fails_on_a_wrong_model(monkeypatch, name, value):
     result = walk(case)
     with pytest.raises(AssertionError):
         check_reset_rule(case, result)
+
+
+# STATUS AND INFO
+
+@functools.lru_cache(maxsize=None)
+def whole_stimulus(name):
+    return make_cases.case_stimulus(make_cases.CASES[name]())
+
+
+def status_walk(name):
+    """A case built afresh and walked over its whole stimulus, later phases included."""
+    case = make_cases.CASES[name]()
+    case.timeline.build()
+    if case.tail:
+        case.tail.build()
+    block = Block(case.iterations)
+    block.events.extend(case.events)
+    block.walk(whole_stimulus(name), case.ring.words, case.ring.resets)
+    return case
+
+
+def status_reads(case, start=0):
+    words = sorted(case.ring.words, key=lambda word: word.cycle)
+    return [word.expect for word in words
+            if not word.write and word.address == STATUS and not word.sweep and word.cycle >= start]
+
+
+def sweep_values(case):
+    return sorted({(word.sweep.group, word.expect) for word in case.ring.words if word.sweep})
+
+
+def check_misaligned_status(case):
+    timeline = case.timeline
+    reads = {word.cycle: word.expect for word in case.ring.words if not word.write and word.address == STATUS}
+
+    # no record, a full queue, and both five lines apart
+    assert reads[timeline.display_sof(1) + 700] == 0x3
+    assert reads[timeline.lookahead_sof(3) + 700] == 0x5
+    assert reads[timeline.lookahead_sof(6) + 700] == 0x7
+
+    # Each trial of a sweep reads the other cause before its event, the
+    # first after a write of bits 1 to 3 too. Both causes in one cycle or one
+    # crossing set both bits.
+    sweeps = len(make_cases.SWEEP_OFFSETS)
+    assert status_reads(case, timeline.end) == [0] + [0x5] * (sweeps + 1) + [0x3] * (sweeps + 1) + [0x7] * 3
+    assert sweep_values(case) == [(1, 0x3), (2, 0x5)]
+
+
+def check_info(case):
+    infos = [word.expect for word in case.ring.words if not word.write and word.address == INFO]
+    assert infos and all(expect == 0x0104 for expect in infos)
+
+
+def check_reset_crossings(case):
+    # Before the clearing write the event in the crossing may have set
+    # STATUS once. After it STATUS stays clear through the pixel reset and
+    # after it. A ring reset may let the event set it once after the reset.
+    reads = status_reads(case, case.timeline.end)
+    assert reads[:2] == [0, [0, 0x3]]
+    assert reads[2:-3] == [0] * (len(reads) - 5) and len(reads) - 5 >= 20
+    assert reads[-3:] == [[0, 0x3], 0, 0]
+
+
+def check_abandon_status(case):
+    # flush step abandoned; 7,680 to 256; all three causes; the sweep trials
+    trials = len(make_cases.CAUSE_3_OFFSETS)
+    assert status_reads(case) == [0x9, 0, 0x9, 0, 0, 0, 0x5, 0xF] + [0x3] * trials
+    assert sweep_values(case) == [(3, 0x9)]
+
+
+STATUS_CHECKS = {
+    "misaligned": check_misaligned_status,
+    "ring": check_info,
+    "resets_flight": check_reset_crossings,
+    "abandon": check_abandon_status,
+}
+
+
+@pytest.mark.parametrize("name", STATUS_CHECKS)
+def test_status_and_info_reads(name):
+    STATUS_CHECKS[name](status_walk(name))
+
+
+def clear_on_any_write(monkeypatch):
+    ring_word = Block.ring_word
+
+    def wrong(block, word):
+        if word.write and word.address == STATUS:
+            word = dataclasses.replace(word, data=word.data | 1)
+        ring_word(block, word)
+    monkeypatch.setattr(Block, "ring_word", wrong)
+
+
+def sweep_keeps_other_causes(monkeypatch):
+    sweep_value = Block.sweep_value
+    monkeypatch.setattr(Block, "sweep_value",
+                        lambda block, word: sweep_value(block, word) | max(block.status_values(word.sweep.clear - 30)))
+
+
+WRONG_MODELS = [
+    ("misaligned", "causes swapped", lambda monkeypatch: monkeypatch.setitem(
+        rosella_model.EVENT_CAUSES, "display start of frame with no record", rosella_model.QUEUE_FULL)),
+    ("misaligned", "write of bits 1 to 3 clears", clear_on_any_write),
+    ("misaligned", "clear in the event's cycle keeps other causes", sweep_keeps_other_causes),
+    ("ring", "revision 0", lambda monkeypatch: monkeypatch.setattr(rosella_model, "LAYOUT_REVISION", 0)),
+    ("resets_flight", "resets ignored", lambda monkeypatch: monkeypatch.setattr(
+        Block, "delivery", lambda block, cycle: (cycle + rosella_model.STATUS_MARGIN, True))),
+    ("abandon", "overrun without its bit", lambda monkeypatch: monkeypatch.setitem(
+        rosella_model.EVENT_CAUSES, "lookahead step while a step runs", 0)),
+]
+
+
+@pytest.mark.parametrize("name, wrong, change", WRONG_MODELS, ids=[wrong for _, wrong, _ in WRONG_MODELS])
+def test_status_checks_fail_on_a_wrong_model(monkeypatch, name, wrong, change):
+    change(monkeypatch)
+    with pytest.raises(AssertionError):
+        STATUS_CHECKS[name](status_walk(name))

@@ -23,7 +23,8 @@ module dls_ring_node #(
   output logic [9:0]  grad_step,
   output logic [11:0] rear_floor,
   output logic        written,          // one cycle after a served write
-  input  logic        status_set
+  input  logic        status_set,
+  input  logic [2:0]  status_causes     // stable while status_set can rise
 );
 
   // REGISTER MAP
@@ -36,6 +37,7 @@ module dls_ring_node #(
 
   localparam logic [3:0] NODE = RING_NODE[3:0];
   localparam logic [7:0] INFO = ITERATIONS[7:0];
+  localparam logic [3:0] LAYOUT_REVISION = 4'd1;
 
   // WORD DECODE
   logic       served;
@@ -99,6 +101,19 @@ module dls_ring_node #(
     end
   end
 
+  // A clearing write in the cycle of an event keeps only that event's causes.
+  logic [2:0] alignment_causes;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      alignment_causes <= 3'b000;
+    end else if (status_set) begin
+      alignment_causes <= status_causes | (status_clear ? 3'b000 : alignment_causes);
+    end else if (status_clear) begin
+      alignment_causes <= 3'b000;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       written <= 1'b0;
@@ -116,8 +131,8 @@ module dls_ring_node #(
       ADDR_HEIGHT:     read_value = {7'd0, height};
       ADDR_GRAD_STEP:  read_value = {6'd0, grad_step};
       ADDR_REAR_FLOOR: read_value = {4'd0, rear_floor};
-      ADDR_STATUS:     read_value = {15'd0, alignment_flag};
-      ADDR_INFO:       read_value = {8'd0, INFO};
+      ADDR_STATUS:     read_value = {12'd0, alignment_causes, alignment_flag};
+      ADDR_INFO:       read_value = {4'd0, LAYOUT_REVISION, INFO};
       default:         read_value = 16'd0;
     endcase
   end

@@ -15,6 +15,7 @@ module dls_snapshot #(
   input  logic [11:0] reg_rear_floor,
   input  logic        written,
   output logic        status_set,
+  output logic [2:0]  status_causes,    // held on the pixel side, read at status_set
 
   // pixel side
   output logic [8:0]  width,            // blocks, clamped
@@ -22,7 +23,8 @@ module dls_snapshot #(
   output logic [9:0]  grad_step,
   output logic [11:0] rear_floor,
   output logic        configured,
-  input  logic        align_event
+  input  logic        align_event,
+  input  logic [2:0]  align_causes      // step overrun, full queue, no record
 );
 
   import dls_pkg::*;
@@ -153,8 +155,6 @@ module dls_snapshot #(
   logic request_pix;
   logic align_seen_pix;
 
-  // The pixel reset leaves this synchronizer running, so that the toggle
-  // can follow the ring side through the reset.
   dls_sync u_align_seen_sync (
     .clk (clk_pix),
     .rst (1'b0),
@@ -208,25 +208,35 @@ module dls_snapshot #(
   end
 
   // ALIGNMENT TOGGLE
-  // From a pixel reset until a snapshot is applied the toggle copies the
-  // value that the ring side has seen, so the reset itself sets no flag.
-  // After that it moves again only once the ring side has taken its last
-  // change, because two changes inside one ring cycle would cancel. Events
-  // in the meantime are merged, since the flag is sticky.
-  logic align_pending;
-  logic align_ready;
+  // Each change of the toggle carries the causes of the events that it merges
+  // in a holding register, which stays still until the ring side has taken
+  // the change. The toggle moves again only then, because two changes inside
+  // one ring cycle would cancel. The toggle and the held causes have no reset
+  // and never copy the ring side, so that a change in the crossing when a
+  // pixel reset begins sets STATUS once. At power-up the ring reset's settling
+  // cycles absorb whatever value the toggle takes.
+  logic       align_pending;
+  logic [2:0] align_pending_causes;
+  logic [2:0] align_held_causes;
+  logic       align_ready;
 
-  assign align_ready = (align_toggle == align_seen_pix);
+  assign align_ready   = (align_toggle == align_seen_pix);
+  assign status_causes = align_held_causes;
 
   always_ff @(posedge clk_pix) begin
     if (rst_pix | need) begin
-      align_toggle  <= align_seen_pix;
-      align_pending <= 1'b0;
+      align_pending        <= 1'b0;
+      align_pending_causes <= 3'b000;
     end else if ((align_event | align_pending) & align_ready) begin
-      align_toggle  <= ~align_toggle;
-      align_pending <= 1'b0;
-    end else if (align_event) begin
-      align_pending <= 1'b1;
+      align_toggle         <= ~align_toggle;
+      align_held_causes    <= align_pending_causes | align_causes;
+      align_pending        <= 1'b0;
+      align_pending_causes <= 3'b000;
+    end else begin
+      if (align_event) begin
+        align_pending <= 1'b1;
+      end
+      align_pending_causes <= align_pending_causes | align_causes;
     end
   end
 

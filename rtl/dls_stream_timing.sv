@@ -46,7 +46,9 @@ module dls_stream_timing #(
   output logic                     la_step_due,   // lookahead line 16j+15 starts
   output dls_pkg::row_info_t       la_row,
   output logic                     la_near_step,  // lookahead on line 16j+13 to 16j+15
-  output logic                     align_event
+  output logic                     align_event,
+  output logic                     align_no_record,
+  output logic                     align_queue_full
 );
 
   import dls_pkg::*;
@@ -325,11 +327,16 @@ module dls_stream_timing #(
   assign pix1_line = dp_line;
 
   // ALIGNMENT EVENTS
+  // align_event stays the registered sum of both causes, as in release 1.1.
   always_ff @(posedge clk) begin
     if (rst) begin
-      align_event <= 1'b0;
+      align_event      <= 1'b0;
+      align_no_record  <= 1'b0;
+      align_queue_full <= 1'b0;
     end else begin
-      align_event <= (take & ~match) | dropped;
+      align_event      <= (take & ~match) | dropped;
+      align_no_record  <= take & ~match;
+      align_queue_full <= dropped;
     end
   end
 

@@ -73,6 +73,7 @@ module rosella_dls #(
   logic [11:0] reg_rear_floor;
   logic        reg_written;
   logic        status_set;
+  logic [2:0]  status_causes;
 
   dls_ring_node #(
     .ITERATIONS (ITERATIONS),
@@ -96,7 +97,8 @@ module rosella_dls #(
     .grad_step      (reg_grad_step),
     .rear_floor     (reg_rear_floor),
     .written        (reg_written),
-    .status_set     (status_set)
+    .status_set     (status_set),
+    .status_causes  (status_causes)
   );
 
   // SNAPSHOT
@@ -108,6 +110,8 @@ module rosella_dls #(
   logic        align_event;
   logic        timing_align_event;
   logic        scheduler_align_event;
+  logic        align_no_record;
+  logic        align_queue_full;
 
   assign align_event = timing_align_event | scheduler_align_event;
 
@@ -125,12 +129,14 @@ module rosella_dls #(
     .reg_rear_floor (reg_rear_floor),
     .written        (reg_written),
     .status_set     (status_set),
+    .status_causes  (status_causes),
     .width          (snap_width),
     .height         (snap_height),
     .grad_step      (snap_grad_step),
     .rear_floor     (snap_rear_floor),
     .configured     (configured),
-    .align_event    (align_event)
+    .align_event    (align_event),
+    .align_causes   ({scheduler_align_event, align_queue_full, align_no_record})
   );
 
   // STREAM TIMING
@@ -226,7 +232,9 @@ module rosella_dls #(
     .la_step_due       (la_step_due),
     .la_row            (la_row),
     .la_near_step      (la_near_step),
-    .align_event       (timing_align_event)
+    .align_event       (timing_align_event),
+    .align_no_record   (align_no_record),
+    .align_queue_full  (align_queue_full)
   );
 
   // BLOCK MAXIMUM

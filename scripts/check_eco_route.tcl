@@ -1,5 +1,5 @@
 set ::eco_route_procedures_only 1
-source $::env(FLOW_SCRIPTS)/eco1_route.tcl
+source $::env(FLOW_SCRIPTS)/eco_route.tcl
 set failures 0
 
 proc verdict {name problems {figure ""}} {
@@ -28,7 +28,7 @@ set released_block [[[open_database $::env(ECO_START)] getChip] getBlock]
 
 set rerouted {}
 set kinds {}
-set table [open $flow_dir/eco1_2_route_nets.txt]
+set table [open $flow_dir/eco_route_nets.txt]
 foreach line [split [read $table] \n] {
     if {$line eq "" || [string match #* $line]} continue
     lassign [split $line \t] name kind

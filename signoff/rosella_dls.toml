@@ -112,3 +112,8 @@ reason = "four-phase snapshot handshake, the pixel side's request level and the 
 scheme = "qualified"
 from = ["u_snapshot.hold_width", "u_snapshot.hold_height", "u_snapshot.hold_grad_step", "u_snapshot.hold_rear_floor"]
 reason = "the snapshot's holding register is stable while the request is high, and the shadow registers load only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_snapshot.align_held_causes"]
+reason = "the held alignment causes load only with a change of the alignment toggle and stay still until the ring side has taken that change; STATUS reads them only in the ring cycle in which the synchronized toggle differs from its copy, at least two ring cycles after they load"

@@ -115,11 +115,11 @@ if {[info exists ::eco_route_procedures_only]} return
 # wire, guides and access points as released.
 set start [clock seconds]
 read_libraries
-read_db $flow_dir/eco1_1_map.odb
+read_db $::env(ECO_EDIT)
 set_routing
 set block [ord::get_db_block]
 set released_block [[[open_database $::env(ECO_START)] getChip] getBlock]
-set result [open_database $flow_dir/eco1_1_map.odb]
+set result [open_database $::env(ECO_EDIT)]
 set result_block [[$result getChip] getBlock]
 
 # Every cell keeps its master, place and orientation
@@ -136,7 +136,7 @@ foreach inst [$released_block getInsts] {
 }
 set added [expr {[llength [$block getInsts]] - [llength [$released_block getInsts]]}]
 if {$added > 0} { lappend problems "$added cells added" }
-if {[llength $problems]} { error "eco1_2_route: the edit is not metal-only: [join [lrange $problems 0 9] {; }]" }
+if {[llength $problems]} { error "eco_route: the edit is not metal-only: [join [lrange $problems 0 9] {; }]" }
 
 # CHANGED NETS
 # Nets whose pins, by name, differ from the released layout's, and new
@@ -166,7 +166,7 @@ set removed [lmap net [$released_block getNets] { if {[$block findNet [$net getN
 # A held net that an earlier pass of this stage found in the way of a
 # changed net is routed again with it
 set pass [expr {[info exists ::env(ECO_ROUTE_PASS)] ? $::env(ECO_ROUTE_PASS) : 1}]
-set taken_file $flow_dir/eco1_2_route_taken.txt
+set taken_file $flow_dir/eco_route_taken.txt
 set kinds {}
 dict for {name cause} $causes { dict set kinds $name changed }
 if {$pass == 1} {
@@ -182,7 +182,7 @@ if {$pass == 1} {
     }
     close $channel
 }
-dict for {name cause} $causes { puts "eco1_2_route: [dict get $kinds $name] $name: $cause" }
+dict for {name cause} $causes { puts "eco_route: [dict get $kinds $name] $name: $cause" }
 set taken [llength [lsearch -all [dict values $kinds] taken]]
 
 # GUARD
@@ -193,7 +193,7 @@ set taken [llength [lsearch -all [dict values $kinds] taken]]
 set guard_held 0
 dict for {name where} [off_access_nets] {
     if {[dict exists $changed $name]} continue
-    puts "eco1_2_route: guard finds $name, meeting $where off its access points; held"
+    puts "eco_route: guard finds $name, meeting $where off its access points; held"
     incr guard_held
 }
 
@@ -266,7 +266,7 @@ foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} {
-        if {[$net getITermCount] + [$net getBTermCount] > 1} { error "eco1_2_route: [$net getName] has pins and no wire" }
+        if {[$net getITermCount] + [$net getBTermCount] > 1} { error "eco_route: [$net getName] has pins and no wire" }
         continue
     }
     set swire [odb::dbSWire_create $net ROUTED]
@@ -279,7 +279,7 @@ foreach net [$block getNets] {
         } else {
             lassign $shape layer x0 y0 x1 y1
             if {($x1 - $x0) % 2 && ($y1 - $y0) % 2} {
-                error "eco1_2_route: [$net getName] has a shape of odd width and length on $layer"
+                error "eco_route: [$net getName] has a shape of odd width and length on $layer"
             }
             odb::dbSBox_create $swire [$tech findLayer $layer] $x0 $y0 $x1 $y1 COREWIRE
         }
@@ -289,7 +289,7 @@ foreach net [$block getNets] {
     $net setSpecial
     incr held
 }
-puts "eco1_2_route: $held nets held with $shapes shapes, [expr {[dict size $changed] - $single}] to route"
+puts "eco_route: $held nets held with $shapes shapes, [expr {[dict size $changed] - $single}] to route"
 
 # ROUTING LAYERS
 # The changed nets are routed on M2 to M4 alone, clock nets too, so that
@@ -359,11 +359,11 @@ foreach pin $new_pins {
         dict set changed $net_name $net
         dict set causes $net_name "a released wire that $reason, which the patch connects"
         dict set kinds $net_name covered
-        puts "eco1_2_route: covered $net_name: a released wire that $reason"
+        puts "eco_route: covered $net_name: a released wire that $reason"
         incr covered
     }
 }
-puts "eco1_2_route: [llength $new_pins] spare pins connected for the first time, $covered held nets on their access taken up"
+puts "eco_route: [llength $new_pins] spare pins connected for the first time, $covered held nets on their access taken up"
 
 # The nets taken up were special while pin access ran, so their pins get
 # access points in a second run
@@ -377,7 +377,7 @@ global_route -allow_congestion -verbose
 
 # DETAILED ROUTE
 # The router keeps the access points that the global route used
-detailed_route -no_pin_access -output_drc $flow_dir/eco1_2_route_drc.rpt -verbose 1
+detailed_route -no_pin_access -output_drc $flow_dir/eco_route_drc.rpt -verbose 1
 set markers [drt::detailed_route_num_drvs]
 set routed [clock seconds]
 
@@ -407,7 +407,7 @@ dict for {name net} $changed {
 # wire stands where the changed net must go, typically on the one access
 # point that pin access gives a pin that had no net before. Such held
 # nets are taken up and the stage starts again, at most twice.
-set report [open $flow_dir/eco1_2_route_drc.rpt]
+set report [open $flow_dir/eco_route_drc.rpt]
 set listed 0
 set blocking {}
 foreach line [split [read $report] \n] {
@@ -426,26 +426,26 @@ foreach line [split [read $report] \n] {
     }
 }
 close $report
-puts "eco1_2_route: [dict size $changed] nets routed again ([expr {[dict size $changed] - $taken - $covered}] changed, $covered over a newly connected pin, $taken taken up, 0 for the DRT-1231 guard), $single of them left with one pin and no wire"
-puts "eco1_2_route: $held nets held ($guard_held of them found by the guard), [llength $removed] removed"
-puts "eco1_2_route: pass $pass, detailed routing left $markers markers, $listed listed in $flow_dir/eco1_2_route_drc.rpt"
+puts "eco_route: [dict size $changed] nets routed again ([expr {[dict size $changed] - $taken - $covered}] changed, $covered over a newly connected pin, $taken taken up, 0 for the DRT-1231 guard), $single of them left with one pin and no wire"
+puts "eco_route: $held nets held ($guard_held of them found by the guard), [llength $removed] removed"
+puts "eco_route: pass $pass, detailed routing left $markers markers, $listed listed in $flow_dir/eco_route_drc.rpt"
 if {($markers || $listed) && [dict size $blocking] && $pass < 3} {
     set channel [open $taken_file a]
-    if {$pass == 1} { puts $channel "# generated by flow/eco1_route.tcl: held nets in the way of changed ones" }
+    if {$pass == 1} { puts $channel "# generated by flow/eco_route.tcl: held nets in the way of changed ones" }
     dict for {name cause} $blocking {
-        puts "eco1_2_route: $name $cause"
+        puts "eco_route: $name $cause"
         puts $channel "$name\t$cause"
     }
     close $channel
     set ::env(ECO_ROUTE_PASS) [expr {$pass + 1}]
     exit [catch {exec >@stdout 2>@stderr openroad -no_init -exit [info script]}]
 }
-if {[llength $open]} { error "eco1_2_route: [llength $open] changed nets have no wire: [join $open {, }]" }
-if {$markers || $listed} { error "eco1_2_route: $markers DRC markers after detailed routing, see $flow_dir/eco1_2_route_drc.rpt" }
+if {[llength $open]} { error "eco_route: [llength $open] changed nets have no wire: [join $open {, }]" }
+if {$markers || $listed} { error "eco_route: $markers DRC markers after detailed routing, see $flow_dir/eco_route_drc.rpt" }
 
 odb::write_db $result $flow_dir/8_eco.odb
-set table [open $flow_dir/eco1_2_route_nets.txt w]
-puts $table "# generated by flow/eco1_route.tcl: nets routed again and why"
+set table [open $flow_dir/eco_route_nets.txt w]
+puts $table "# generated by flow/eco_route.tcl: nets routed again and why"
 dict for {name cause} $causes { puts $table "$name\t[dict get $kinds $name]\t$cause" }
 close $table
-puts "eco1_2_route: [expr {$prepared - $start}] s to load and hold, [expr {$routed - $prepared}] s to route, [expr {[clock seconds] - $routed}] s to write"
+puts "eco_route: [expr {$prepared - $start}] s to load and hold, [expr {$routed - $prepared}] s to route, [expr {[clock seconds] - $routed}] s to write"
