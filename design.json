@@ -10,6 +10,7 @@
     "rtl/dls_division_lane.sv",
     "rtl/dls_input_register.sv",
     "rtl/dls_interpolator.sv",
+    "rtl/dls_layout_revision.sv",
     "rtl/dls_iteration.sv",
     "rtl/dls_record_queue.sv",
     "rtl/dls_reset_sync.sv",
@@ -62,18 +63,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=idle",
-      "+test=partial",
-      "+test=blanking",
-      "+test=resets",
-      "+test=resets_flight",
-      "+test=ring",
-      "+test=misaligned",
-      "+test=abandon",
-      "+test=extremes",
-      "+test=gradient",
-      "+test=snapshot"
+      "+test=workload +cases=tests/cases +layout_revision=2",
+      "+test=idle +cases=tests/cases +layout_revision=2",
+      "+test=partial +cases=tests/cases +layout_revision=2",
+      "+test=blanking +cases=tests/cases +layout_revision=2",
+      "+test=resets +cases=tests/cases +layout_revision=2",
+      "+test=resets_flight +cases=tests/cases +layout_revision=2",
+      "+test=ring +cases=tests/cases +layout_revision=2",
+      "+test=misaligned +cases=tests/cases +layout_revision=2",
+      "+test=abandon +cases=tests/cases +layout_revision=2",
+      "+test=extremes +cases=tests/cases +layout_revision=2",
+      "+test=gradient +cases=tests/cases +layout_revision=2",
+      "+test=snapshot +cases=tests/cases +layout_revision=2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,4 +1,5 @@
-set ::pix_period 841.7
+# The layout is closed at the faster grade's period
+set ::pix_period 769.2
 set ::ring_period 20000
 source constraints/rosella_dls.sdc
 
@@ -7,7 +8,7 @@ source constraints/rosella_dls.sdc
 # the clock gates get hold repair. From the pixel clock's input delay they
 # also reach the ring flops. Those paths are bounded by one shift cycle,
 # because the input delay counts from the pixel tree's mean arrival
-# (300 to 450 ps at SS), which the crossing bound of 800 ps can't hold.
+# (300 to 450 ps at SS), which the crossing bound of 750 ps can't hold.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_ports {scan_en test_mode}] -to [get_clocks clk_ring]
 

@@ -61,11 +61,12 @@ set_input_delay {*}$pix_outside -min 0 [get_ports {scan_en test_mode}]
 # RESETS
 # Both resets are asynchronous at the pins and meet a synchronizer first.
 # They keep an upper bound from the pin and lose the hold check.
-set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_pix_n rst_ring_n}]
+set_max_delay 750 -ignore_clock_latency -from [get_ports {rst_pix_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_pix_n rst_ring_n}]
 
 # CROSSINGS
-# The clocks are asynchronous. Levels cross through the first stage of a
+# The clocks are asynchronous. Every bound is 750 ps, below one pixel-pair
+# period at either speed grade. Levels cross through the first stage of a
 # two-flop synchronizer, and the snapshot's holding register is read on
 # clk_pix only while its request is synchronized high. Each such path
 # keeps an upper bound and loses the hold check.
@@ -74,26 +75,20 @@ set pix_to_ring [get_pins {u_snapshot.u_acknowledge_sync.stage1*/D u_snapshot.u_
 set holding [get_cells u_snapshot.hold_*]
 
 # ring to pixel synchronizers
-set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_ring] -to $ring_to_pix
+set_max_delay 750 -ignore_clock_latency -from [get_clocks clk_ring] -to $ring_to_pix
 set_false_path -hold -from [get_clocks clk_ring] -to $ring_to_pix
 
 # pixel to ring synchronizers
-set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_pix] -to $pix_to_ring
+set_max_delay 750 -ignore_clock_latency -from [get_clocks clk_pix] -to $pix_to_ring
 set_false_path -hold -from [get_clocks clk_pix] -to $pix_to_ring
 
 # snapshot holding register to the pixel-side shadow registers
-set_max_delay 800 -ignore_clock_latency -from $holding -to [get_clocks clk_pix]
+set_max_delay 750 -ignore_clock_latency -from $holding -to [get_clocks clk_pix]
 set_false_path -hold -from $holding -to [get_clocks clk_pix]
 
 # alignment causes, held on clk_pix and loaded into STATUS on clk_ring
 # only in the ring cycle that sees the toggle's change; the holding
-# flops change with the toggle alone, two ring cycles before. The STATUS
-# cause registers are named by their RTL name and, in the metal-only
-# layout of release 1.2, by the nets that the change gives their inputs.
-set status_causes [get_pins -quiet {u_ring_node.alignment_causes*/D}]
-set status_cause_inputs [get_nets -quiet {u_ring_node.alignment_causes_next*}]
-if {[llength $status_cause_inputs]} {
-    set status_causes [concat $status_causes [get_pins -of_objects $status_cause_inputs -filter "direction == input"]]
-}
-set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_pix] -to $status_causes
+# flops change with the toggle alone, two ring cycles before
+set status_causes [get_pins {u_ring_node.alignment_causes*/D}]
+set_max_delay 750 -ignore_clock_latency -from [get_clocks clk_pix] -to $status_causes
 set_false_path -hold -from [get_clocks clk_pix] -to $status_causes

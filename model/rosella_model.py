@@ -32,7 +32,7 @@ ALIGNMENT_FLAG = 0x1
 NO_RECORD = 0x2
 QUEUE_FULL = 0x4
 STEP_OVERRUN = 0x8
-LAYOUT_REVISION = 1             # INFO 11:8, 0 in releases 1.0 to 1.1
+LAYOUT_REVISION = 2             # INFO 11:8, 1 in release 1.2, 0 in releases 1.0 to 1.1
 
 EVENT_CAUSES = {
     "display start of frame with no record": NO_RECORD,

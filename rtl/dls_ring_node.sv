@@ -37,7 +37,7 @@ module dls_ring_node #(
 
   localparam logic [3:0] NODE = RING_NODE[3:0];
   localparam logic [7:0] INFO = ITERATIONS[7:0];
-  localparam logic [3:0] LAYOUT_REVISION = 4'd1;
+  localparam logic [3:0] LAYOUT_REVISION = 4'd2;
 
   // WORD DECODE
   logic       served;
@@ -123,7 +123,16 @@ module dls_ring_node #(
   end
 
   // READ DATA
+  // The layout revision comes from tie cells rather than a constant, so
+  // that synthesis keeps a gate for each bit in the read path.
+  logic [3:0]  layout_revision;
   logic [15:0] read_value;
+
+  dls_layout_revision #(
+    .REVISION (LAYOUT_REVISION)
+  ) u_layout_revision (
+    .revision (layout_revision)
+  );
 
   always_comb begin
     case (register_addr)
@@ -132,7 +141,7 @@ module dls_ring_node #(
       ADDR_GRAD_STEP:  read_value = {6'd0, grad_step};
       ADDR_REAR_FLOOR: read_value = {4'd0, rear_floor};
       ADDR_STATUS:     read_value = {12'd0, alignment_causes, alignment_flag};
-      ADDR_INFO:       read_value = {4'd0, LAYOUT_REVISION, INFO};
+      ADDR_INFO:       read_value = {4'd0, layout_revision, INFO};
       default:         read_value = 16'd0;
     endcase
   end

@@ -53,7 +53,7 @@ if [ "$step" = build ]; then
             files+=("$file")
         fi
     done
-    files+=(sim/icg_model.sv sim/fakeram*_model.sv)
+    files+=(sim/icg_model.sv sim/tie_model.sv sim/fakeram*_model.sv)
     [ "$(printf '%s\n' "${files[@]}" | grep -c "^$dir/src/")" -eq 2 ] || fail "the file lists name no $top_file or $bench_file"
 
     start=$(date +%s)

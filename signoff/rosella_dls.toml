@@ -38,6 +38,7 @@ sources.VSS = [
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc", "constraints/rosella_dls.sdc"]
+vars = { PIX_PERIOD_PS = "841.7" }
 
 [[mode]]
 name = "shift"
