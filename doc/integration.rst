@@ -7,17 +7,21 @@ seven SRAMs stand in a row along the north edge and the display path fills the
 area below them. The streams enter on the west edge and the outputs leave on
 the east edge.
 
-The layout figures in the text and the next table belong to run R6, the layout
-of release 1.1, which the release run R7 rebuilt byte for byte from a clean
-checkout and signed off (SIGNOFF PASS with ``signoff run --release``). Release
-1.2 changes that layout in metal alone (Metal-only change of release 1.2), and
-the tables that are read from the final layout come from its layout, run E1,
-which the release run R8 rebuilt byte for byte and signed off.
-They are written by ``make records`` and included here as generated, and
-``make check-records`` fails when they no longer match the layout. The other
-figures come from run R6's sign-off report, as the next table and each section
-state. Figures that rest on the SRAMs' abstract, typical-only models are marked
-as estimates.
+Release 2.0 is a new layout of the RTL, with release 1.2's change folded in,
+which is closed at 1.30 GHz and must pass sign-off at both speed grades of
+``clk_pix`` (Speed grades). Its release run has not been made. Until it is, the
+figures here are those of the signed-off releases. The text and the next table
+give run R6, the layout of release 1.1, which the release run R7 rebuilt byte
+for byte from a clean checkout and signed off (SIGNOFF PASS with
+``signoff run --release``). The tables read from the final layout give run E1,
+release 1.2's change of that layout in metal alone (Metal-only change of
+release 1.2), which the release runs R8 and R9 rebuilt byte for byte and signed
+off. Those tables are written by ``make records`` and included here as
+generated, and ``make check-records`` fails when they no longer match the
+layout. The ones that the new layout changes are marked "to be filled from the
+release run", and ``make records`` writes them from release 2.0's layout.
+Figures that rest on the SRAMs' abstract, typical-only models are marked as
+estimates.
 
 =================================  ==================================
 figure (run R6's sign-off report)  value
@@ -32,6 +36,45 @@ power at TT, workload              26.3 mW, 13.1 mW of it SRAM
 cells placed                       41,821, 418 of them spare
 =================================  ==================================
 
+Release 2.0's own figures come from its release run. The specification derives
+what is expected at 1.30 GHz (Timing plan, Power at 1.30 GHz).
+
+Speed grades
+------------
+
+The same layout serves two speed grades of ``clk_pix``. The 1.188 GHz grade
+carries a panel pair at 8K60. The 1.30 GHz grade is for the chip's faster part,
+which drives a panel pair at up to 65 Hz with the CTA 8K blanking, 2,574 MHz of
+pixels and a pixel-pair clock of 1.287 GHz. Each grade has its own sign-off
+configuration, limits, design file and bench cases:
+
+======================  ===================================  ========================================
+file                    1.188 GHz, 841.7 ps                  1.30 GHz, 769.2 ps
+======================  ===================================  ========================================
+sign-off configuration  ``signoff/rosella_dls.toml``         ``signoff/rosella_dls_1300.toml``
+specification's limits  ``signoff/rosella_dls.limits.toml``  ``signoff/rosella_dls_1300.limits.toml``
+design file             ``design.json``                      ``design_1300.json``
+bench cases             ``tests/cases``                      ``tests/cases_1300``
+======================  ===================================  ========================================
+
+Function, pins, outline, SRAMs, K = 4, latency in cycles and the port budgets in
+picoseconds are the same in both grades. One set of constraint files serves
+both, with the period of ``clk_pix`` as a variable of the functional mode. The
+bench makes ``clk_pix`` from two whole half periods, so it runs at 842 ps and at
+770 ps, and the cases of the faster grade place their ring events for 770 ps.
+The limits of the two grades differ only in the period, in the SRAM power for
+the IR analysis, which the faster grade scales by 1300/1188, and in the longest
+crossing bound (0.75 ns against 0.8 ns). The constraints bound every crossing by
+0.75 ns in both grades.
+
+The integrator gets one hard block for both grades, with the timing models and
+SDC views of the grade that the chip uses (Views). Since the port budgets are
+the same in picoseconds, the level above keeps its own side of every port as it
+is at 1.188 GHz, and the 72.5 ps by which the faster period is shorter comes off
+the block's side. The limit on the port registers' offset from the mean
+arrival, the shortest reset pulse and the latency in nanoseconds follow the
+period (Clocks, Resets, Latency and lookahead).
+
 Outline and pins
 ----------------
 
@@ -44,6 +87,8 @@ The west and east pins are on M4, the north pins on M5, and no pin is on the
 south edge. The region of each group is the one that the floorplan gives
 placement, and the positions are the lowest and highest pin centre along the
 edge in the final layout.
+
+*Run E1's layout, to be filled from the release run.*
 
 .. include:: generated/pins.rst
 
@@ -65,13 +110,13 @@ places in the final layout are:
 Clocks
 ------
 
-==========  ==========  ========  ==============
-clock       functional  shift     uncertainty
-                                  (setup, hold)
-==========  ==========  ========  ==============
-clk_pix     1.188 GHz   100 MHz   25 ps, 8 ps
-clk_ring    50 MHz      100 MHz   400 ps, 8 ps
-==========  ==========  ========  ==============
+==========  =====================  ========  ==============
+clock       functional             shift     uncertainty
+                                             (setup, hold)
+==========  =====================  ========  ==============
+clk_pix     1.188 GHz or 1.30 GHz  100 MHz   25 ps, 8 ps
+clk_ring    50 MHz                 100 MHz   400 ps, 8 ps
+==========  =====================  ========  ==============
 
 The tree's insertion delay runs from the clock pin of the block to the clock
 pin of each register. It is read from the final layout with its SPEF and the
@@ -80,6 +125,8 @@ corner's Liberty loaded, and each pin's arrival is taken midway between its
 early and its late path. The SRAM clock pins are counted apart from the
 registers, since the tree clocks each SRAM ahead of its request registers. The
 register means equal the mean arrivals of run R6's sign-off report to 0.1 ps.
+
+*Run E1's layout, to be filled from the release run.*
 
 .. include:: generated/clock_arrival.rst
 
@@ -95,29 +142,29 @@ and ``max_clock_tree_path``, and their port arcs include it.
 
 By run R6's sign-off report, the registers on port paths lie within 20.6 ps of
 the mean arrival on ``clk_pix`` at SS, against sign-off's limit of 5% of the
-period (42.1 ps), and within 6.7 ps on ``clk_ring`` (limit 1 ns). The
-clock-pin slew is at most 48.1 ps at TT (limit 60 ps).
+period (42.1 ps, and 38.5 ps at 1.30 GHz), and within 6.7 ps on ``clk_ring``
+(limit 1 ns). The clock-pin slew is at most 48.1 ps at TT (limit 60 ps).
 
 The two clocks are asynchronous. The crossings inside the block pass a two-flop
-synchronizer or the qualified snapshot and are bounded by 0.8 ns, so the level
-above needs no phase relation between the clocks.
+synchronizer or the qualified snapshot and are bounded by 0.75 ns in both
+grades, so the level above needs no phase relation between the clocks.
 
 Resets
 ------
 
-============  ========  =====================  ===========================================
-reset         clock     shortest low pulse     acts until
-============  ========  =====================  ===========================================
-rst_pix_n     clk_pix   4 cycles (3.4 ns)      two ``clk_pix`` cycles after the pin rises
-rst_ring_n    clk_ring  4 cycles (80 ns)       two ``clk_ring`` cycles after the pin rises
-============  ========  =====================  ===========================================
+============  ========  ========================  ===========================================
+reset         clock     shortest low pulse        acts until
+============  ========  ========================  ===========================================
+rst_pix_n     clk_pix   4 cycles (3.4 or 3.1 ns)  two ``clk_pix`` cycles after the pin rises
+rst_ring_n    clk_ring  4 cycles (80 ns)          two ``clk_ring`` cycles after the pin rises
+============  ========  ========================  ===========================================
 
 * Both resets are active low and may be asserted and released asynchronously.
   Each passes a two-flop synchronizer in its own domain and then acts
   synchronously, because the ASAP7 scan flops have no asynchronous reset. Its
   clock must therefore run while it is low. The level above needs no reset
   synchronizer.
-* Sign-off times each reset pin only by a bound of 0.8 ns to its synchronizer,
+* Sign-off times each reset pin only by a bound of 0.75 ns to its synchronizer,
   with no port budget. The slack of that bound is listed under Port budgets.
 * ``rst_pix_n`` alone clears both streams' counters, the step scheduler, the
   record queue and the display path's valids. Both streams are ignored, and
@@ -138,10 +185,11 @@ rst_ring_n    clk_ring  4 cycles (80 ns)       two ``clk_ring`` cycles after the
 Port budgets
 ------------
 
-The budgets are the specification's limits. Each input is timed with a
-``BUFx2_ASAP7_75t_R`` driver and each output with a 5 fF load, the clock pins
-included. The minimum of each budget is 0 ps, so an input may change from the
-edge at the mean arrival on, and an output holds its value until that point.
+The budgets are the specification's limits, the same in both speed grades. Each
+input is timed with a ``BUFx2_ASAP7_75t_R`` driver and each output with a 5 fF
+load, the clock pins included. The minimum of each budget is 0 ps, so an input
+may change from the edge at the mean arrival on, and an output holds its value
+until that point.
 
 =============  =========  ==================
 ports          clock      budget
@@ -157,6 +205,8 @@ ring_out_*     clk_ring   output 8 ns
 The worst slack of each port group in the functional mode, read from the final
 layout with its SPEF and the sign-off constraints of that mode, one corner per
 session, is:
+
+*Run E1's layout, to be filled from the release run.*
 
 .. include:: generated/port_slack.rst
 
@@ -190,17 +240,19 @@ VSS     57.08, 100.28, 111.08            5, 11, 17, 55, 61, 67, 105, 111, 117   
 The level above must feed the straps at least at these points for the figures
 below to hold.
 
-======  ======================  ==============================
-rail    limit                   static drop (estimate)
-======  ======================  ==============================
-VDD     2%                      1.22% (8.5 mV)
-VSS     2%                      1.51% (10.6 mV)
-======  ======================  ==============================
+======  =====  ======================  =================================
+rail    limit  static drop, run R6     expected at 1.30 GHz
+======  =====  ======================  =================================
+VDD     2%     1.22% (8.5 mV)          1.33% (9.3 mV)
+VSS     2%     1.51% (10.6 mV)         1.65% (11.6 mV)
+======  =====  ======================  =================================
 
 The drops are those of run R6's sign-off report, relative to a 0.7 V supply, with
 the workload's power of 26.3 mW, of which 13.1 mW is SRAM power from the
 abstract models and the specification's estimates per macro, so both figures
-are estimates. The bump positions and points above are those of the sign-off
+are estimates. At 1.30 GHz the power rises to about 28.8 mW, and the drop,
+which is linear in the currents, with it (Rosella-DLS specification, Power at
+1.30 GHz). The bump positions and points above are those of the sign-off
 configuration. The 2% per rail is the block's share, from the M9 straps down.
 The drops of the two levels add, so the level above keeps its drop to the
 straps within the chip's budget less this share.
@@ -265,18 +317,29 @@ with its inputs on its own tie cell and its outputs open. They are named
 ``spare_<set>_<cell>``. An unused spare is no part of the logic: its flop has no
 clock and is on no scan chain. In the final layout they are:
 
+*Run E1's layout, to be filled from the release run.*
+
 .. include:: generated/spares.rst
+
+In release 2.0 the spare sets are placed anew and all are free, since release
+1.2's change is part of the RTL. The layout revision (INFO 11:8, 2) enters the
+read path from a TIELO or TIEHI cell of its own for each bit. A later metal-only
+change moves a bit at 0 to 1 by a wire to a free spare inverter, whose input
+sits on its set's TIELO net, and a bit at 1 to 0 by a wire to a spare set's
+TIELO net.
 
 Metal-only change of release 1.2
 --------------------------------
 
 Release 1.2 changes release 1.1's routed layout in metal alone (run E1,
-``runs/eco1.rst``). The patched logic of STATUS 3:1, the alignment crossing and
-INFO 11:8 is mapped onto 73 spare cells of 14 sets, 11 of them flops, and 150
-nets are routed again on M1 to M4 while every other wire, via, cell and fill
-cell stays as released. V6 to M9 are unchanged, and no ECO wire enters the
-monitor path on M1 to M3 or the keep-out on M1 to M4. The mapping of each
-function to its spare cell, set and place is ``runs/eco1_mapping.csv``.
+``runs/eco1.rst``). Release 2.0 carries the same function in its RTL and has a
+layout of its own, so this section describes release 1.2 alone. The patched
+logic of STATUS 3:1, the alignment crossing and INFO 11:8 is mapped onto 73
+spare cells of 14 sets, 11 of them flops, and 150 nets are routed again on M1 to
+M4 while every other wire, via, cell and fill cell stays as released. V6 to M9
+are unchanged, and no ECO wire enters the monitor path on M1 to M3 or the
+keep-out on M1 to M4. The mapping of each function to its spare cell, set and
+place is ``runs/eco1_mapping.csv``.
 
 Each new flop is clocked from an ungated leaf of its clock, beside the
 registers of that leaf, and joins the scan chain of that register. Chains 1 and
@@ -314,10 +377,12 @@ frame's lookahead start of frame.
 Latency and lookahead
 ---------------------
 
-The display path has a fixed latency of 17 cycles at any K, against the
-specification's limit of 20. A pair sampled at edge n of ``clk_pix`` drives
-``front_*`` and ``rear_*`` from edge n+16 until edge n+17. Run R6's sign-off
-bench measured 17 cycles in all its runs and 2 pixels per cycle sustained.
+The display path has a fixed latency of 17 cycles at any K and in both speed
+grades, against the specification's limit of 20. A pair sampled at edge n of
+``clk_pix`` drives ``front_*`` and ``rear_*`` from edge n+16 until edge n+17,
+so its outputs appear 16 periods after the edge that sampled it, 13.5 ns at
+1.188 GHz and 12.3 ns at 1.30 GHz. Run R6's sign-off bench measured 17 cycles
+in all its runs and 2 pixels per cycle sustained.
 
 The lookahead stream leads the display stream by 16(K+3) lines. Each lookahead
 start of frame latches a frame record, whose age is the number of lookahead
@@ -367,8 +432,9 @@ signal               functional      shift            use
 scan_en              0               1                scan enable of the flops and
                                                       test enable of the clock gates
 test_mode            0               1                drives no logic
-clk_pix, clk_ring    1.188 GHz,      100 MHz each,    shift bench clocks both from
-                     50 MHz          in phase         one source
+clk_pix, clk_ring    1.188 or        100 MHz each,    shift bench clocks both from
+                     1.30 GHz,       in phase         one source
+                     50 MHz
 rst_pix_n,           low to reset    1
 rst_ring_n
 ===================  ==============  ===============  ============================
@@ -386,6 +452,8 @@ counted from the mean arrival like the functional ports: 300 ps on
 
 The chains of the final layout, with the first and last flop of each and the
 positions of its pins (all on the north edge), are:
+
+*Run E1's layout, to be filled from the release run.*
 
 .. include:: generated/scan_chains.rst
 
@@ -433,6 +501,10 @@ tool that consumes it. Each timing model comes from a session with its corner
 alone loaded, under the functional-mode constraints and without the ports'
 driving cells.
 
+The GDS, LEF, netlist and SPEF are the same layout in both grades. The timing
+models and the SDC views are written under the functional-mode constraints with
+``clk_pix`` at the period of the grade that the chip uses.
+
 =========================  ====================================  =====================
 file                       content                               corner or mode
 =========================  ====================================  =====================
@@ -478,9 +550,12 @@ that times shift in OpenSTA reads the view as it is.
 What these notes rest on
 ------------------------
 
-The tables marked as generated are written by ``make records`` from run R6's
-final database, its SPEF, the kit's Liberty at SS, TT and FF, and the sign-off
-constraints of the functional mode, one corner per tool session. The other
-figures come from run R6's sign-off report, its own checks, its view checks and
-its flow logs. The monitor's supply figures rest on a resistance calculation,
-not on an IR run with the monitor's load. A layout at K other than 4 was not run.
+The tables marked as generated are written by ``make records`` from the final
+database of run E1, its SPEF, the kit's Liberty at SS, TT and FF, and the
+sign-off constraints of the functional mode, one corner per tool session. The
+release run of release 2.0 writes them again from its layout. The other figures
+come from run R6's sign-off report, its own checks, its view checks and its flow
+logs. The figures expected at 1.30 GHz are derived in the specification from
+those runs, and no layout has been timed at 769.2 ps yet. The monitor's supply
+figures rest on a resistance calculation, not on an IR run with the monitor's
+load. A layout at K other than 4 was not run.

@@ -12,7 +12,7 @@ Ports
 ===================  =====  ====  =========  ===============================================
 port                 dir    bits  clock      function
 ===================  =====  ====  =========  ===============================================
-clk_pix              in     1     --         pixel-pair clock, 1.188 GHz
+clk_pix              in     1     --         pixel-pair clock, 1.188 or 1.30 GHz
 clk_ring             in     1     --         ring clock, 50 MHz
 rst_pix_n            in     1     async      pixel-side reset, active low
 rst_ring_n           in     1     async      ring-side reset, active low
@@ -137,8 +137,8 @@ after the toggle changes, so in the third or fourth ring cycle after the event,
 or later when earlier events still occupy the crossing. A ring word sampled at
 that edge is in the event's ring cycle.
 
-Release 1.2 adds the cause bits and the layout revision. Firmware tells the
-releases apart by INFO 11:8:
+INFO 11:8 numbers the layout that the block was built from, and firmware tells
+the releases apart by it:
 
 =========  ===========  ===========  ===============================================
 release    INFO 11:8    STATUS 3:1   behaviour at a pixel reset
@@ -148,13 +148,21 @@ release    INFO 11:8    STATUS 3:1   behaviour at a pixel reset
                                      cycles until the first snapshot is applied
 1.2        1            causes       an event in the crossing when the reset begins
                                      sets STATUS once
+2.0        2            causes       as release 1.2
 =========  ===========  ===========  ===============================================
 
+Release 1.2 changed the layout of release 1.1 in metal alone to add the cause
+bits and the revision. Release 2.0 is a new layout of the RTL, in which the
+cause bits and the reset behaviour of release 1.2 are part of the RTL. Both of
+its speed grades are the same layout and read 2. Registers behave as described
+here in releases 1.2 and 2.0.
+
 A clearing write in release 1.1 clears the only bit there is, so firmware for
-release 1.1 clears all of STATUS in release 1.2 as well. Firmware that compares
-whole words sees a difference, though: STATUS reads 0x3 where release 1.1 read
-0x1 for a display frame without a record, and INFO reads 0x0104 for K = 4.
-Firmware should test STATUS bit 0 and take K from INFO 7:0 alone.
+release 1.1 clears all of STATUS in later releases as well. Firmware that
+compares whole words sees a difference, though: STATUS reads 0x3 where release
+1.1 read 0x1 for a display frame without a record, and INFO reads 0x0104 for
+K = 4 in release 1.2 and 0x0204 in release 2.0. Firmware should test STATUS
+bit 0 and take K from INFO 7:0 alone.
 
 In release 1.1 a pixel reset that acts before the ring side has sampled the
 toggle's change loses the event instead of looping, and the flag stays clear.
@@ -226,7 +234,7 @@ clearing write and event in one  flag and the event's cause bits set, other
 ring cycle                       cause bits cleared
 alignment event in the crossing  STATUS set once, within four ring cycles of the
 when a pixel reset begins        reset's start; a clearing write after that
-                                 stays cleared (release 1.2)
+                                 stays cleared (release 1.2 on)
 alignment event waiting behind   dropped with the rest of the pixel side's state
 an earlier change when a pixel
 reset begins

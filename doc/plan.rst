@@ -7,12 +7,16 @@ coarse map of block maxima, dilates it and smooths it over ``ITERATIONS`` (K)
 stages. The display copy of the same frame, K+3 block rows later, reads that map
 back, interpolates a rear level for every pixel and divides the pixel by it, so
 that front times rear reproduces the target. The block is hardened flat in ASAP7
-at 1.188 GHz (SS, 0.63 V, 100 C) with K = 4, and sustains two pixels per cycle
-at any K from 3 to 6.
+with K = 4, and sustains two pixels per cycle at any K from 3 to 6.
 
-Port, register and ring-word details are in the interface description
-(``doc/interface.rst``). This document gives the function, the arithmetic, the
-timing of the block-row steps, resets, workloads, floorplan and clocking.
+It has two speed grades, both timed at SS (0.63 V, 100 C): ``clk_pix`` at
+1.188 GHz (841.7 ps) and at 1.30 GHz (769.2 ps). Release 2.0 is one new layout
+of the RTL, with release 1.2's change folded in, which is closed at 769.2 ps and
+must pass sign-off at both periods (Clocks and modes).
+
+Port, register and ring-word details are in the Rosella-DLS interface
+description. This document gives the function, the arithmetic, the timing of
+the block-row steps, resets, workloads, floorplan and clocking.
 
 Frame geometry
 --------------
@@ -189,6 +193,9 @@ cycle  stage
 The plan started from 16 stages with four in reserve. The framing decision took
 one reserve cycle, because the input ports arrive 380 ps into the cycle and the
 record match with its fanout did not fit in the remaining 410 ps at placement.
+Both speed grades keep exactly these 17 stages, which the bench and the model
+hold. A stage that misses at 769.2 ps is restructured or gives logic to a
+neighbouring stage, and is never split.
 
 Every multiplier takes its operands from registers behind a clock gate enabled
 by that stage's valid, so its operands hold while the stage carries no pixel.
@@ -319,7 +326,7 @@ the synchronized toggle differs from its copy. From the toggle's flip to that
 read are at least two ring cycles, and the holding register stays still until
 the ring side's copy has come back, two ``clk_pix`` cycles after the read at the
 earliest. The path from the holding register to STATUS is timed as a crossing,
-with a bound of 0.8 ns and no hold check, as the other crossings are.
+with a bound of 0.75 ns and no hold check, as the other crossings are.
 
 A change takes three to four ring cycles from the event to STATUS, and the
 pixel side can flip the toggle again three ``clk_pix`` cycles after the ring side
@@ -356,10 +363,15 @@ reads STATUS must give the toggle a value at time 0.
 The STATUS cause registers must hang on an ungated leaf of ``clk_ring``, as the
 flag does, since they load in any ring cycle that sees a change.
 
-The layout revision in INFO 11:8 is a constant of the ring node. In the layout of
-release 1.2 each of its four bits is the input of a gate in the read path that
-is tied to the TIELO net of a spare set or to a spare cell's constant 1, so that a
-later metal-only change can move each bit by a wire.
+The layout revision in INFO 11:8 numbers the layout, not the RTL. It reads 0 on
+the layout of releases 1.0 to 1.1, 1 on release 1.2, which changed that layout
+in metal alone, and 2 on the layout of release 2.0, which serves both speed
+grades. A later metal-only change must be able to move each bit by a wire, so
+in release 2.0 every bit enters the read path from a TIELO or TIEHI cell of its
+own. A bit at 0 moves to 1 by a wire to a free spare inverter, whose input sits
+on its set's TIELO net, and a bit at 1 moves to 0 by a wire to a spare set's
+TIELO net. The spare grid keeps both within 15 um of every row site (Spare
+cells).
 
 Resets
 ------
@@ -432,17 +444,61 @@ is first read.
 Clocks and modes
 ----------------
 
-==========  ========================  ==========================================
-clock       functional mode           scan shift mode
-==========  ========================  ==========================================
-clk_pix     1.188 GHz (841.7 ps)      100 MHz
-clk_ring    50 MHz, asynchronous      100 MHz
-==========  ========================  ==========================================
+==========  ============================================  ===============
+clock       functional mode                               scan shift mode
+==========  ============================================  ===============
+clk_pix     1.188 GHz (841.7 ps) or 1.30 GHz (769.2 ps)   100 MHz
+clk_ring    50 MHz, asynchronous                          100 MHz
+==========  ============================================  ===============
+
+The two grades of ``clk_pix`` follow from the panels that the chip drives. A
+panel pair at 7680 x 4320 with the CTA 8K blanking has 9,000 x 4,400 pixels a
+frame, and the block takes two pixels a cycle:
+
+=========  ===========  ==========  ================  =========  ========
+grade      frame rate   pixel rate  pixel-pair need   clk_pix    period
+=========  ===========  ==========  ================  =========  ========
+1.188 GHz  60 Hz        2,376 MHz   1.188 GHz         1.188 GHz  841.7 ps
+1.30 GHz   up to 65 Hz  2,574 MHz   1.287 GHz         1.30 GHz   769.2 ps
+=========  ===========  ==========  ================  =========  ========
+
+The faster grade is 1% above its need. Function, outline, pins, SRAMs, K and
+the port budgets are the same in both grades. One set of constraint files
+serves both, with the period of ``clk_pix`` as a variable of the functional
+mode, and each grade has its own sign-off configuration and limits.
 
 Setup uncertainty is 25 ps on ``clk_pix`` and 0.4 ns on ``clk_ring``, hold
 uncertainty 8 ps, and hold is also met at FF. Every crossing between the clocks
-is bounded by ``set_max_delay -ignore_clock_latency`` of at most 0.8 ns with
-``set_false_path -hold``.
+and every asynchronous input is bounded by
+``set_max_delay -ignore_clock_latency`` of at most 0.75 ns with
+``set_false_path -hold``:
+
+=================================================  ==================================
+from                                               to
+=================================================  ==================================
+``rst_pix_n``, ``rst_ring_n``                      first stage of each reset
+                                                   synchronizer
+``clk_ring``: request, alignment seen              pixel-side synchronizers
+``clk_pix``: acknowledge, need, alignment toggle   ring-side synchronizers
+snapshot holding register (``u_snapshot.hold_*``)  pixel-side shadow registers
+held alignment causes                              STATUS cause registers
+(``u_snapshot.align_held_causes``)                 (``u_ring_node.alignment_causes``)
+=================================================  ==================================
+
+Up to release 1.2 these five bounds were 800 ps, below the 841.7 ps period. At
+769.2 ps a bound of 800 ps would let a crossing settle after the next edge of
+``clk_pix``, while the cycle counts that the interface gives for the resets, the
+snapshot and the alignment events assume that a level or a qualified word
+settles at its capturing flop within one cycle. The specification's limit for
+the 1.30 GHz grade is therefore 0.75 ns, 19 ps below its period. All five bounds
+move to 750 ps in both grades, because one set of constraints serves both and
+750 ps is within the 1.188 GHz grade's limit of 0.8 ns. The bounds into
+``clk_ring`` would hold at 800 ps against its 20 ns period, but they follow the
+one limit. A bound does not depend on the period, so every crossing loses
+exactly 50 ps of slack. In run E1 the reset pins kept +660.2 ps and the held
+causes +543.8 ps at SS against 800 ps. The flow's own bound of one shift cycle
+from ``scan_en`` and ``test_mode`` to the ring flops is not a crossing of
+either sign-off mode and stays.
 
 The block has full scan (16 chains, 15 on ``clk_pix`` and one on ``clk_ring``)
 and clock gates of about 64 flops each on every register group that holds data,
@@ -483,7 +539,9 @@ hold check. Hold misses left on the routed database are repaired first by giving
 the driver of each short path its slower Vt twin, which keeps every wire, and
 then by hold buffers routed incrementally.
 
-The signed-off tree is that of run R6, whose layout release 1.1 holds. In R6's
+The signed-off tree is that of run R6, whose layout releases 1.1 and 1.2 hold.
+Release 2.0's tree is built the same way, to the skew budget of the timing
+plan (Worst path and skew budget). In R6's
 flow logs the gated branches of ``clk_pix`` reached their flops between 180.9
 and 194.9 ps at FF, against 163.8 to 194.9 ps as the builder left them, with 96
 delay buffers on ``clk_pix`` (84 behind gates, 12 ahead of the leaf buffers of
@@ -498,45 +556,140 @@ to it.
 Timing plan
 -----------
 
-A stage of ``clk_pix`` has about 650 ps of logic at SS. From the 841.7 ps period
-we take 25 ps of setup uncertainty, 24 ps of scan-flop setup and about 15 ps of
-OCV on the uncommon part of the clock, divide by the 5% late derate and take
-85 ps of scan-flop clock-to-output, which leaves 655 ps. Every multiplier is
-split over two stages, and the single-cycle stages (floor and normalization,
-denormalization and rounding) are checked against that figure first.
+A register-to-register stage of ``clk_pix`` has about 655 ps of logic at SS at
+841.7 ps and about 587 ps at 769.2 ps. From the period we take 25 ps of setup
+uncertainty, 24 ps of scan-flop setup and 15 ps for the launching register's
+clock against the capturing one's inside a unit (the local bound of the skew
+budget below, mostly OCV on the uncommon part of the tree), divide by the 5%
+late derate and take 85 ps of scan-flop clock-to-output:
 
-The input ports arrive 380 ps into the cycle, which leaves about 410 ps to the
-input registers, so those sit at the west edge and decide the stream counters
-from registered state. The SRAMs' clock-to-output of 218 ps, 240 ps with the 10%
-derate of their typical-only view, feeds a register directly.
+==================================  ========  ========
+step                                841.7 ps  769.2 ps
+==================================  ========  ========
+period                              841.7     769.2
+setup uncertainty                   -25.0     -25.0
+scan-flop setup                     -24.0     -24.0
+launch against capture, one unit    -15.0     -15.0
+divided by 1.05, the late derate    740.7     671.6
+scan-flop clock-to-output           -85.0     -85.0
+logic and wire of a stage           655.7     586.6
+==================================  ========  ========
 
-==================  ==========  ==========================================
-interface           budget      remark
-==================  ==========  ==========================================
-la_*, dp_*          in 380 ps   reader adjacent on the west edge
-front_*             out 340 ps  east edge
-rear_*              out 420 ps  east edge, the rear path crosses the die
-ring_*              8 ns        north edge, on clk_ring
-==================  ==========  ==========================================
+Every multiplier is split over two stages, and the single-cycle stages (floor
+and normalization, denormalization and rounding) are checked against that
+figure first.
 
-Budgets count from the mean clock arrival at the registers. Every port is driven
-by ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF.
+The port budgets count from the mean clock arrival at the registers and are the
+same in picoseconds in both grades, so the 72.5 ps by which 769.2 ps is shorter
+comes off every port path in full. The block's own side of an input keeps
+(T - 380 - 25 - 24) / 1.05 for the wire and buffers from the pin to the input
+register, and of an output (T - budget - 25) / 1.05 - 85 from the output
+register to the pin, where T is the period:
 
-In run R6, the layout of release 1.1, the block keeps 38.0 ps of setup at SS.
-The ten worst endpoints all lie in iteration stage 3. Each path starts at the
-window's left-edge flag and crosses 14 cells to a neighbour register, and the
-launching flop is clocked 33 ps after the capturing ones, as the worst-path
-record of run R6 (``make worst-paths``) lists. That path reaches zero slack at a
-period of about 804 ps (1.24 GHz) with the uncertainty unchanged. The port
-budgets are fixed in picoseconds, so a shorter period comes off their slack in
-full. At SS the display inputs keep 128.5 ps, the rear outputs 140.7 ps, the
-lookahead inputs 183.3 ps and the front outputs 220.6 ps (Rosella-DLS
-integration notes, Port budgets). A faster clock therefore needs the clock of
-that flag brought earlier first. Hold does not depend on the period. It is
-tightest at FF on an SRAM's write data (+5.8 ps) and in the display path, in
-both modes, and no input port is among the ten worst hold endpoints, since
-every input now carries the flow's extra hold margin (``scan_in`` keeps
-+20.6 ps at FF, against +3.9 ps in run R4).
+=========  ==========  ========  ========  ==========  ==========
+ports      budget      841.7 ps  769.2 ps  run E1, SS  at 769.2 ps
+=========  ==========  ========  ========  ==========  ==========
+la_*       in 380 ps   393.0     324.0     +183.1      +110.6
+dp_*       in 380 ps   393.0     324.0     +126.0      +53.5
+front_*    out 340 ps  369.0     300.0     +220.5      +148.0
+rear_*     out 420 ps  292.8     223.8     +140.7      +68.2
+=========  ==========  ========  ========  ==========  ==========
+
+The last two columns are the worst setup slack of each group in run E1 (its
+layout figures, ``make records``) and that slack less 72.5 ps, what the same
+port paths would keep at 769.2 ps. The block's side also holds the
+port register's offset from the mean arrival, which sign-off allows up to 5% of
+the period (42.1 ps, and 38.5 ps at 769.2 ps) and which was 20.6 ps in run E1.
+The reader is adjacent on the west edge, and the rear outputs get the larger
+budget because their path crosses the die. The input registers therefore stay
+at the west edge and the output registers at the east edge, and the stream
+counters are decided from registered state. The ring ports keep 8 ns each way
+on ``clk_ring`` in both grades. Every port is driven by ``BUFx2_ASAP7_75t_R``
+and loaded with 5 fF.
+
+The SRAMs' views are typical only, so their clock-to-output of 218 ps carries a
+10% derate (239.8 ps), and their setup of 50 ps is taken as it stands. The tree
+clocks each SRAM about 60 ps ahead of its registers, which the write path loses
+and the read path gains on top of these figures:
+
+==============================================  ========  ========
+SRAM path, left for wire and buffers            841.7 ps  769.2 ps
+==============================================  ========  ========
+read, (T - 25 - 24 - 239.8) / 1.05              526.6     457.5
+write, (T - 25 - 50 - 60) / 1.05 - 85           588.0     519.0
+==============================================  ========  ========
+
+Every SRAM output goes straight into a register and every SRAM input comes
+straight from one, so each path is a wire and, on the inputs, the hold buffers
+for the macros' 55 ps of hold, far inside these figures. Timing through the
+SRAMs rests on their typical-only views and is an estimate.
+
+Worst path and skew budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In run E1, release 1.2's layout, the block keeps 38.0 ps of setup at SS at
+841.7 ps, as in run R6, so its worst path reaches zero slack at about 804 ps
+(1.24 GHz). The ten worst endpoints lie in iteration stage 3. Each path starts
+at ``g_iteration[2].u_iteration.u_window.left_edge_2`` and crosses 14 cells to a
+``neighbour_6`` register. The flag's clock arrives at 299.1 ps and the
+registers' at 265.7 ps, so it launches 33.4 ps after they capture (worst-path
+records of runs R6 and E1, ``make worst-paths``). Launch against capture is the
+late arrival at the launching clock pin less the early arrival at the capturing
+one, at SS with the derates, as those records list it. The path's data and
+setup take 841.7 + 265.7 - 25 - 299.1 - 38.0 = 745.3 ps, which leaves at
+769.2 ps:
+
+============================================  ========
+case at 769.2 ps, SS                          slack
+============================================  ========
+as laid out in run E1, launch 33.4 ps late    -34.5 ps
+launch and capture equal                      -1.1 ps
+launch 15 ps late, the local bound            -16.1 ps
+the same, read at global route                -39.1 ps
+============================================  ========
+
+Global route read 23.0 ps below the final layout in run R9 (+15.0 against
++38.0 ps at SS). No clock tree closes this path alone, so the RTL of the row
+window, which all K stages share, is changed from the start. The left-edge flag
+must reach the neighbour registers with at least 39.1 ps less data delay at SS
+(about 37 ps of logic before the derate, one of its 14 cells), with the
+window's latency and SRAM accesses unchanged. Its slack is judged at placement
+and at global route at 769.2 ps.
+
+The tree of ``clk_pix`` must meet two bounds at SS besides sign-off's limit on
+the port registers:
+
+==============================================  =======  ========  ========
+bound                                           target   run E1    run R4
+==============================================  =======  ========  ========
+local, launch against capture in one unit       15 ps    33.4 ps   --
+global, the clock skew that sign-off reports    40 ps    63.9 ps   39.3 ps
+port registers from the mean arrival (limit)    38.5 ps  20.6 ps   14.7 ps
+==============================================  =======  ========  ========
+
+The local bound is the 15 ps that the stage budget allows, the allowance for OCV
+that the 655 ps at 841.7 ps already carried, against 33.4 ps on the worst path
+of run E1. Between units, launch against capture reaches about
+the global skew plus the OCV of the uncommon part. Run R4's worst path, from the
+display input register to the record queue, launched 53.1 ps after its capture
+at a skew of 39.3 ps. We take that 39.3 ps, which this floorplan and RTL have
+reached, as the global target, rounded to 40 ps. A path between units then
+keeps (769.2 - 25 - 24 - 40 - 15) / 1.05 - 85 = 548.5 ps of logic, where at run
+E1's 63.9 ps it would keep 526 ps. That path of run R4 carried about 558 ps, so
+the record match of the framing stage is the first path between units to watch
+at 769.2 ps, and it is restructured within its stage if it misses.
+
+A tighter tree costs idle power. Run R4's tree (39.3 ps, its balancing delay
+ahead of the gates) idled at 14.30% of full load, and run R6's (61.4 ps, delay
+behind the gates, no dummy loads) at 12.14%. The 40 ps target is therefore met
+with the balancing delay behind the gates, and each tree attempt is judged at
+global route by idle power as well as by skew. The idle limit of 15% decides
+between attempts that meet the local bound.
+
+Hold does not depend on the period. In run R6 it is tightest at FF on an SRAM's
+write data (+5.8 ps) and in the display path, in both modes, and no input port
+is among the ten worst hold endpoints, since every input carries the flow's
+extra hold margin (``scan_in`` keeps +20.6 ps at FF, against +3.9 ps in run R4).
 
 Power
 -----
@@ -557,6 +710,36 @@ ahead of the gates takes 42% (the builder's 28 delay buffers 16%), and the 303
 free-running flops and their branches 49%. Both follow from the RTL's free
 registers and the tree's depth, so further savings need fewer free registers or
 a shallower tree, not placement.
+
+Power at 1.30 GHz
+~~~~~~~~~~~~~~~~~
+
+The energy of a cycle does not change with the clock, so dynamic power scales by
+1300/1188 = 1.094 and leakage stays. The shares of idle and partial load, which
+come from the same cycles, the share of gated flops and the way the current
+spreads over the grid do not change either. From run R6's sign-off figure
+(26.33 mW at TT on the workload) and the specification's SRAM power of each
+grade, with the leakage of the project's power check on run R6:
+
+=====================================  ===========  ===========
+part                                   1.188 GHz    1.30 GHz
+=====================================  ===========  ===========
+standard cells (0.06 mW leakage)       13.18 mW     14.42 mW
+SRAM Liberty views (0.90 mW leakage)   1.65 mW      1.72 mW
+SRAMs, the specification's figures     11.50 mW     12.65 mW
+total                                  26.33 mW     28.79 mW
+static drop, VSS                       1.51%        1.65%
+static drop, VDD                       1.22%        1.33%
+=====================================  ===========  ===========
+
+The specification's SRAM figures are 1.5, 1.5 and 2.5 mW for the 256x32, 256x64
+and 256x128 at 1.188 GHz, and 1.65, 1.65 and 2.75 mW at 1.30 GHz. The static
+drop is linear in the currents, so it scales with the total (1.093), and the
+worst rail stays 0.35 points under the 2% limit. All of these rest on the SRAMs'
+abstract views and are estimates. On run E1 the project's power check gives, at
+TT, 15.60 mW at full load, 1.91 mW idle (12.25%) and 8.87 mW at partial load
+(56.87%). Scaled the same way they become 17.06, 2.08 and 9.70 mW, 12.22% and
+56.86%. The shares move only by leakage, so the new layout's tree decides them.
 
 Floorplan
 ---------
@@ -598,6 +781,34 @@ no overflow.
   and M9 straps fed from the top, with M7 joining them. Every layer of run R6's
   grid, with its widths and pitches, is tabled in the Rosella-DLS integration
   notes (Power hookup), together with run R6's static IR drop.
+
+Area headroom
+~~~~~~~~~~~~~
+
+Release 2.0 keeps the fixed outline, so its RTL, with release 1.2's change
+folded in and restructured for 769.2 ps, must fit the same core. The floorplan
+check fails above 56.0% starting utilization, which it counts over every
+instance of the floorplan database, tap cells included. Run R9's floorplan,
+which is run R6's, gives:
+
+=========================================  ==========  ======
+item                                       um2         core
+=========================================  ==========  ======
+synthesized cells, 38,558                  5,053.7     26.4%
+SRAMs                                      5,266.8     27.5%
+tap cells, 2,937                           85.6        0.4%
+floorplan database                         10,406.2    54.3%
+limit of the floorplan check               10,724.9    56.0%
+headroom                                   318.7       1.7%
+=========================================  ==========  ======
+
+The headroom is 6.3% of the synthesized cell area. Release 1.2's change takes
+about 7 um2 of it (run R9 synthesized release 1.1's RTL to 10,213.5 um2 and the
+patched RTL to 10,220.4 um2, SRAMs included), so about 312 um2 remain for the
+restructuring and for synthesis at the faster clock. Synthesis aims at 800 ps
+today (``ABC_PERIOD_PS``). The first synthesis aimed at 769.2 ps is the check of
+this headroom. Its floorplan must read at most 56.0%, or the fixed outline
+cannot hold the design.
 
 Monitor access
 ~~~~~~~~~~~~~~
