@@ -286,6 +286,7 @@ model-test:
 
 cases:
 	$(PYTHON) model/make_cases.py --out tests/cases
+	$(PYTHON) model/make_cases.py --out tests/cases_1300 --period-ps 770
 
 function:
 	signoff run signoff/rosella_dls.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)

@@ -5,44 +5,43 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-from rosella_model import (GRAD_STEP, HEIGHT, INFO, LATENCY, REAR_FLOOR, RING_CYCLE, STATUS, WIDTH,
-                           Block, Reset, RingWord, Sweep, lead_lines, pack_pair)
+from rosella_model import (GRAD_STEP, HEIGHT, INFO, LATENCY, REAR_FLOOR, STATUS, WIDTH,
+                           Block, Clocks, Reset, RingWord, Sweep, lead_lines, pack_pair)
 
-COMMAND = "python3 model/make_cases.py --out tests/cases"
-RING_PERIOD_NS = 20
 FIRST_SLOT = 1000
 RING_SPACING = 30
 TAIL = 100
 
 # RING EDGES
 # A case that places events against clk_ring asks the bench to align it: after
-# cycle 0 the clock rises RING_OFFSET_PS after the edge of cycle 0 and every
-# ring period after that. PIXEL_PERIOD_PS is the bench's clk_pix period, made
-# of two whole half periods.
-PIXEL_PERIOD_PS = 842
-RING_PERIOD_PS = 1000 * RING_PERIOD_NS
-RING_OFFSET_PS = 421
+# cycle 0 the clock rises half a clk_pix period after the edge of cycle 0 and
+# every ring period after that.
+
+def ring_offset_ps(clocks):
+    return clocks.pixel_period_ps // 2
 
 
-def ring_edge_after(cycle):
+def ring_edge_after(clocks, cycle):
     """Index of the first clk_ring edge after the edge of a cycle."""
-    return (cycle * PIXEL_PERIOD_PS - RING_OFFSET_PS) // RING_PERIOD_PS + 1
+    return (cycle * clocks.pixel_period_ps - ring_offset_ps(clocks)) // clocks.ring_period_ps + 1
 
 
-def cycle_after_edge(edge):
+def cycle_after_edge(clocks, edge):
     """First cycle whose edge follows a clk_ring edge."""
-    return (RING_OFFSET_PS + edge * RING_PERIOD_PS) // PIXEL_PERIOD_PS + 1
+    return (ring_offset_ps(clocks) + edge * clocks.ring_period_ps) // clocks.pixel_period_ps + 1
 
 
-def cycle_before_edge(edge):
+def cycle_before_edge(clocks, edge):
     """Last cycle whose edge precedes a clk_ring edge, so that a word of that cycle is presented there."""
-    return (RING_OFFSET_PS + edge * RING_PERIOD_PS - 1) // PIXEL_PERIOD_PS
+    return (ring_offset_ps(clocks) + edge * clocks.ring_period_ps - 1) // clocks.pixel_period_ps
 
 
-def just_after_edge(cycle):
+def just_after_edge(clocks, cycle):
     """The first cycle from this one on that is the first after a clk_ring edge."""
-    edge = ring_edge_after(cycle) - 1
-    return cycle if cycle_after_edge(edge) == cycle else cycle_after_edge(edge + 1)
+    edge = ring_edge_after(clocks, cycle) - 1
+    if cycle_after_edge(clocks, edge) == cycle:
+        return cycle
+    return cycle_after_edge(clocks, edge + 1)
 
 
 # IMAGES
@@ -282,7 +281,8 @@ class Schedule:
 # RING TRAFFIC
 
 class Ring:
-    def __init__(self):
+    def __init__(self, clocks):
+        self.clocks = clocks
         self.words = []
         self.resets = []
 
@@ -301,8 +301,8 @@ class Ring:
         The bench requires that exactly one trial of the group meets the
         event's ring cycle, so the trials' events must lie at one phase of
         clk_ring."""
-        edge = ring_edge_after(event) + offset
-        clear = cycle_before_edge(edge)
+        edge = ring_edge_after(self.clocks, event) + offset
+        clear = cycle_before_edge(self.clocks, edge)
         self.words.append(RingWord(clear, True, STATUS, 0x0001))
         self.words.append(RingWord(clear + 1, False, STATUS, check=True, chained=True,
                                    sweep=Sweep(group, trial, 1, clear)))
@@ -322,6 +322,8 @@ class Ring:
         return cycle
 
     def check_spacing(self):
+        assert RING_SPACING * self.clocks.pixel_period_ps > self.clocks.ring_period_ps, \
+            f"ring words {RING_SPACING} cycles apart can share a ring cycle at {self.clocks.pixel_period_ps} ps"
         reset_cycles = {reset.cycle for reset in self.resets if reset.domain == "ring"}
         words = sorted(self.words, key=lambda word: word.cycle)
         for before, after in zip(words, words[1:]):
@@ -343,16 +345,20 @@ class Case:
     tail: Schedule = None                         # lines added after the timeline
     aligned: bool = False                         # clk_ring aligned to cycle 0
 
+    @property
+    def clocks(self):
+        return self.ring.clocks
+
 
 # RUNS
 
-def run_workload(iterations=4, height=128, frames=4):
+def run_workload(clocks, iterations=4, height=128, frames=4):
     timeline = Timeline(iterations)
     image = texture(256, height)
     for _ in range(frames):
         timeline.add(image)
     timeline.add(image, lookahead_lines=timeline.lead, display=False)
-    ring = Ring()
+    ring = Ring(clocks)
     ring.setup(8, 16, height // 16, 16, 64)
     about = (f"full load, {frames} textured 256x{height} frames back to back and no blanking, "
              f"gradient step 16, rear floor 64")
@@ -369,7 +375,7 @@ def bright_edges(image, generator):
     return image
 
 
-def run_k_workload(iterations, height, frames=3):
+def run_k_workload(clocks, iterations, height, frames=3):
     """Frames of differing content back to back, so that rows taken from the wrong frame at a boundary show.
 
     The lookahead tail is a frame of its own, so that the last displayed
@@ -381,7 +387,7 @@ def run_k_workload(iterations, height, frames=3):
         timeline.add(bright_edges(random_blocks(256, height, generator), generator))
     timeline.add(bright_edges(random_blocks(256, height, generator), generator),
                  lookahead_lines=timeline.lead, display=False)
-    ring = Ring()
+    ring = Ring(clocks)
     ring.setup(8, 16, height // 16, 16, 64)
     about = (f"full load, {frames} differing 256x{height} frames of random blocks back to back and no blanking, "
              f"each with a bright block in its first and last block rows, then {timeline.lead} lookahead lines "
@@ -389,21 +395,21 @@ def run_k_workload(iterations, height, frames=3):
     return Case(f"k{iterations}_workload", iterations, 256, height, about, timeline, ring)
 
 
-def run_idle():
+def run_idle(clocks):
     timeline = Timeline(4)
     timeline.add(texture(256, 128))
-    ring = Ring()
+    ring = Ring(clocks)
     ring.setup(8, 16, 8, 16, 64)
     about = "one textured frame pair, then idle with every valid low and all data zero"
     return Case("idle", 4, 256, 128, about, timeline, ring, extra=4000)
 
 
-def run_partial():
+def run_partial(clocks):
     timeline = Timeline(4)
     image = texture(256, 128)
     timeline.add(image)
     timeline.add(image, blank_before=128, display_lines=16)
-    ring = Ring()
+    ring = Ring(clocks)
     ring.setup(8, 16, 8, 16, 64)
     about = ("partial load, textured frames each followed by a blank of the same length, "
              "the second frame's display cut short at the end of the run")
@@ -430,27 +436,27 @@ class RandomBlanking:
         return offsets, cycle + blanking
 
 
-def run_blanking():
+def run_blanking(clocks):
     generator = np.random.default_rng(4)
     timeline = Timeline(4, pattern=RandomBlanking(), seed=4)
     timeline.add(random_blocks(256, 128, generator))
     timeline.add(dark_left(random_blocks(256, 128, generator), generator), blank_before=13, display_lines=64)
     timeline.add(random_blocks(256, 128, generator), lookahead_lines=48, display=False)
-    ring = Ring()
+    ring = Ring(clocks)
     ring.setup(8, 16, 8, 80, 200)
     about = ("random blocks, step 80, random horizontal blanking through every remainder modulo 16, "
              "13 lines of vertical blanking, then none")
     return Case("blanking", 4, 256, 128, about, timeline, ring)
 
 
-def run_resets():
+def run_resets(clocks):
     generator = np.random.default_rng(5)
     timeline = Timeline(4, seed=5)
     for _ in range(5):
         timeline.add(dark_left(random_blocks(256, 128, generator), generator))
     timeline.add(dark_left(random_blocks(256, 128, generator), generator), display_lines=32)
     timeline.build()
-    ring = Ring()
+    ring = Ring(clocks)
     ring.setup(8, 16, 8, 48, 300)
 
     # pixel side alone, display frame 0 line 38
@@ -497,7 +503,7 @@ def run_resets():
     return Case("resets", 4, 256, 128, about, timeline, ring)
 
 
-def run_resets_flight():
+def run_resets_flight(clocks):
     """Pixel resets with display pairs in flight, on frames whose height equals the lead.
 
     The display start of frame of each frame then falls in the same cycle as
@@ -509,7 +515,7 @@ def run_resets_flight():
         timeline.add(dark_left(random_blocks(256, 112, generator), generator))
     timeline.add(dark_left(random_blocks(256, 112, generator), generator), display_lines=16)
     timeline.build()
-    ring = Ring()
+    ring = Ring(clocks)
     ring.setup(8, 16, 7, 24, 200)
 
     # shortest reset, both starts of frame in the first cycle after it ends
@@ -550,7 +556,7 @@ def run_resets_flight():
     return Case("resets_flight", 4, 256, 112, about, timeline, ring, tail=tail)
 
 
-LONG_PIXEL_RESET = 1300         # 1.09 us at 841.7 ps
+LONG_PIXEL_RESET = 1300         # 1.09 us at 842 ps, 1.00 us at 770 ps
 CROSSING_RESET_RING_CYCLES = 6
 
 
@@ -568,7 +574,7 @@ def reset_crossings(schedule, ring, start, image):
     # pixel reset
     event = start + 700
     schedule.line(1, event, frame, 0)
-    reset = event + RING_CYCLE
+    reset = event + ring.clocks.ring_cycle
     ring.reset(reset, "pix", LONG_PIXEL_RESET)
     ring.read(event + 650, STATUS, check=True, alternatives=True)
     cycle = ring.write(event + 700, STATUS, 0x0001)
@@ -580,9 +586,9 @@ def reset_crossings(schedule, ring, start, image):
     # ring reset
     event = reset + LONG_PIXEL_RESET + 2000
     schedule.line(1, event, frame, 0)
-    reset = event + RING_CYCLE
+    reset = event + ring.clocks.ring_cycle
     ring.reset(reset, "ring", CROSSING_RESET_RING_CYCLES)
-    settled = reset + RING_CYCLE * (CROSSING_RESET_RING_CYCLES + 3) + 700
+    settled = reset + ring.clocks.ring_cycle * (CROSSING_RESET_RING_CYCLES + 3) + 700
     cycle = ring.read(settled, STATUS, check=True, alternatives=True)
     cycle = ring.write(cycle, STATUS, 0x0001)
     ring.read(cycle, STATUS, check=True)
@@ -654,7 +660,7 @@ def wide_to_narrow(schedule, ring, start, wide, narrow):
     return narrow_start, overrun, narrow_start + 128 * 32 + 300 * 80
 
 
-def run_abandon():
+def run_abandon(clocks):
     """A 512-pixel frame, then a 256-pixel frame whose lookahead lines 12 to 14 take 128 cycles.
 
     Display line 15 of frame a starts the flush step of row 2 80 cycles into
@@ -675,7 +681,7 @@ def run_abandon():
     for y in range(48):
         schedule.line(1, display_b + 128 * y, narrow, y)
 
-    ring = Ring()
+    ring = Ring(clocks)
     ring.setup(8, 32, 7, 24, 200)
     ring.write(start + 2000, WIDTH, 16)
     ring.read(abandoned + 700, STATUS, check=True)
@@ -716,7 +722,7 @@ def run_abandon():
     # clk_ring edge.
     for trial, offset in enumerate(CAUSE_3_OFFSETS):
         start = end + 1000
-        start += just_after_edge(start + ABANDON_STEP) - start - ABANDON_STEP
+        start += just_after_edge(clocks, start + ABANDON_STEP) - start - ABANDON_STEP
         _, narrow_start, abandoned, end = abandon_trial(schedule, wide, narrow, start)
         assert abandoned == start + ABANDON_STEP
         events.append((abandoned, "flush step abandoned"))
@@ -739,14 +745,14 @@ def run_abandon():
     return case
 
 
-def run_ring():
+def run_ring(clocks):
     generator = np.random.default_rng(6)
     timeline = Timeline(4, seed=6, start=2600)
     timeline.add(dark_left(random_blocks(256, 128, generator), generator))
     timeline.add(dark_left(random_blocks(368, 128, generator), generator))
     timeline.add(dark_left(random_blocks(264, 120, generator), generator))
     timeline.build()
-    ring = Ring()
+    ring = Ring(clocks)
 
     # every register, other nodes and unmapped addresses
     cycle = 8
@@ -772,7 +778,7 @@ def run_ring():
     cycle = ring.setup(cycle, 16, 8, 16, 64)
     for address in (WIDTH, HEIGHT, GRAD_STEP, REAR_FLOOR):
         cycle = ring.read(cycle, address)
-    assert cycle + 600 < timeline.lookahead_sof(0)
+    assert cycle + clocks.snapshot_margin < timeline.lookahead_sof(0)
 
     # between the lookahead and display starts of frame 0: width 368, new step and floor
     cycle = timeline.cycle(40, 20)
@@ -797,7 +803,7 @@ MISALIGNED_ORDER = "LMLLNmSAE"
 MISALIGNED_STEPS = {1: 268, 3: 40, 5: 700, 7: 120}
 
 
-def run_misaligned():
+def run_misaligned(clocks):
     """Display starts of frame across the record window, with the lookahead steps at shifting phases.
 
     L: age 128, after the next lookahead start of frame, so that the older of
@@ -839,7 +845,7 @@ def run_misaligned():
                 count += 1
     timeline.build()
 
-    ring = Ring()
+    ring = Ring(clocks)
     ring.setup(8, 16, 7, 120, 64)
     for frame, step in MISALIGNED_STEPS.items():
         ring.write(timeline.line_cycle(frame, 60), GRAD_STEP, step)
@@ -914,7 +920,7 @@ def status_sweeps(schedule, ring, start, image):
                 read = ring.write(read, STATUS, 0x000E)
                 ring.read(read, STATUS, check=True)
 
-            moment = just_after_edge(cycle + 1600)
+            moment = just_after_edge(ring.clocks, cycle + 1600)
             event(moment)
             cycle = ring.sweep(group + 1, trial, moment, offset, moment + 700) + 100
 
@@ -926,7 +932,7 @@ def status_sweeps(schedule, ring, start, image):
         cycle = ring.read(cycle + 1400 + apart, STATUS, check=True) + 100
 
 
-def run_gradient():
+def run_gradient(clocks):
     generator = np.random.default_rng(9)
     timeline = Timeline(4, seed=9)
     timeline.add(single_block(256, 112, 7, 3, generator))
@@ -934,7 +940,7 @@ def run_gradient():
     timeline.add(single_block(256, 112, 15, 0, generator), display_lines=48)
     timeline.add(np.zeros((112, 256, 3), dtype=np.int64), lookahead_lines=48, display=False)
     timeline.build()
-    ring = Ring()
+    ring = Ring(clocks)
     ring.setup(8, 16, 7, 0, 0)
     ring.write(timeline.lookahead_sof(0) + 2000, GRAD_STEP, 1)
     ring.write(timeline.lookahead_sof(1) + 2000, GRAD_STEP, 1023)
@@ -954,14 +960,14 @@ def halves(width, height, generator):
     return image
 
 
-def run_extremes():
+def run_extremes(clocks):
     generator = np.random.default_rng(8)
     timeline = Timeline(4, seed=8)
     timeline.add(halves(256, 128, generator))
     timeline.add(halves(256, 128, generator), display_lines=32)
     timeline.add(np.zeros((128, 256, 3), dtype=np.int64), lookahead_lines=16, display=False)
     timeline.build()
-    ring = Ring()
+    ring = Ring(clocks)
     ring.setup(8, 16, 8, 1023, 0)
     cycle = ring.write(timeline.lookahead_sof(0) + 2000, GRAD_STEP, 0)
     ring.write(cycle, REAR_FLOOR, 4095)
@@ -989,14 +995,14 @@ SNAPSHOT_TESTS = [
 ]
 
 
-def run_snapshot():
+def run_snapshot(clocks):
     generator = np.random.default_rng(10)
     timeline = Timeline(4, seed=10)
     for _ in range(len(SNAPSHOT_TESTS)):
         timeline.add(dark_with_bright_blocks(256, 128, generator))
     timeline.add(dark_with_bright_blocks(256, 128, generator), display_lines=4)
     timeline.build()
-    ring = Ring()
+    ring = Ring(clocks)
     ring.setup(8, 16, 8, 16, 64)
 
     for frame, (writes, offset, floor_level, step) in enumerate(SNAPSHOT_TESTS):
@@ -1024,24 +1030,34 @@ def case_stimulus(case):
     ring = case.ring
     ring.check_spacing()
     last_ring = max([word.cycle for word in ring.words] + [reset.cycle for reset in ring.resets])
-    cycles = max(end + LATENCY, last_ring + 4 * 24) + TAIL + case.extra
+    cycles = max(end + LATENCY, last_ring + 4 * case.clocks.ring_cycle) + TAIL + case.extra
     stimulus = timeline.stimulus(cycles)
     if case.tail:
         stimulus = case.tail.overlay(stimulus)
     return stimulus
 
 
-def generate(case, folder):
+def command(folder, clocks):
+    """The command line that writes a case set, as recorded in its files."""
+    text = f"python3 model/make_cases.py --out {folder}"
+    if clocks.pixel_period_ps != Clocks().pixel_period_ps:
+        text += f" --period-ps {clocks.pixel_period_ps}"
+    return text
+
+
+def generate(case, out):
     stimulus = case_stimulus(case)
     cycles = len(stimulus)
     ring = case.ring
+    clocks = case.clocks
 
-    block = Block(case.iterations)
+    block = Block(case.iterations, clocks)
     block.events.extend(case.events)
     result = block.walk(stimulus, ring.words, ring.resets)
 
+    folder = pathlib.Path(out) / case.name
     folder.mkdir(parents=True, exist_ok=True)
-    header = f"# {COMMAND}\n"
+    header = f"# {command(out, clocks)}\n"
     with open(folder / "stimulus.hex", "w") as handle:
         handle.write(header)
         handle.writelines(f"{la_control:x} {la_data:018x} {dp_control:x} {dp_data:018x}\n"
@@ -1081,24 +1097,31 @@ def generate(case, folder):
         handle.write(f"width {case.width}\n")
         handle.write(f"height {case.height}\n")
         handle.write(f"cycles {cycles}\n")
-        handle.write(f"ring_period_ns {RING_PERIOD_NS}\n")
+        handle.write(f"ring_period_ns {clocks.ring_period_ps // 1000}\n")
         if case.aligned:
-            handle.write(f"ring_offset_ps {RING_OFFSET_PS}\n")
-            handle.write(f"pixel_period_ps {PIXEL_PERIOD_PS}\n")
+            handle.write(f"ring_offset_ps {ring_offset_ps(clocks)}\n")
+            handle.write(f"pixel_period_ps {clocks.pixel_period_ps}\n")
         handle.write(f"about {case.about}\n")
     return cycles, result
 
 
+def parser():
+    options = argparse.ArgumentParser()
+    options.add_argument("--out", default="tests/cases")
+    options.add_argument("--period-ps", type=int, default=Clocks().pixel_period_ps,
+                         help="the bench's clk_pix period, twice its half period in whole ps")
+    options.add_argument("--only", nargs="*")
+    return options
+
+
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--out", default="tests/cases")
-    parser.add_argument("--only", nargs="*")
-    arguments = parser.parse_args()
+    arguments = parser().parse_args()
+    clocks = Clocks(arguments.period_ps)
     for name, build in CASES.items():
         if arguments.only and name not in arguments.only:
             continue
-        case = build()
-        cycles, result = generate(case, pathlib.Path(arguments.out) / name)
+        case = build(clocks)
+        cycles, result = generate(case, arguments.out)
         processed = sum(1 for frame in result.display_frames if frame.record)
         print(f"{name}: {cycles} cycles, {len(result.outputs)} outputs, "
               f"{processed} display frames processed, {len(result.events)} alignment events")
@@ -1117,9 +1140,9 @@ CASES = {
     "extremes": run_extremes,
     "gradient": run_gradient,
     "snapshot": run_snapshot,
-    "k3_workload": lambda: run_k_workload(3, 128),
-    "k5_workload": lambda: run_k_workload(5, 128),
-    "k6_workload": lambda: run_k_workload(6, 160),
+    "k3_workload": lambda clocks: run_k_workload(clocks, 3, 128),
+    "k5_workload": lambda clocks: run_k_workload(clocks, 5, 128),
+    "k6_workload": lambda clocks: run_k_workload(clocks, 6, 160),
 }
 
 if __name__ == "__main__":

@@ -21,12 +21,6 @@ INFO = 0x5
 REGISTER_MASKS = {WIDTH: 0x1FF, HEIGHT: 0x1FF, GRAD_STEP: 0x3FF, REAR_FLOOR: 0xFFF}
 RESET_VALUES = {WIDTH: 480, HEIGHT: 270, GRAD_STEP: 16, REAR_FLOOR: 64}
 
-# A write or the end of a reset reaches the pixel side within this many clk_pix
-# cycles. The case generator keeps every start of frame outside that window.
-SNAPSHOT_MARGIN = 600
-
-RING_CYCLE = 24                 # clk_pix cycles per clk_ring cycle, rounded up
-
 # STATUS AND INFO
 ALIGNMENT_FLAG = 0x1
 NO_RECORD = 0x2
@@ -41,11 +35,6 @@ EVENT_CAUSES = {
     "lookahead step while a step runs": STEP_OVERRUN,
 }
 
-# The interface gives no time from an event to STATUS. The model takes an
-# event as set within this many clk_pix cycles, and a read or clear nearer
-# than that to an event as unpredictable.
-STATUS_MARGIN = SNAPSHOT_MARGIN
-
 LATENCY = 17                    # register stages from the input pins to the outputs
 
 # PIXEL RESET
@@ -54,7 +43,46 @@ LATENCY = 17                    # register stages from the input pins to the out
 RESET_SYNC = 2
 RESET_DROP = LATENCY - 1 - RESET_SYNC
 FIRST_ACCEPT = 4                # cycles after the pin is first sampled high
-READY_RESET = 10 * RING_CYCLE   # a reset this long has its snapshot waiting
+READY_RING_CYCLES = 10          # a reset this many ring cycles long has its snapshot waiting
+
+
+# CLOCKS
+# Times on the ring side are counted in clk_pix cycles of the bench's period,
+# which is made of two whole half periods (842 ps for 841.7 ps, 770 ps for
+# 769.2 ps).
+@dataclass(frozen=True)
+class Clocks:
+    pixel_period_ps: int = 842
+    ring_period_ps: int = 20000
+
+    def __post_init__(self):
+        assert self.pixel_period_ps > 0 and self.pixel_period_ps % 2 == 0, \
+            f"clk_pix period of {self.pixel_period_ps} ps is not two whole half periods"
+
+    @property
+    def ring_cycle(self):
+        """clk_pix cycles per clk_ring cycle, rounded up."""
+        return -(-self.ring_period_ps // self.pixel_period_ps)
+
+    @property
+    def ready_reset(self):
+        return READY_RING_CYCLES * self.ring_cycle
+
+    # A write or the end of a reset reaches the pixel side within 12 ring
+    # cycles (up to one to the edge that samples the word, one to ring_out, ten
+    # to the snapshot). The model allows 25, and the case generator keeps every
+    # start of frame outside that window.
+    @property
+    def snapshot_margin(self):
+        return 25 * self.ring_cycle
+
+    # STATUS takes an event in the third or fourth ring cycle after it, later
+    # when the crossing is busy. The model takes an event as set within the
+    # snapshot margin, and a read or clear nearer than that to an event as
+    # unpredictable.
+    @property
+    def status_margin(self):
+        return self.snapshot_margin
 
 
 def lead_lines(iterations):
@@ -363,8 +391,9 @@ class Result:
 class Block:
     """Cycle walk of the streams, the record queue and the registers."""
 
-    def __init__(self, iterations):
+    def __init__(self, iterations, clocks):
         self.iterations = iterations
+        self.clocks = clocks
         self.lead = lead_lines(iterations)
         self.registers = dict(RESET_VALUES)
         self.status_clears = []
@@ -389,12 +418,13 @@ class Block:
         end = cycle + length
         if length:
             self.pixel_resets.append((cycle, end))
-        ring_busy = [finish for _, finish in self.ring_resets if finish > end - READY_RESET]
+        ready_reset = self.clocks.ready_reset
+        ring_busy = [finish for _, finish in self.ring_resets if finish > end - ready_reset]
         self.first_accept = end + FIRST_ACCEPT
-        if length >= READY_RESET and not ring_busy:
+        if length >= ready_reset and not ring_busy:
             self.ready = self.first_accept
         else:
-            self.ready = max([end] + ring_busy) + SNAPSHOT_MARGIN
+            self.ready = max([end] + ring_busy) + self.clocks.snapshot_margin
 
     def event(self, cycle, reason):
         self.events.append((cycle, reason))
@@ -422,7 +452,7 @@ class Block:
 
     def ring_reset(self, reset):
         self.registers = dict(RESET_VALUES)
-        window = (reset.cycle, reset.cycle + RING_CYCLE * (reset.length + 3))
+        window = (reset.cycle, reset.cycle + self.clocks.ring_cycle * (reset.length + 3))
         self.status_clears.append(window)
         self.ring_changes.append(window)
         self.ring_resets.append(window)
@@ -432,9 +462,10 @@ class Block:
             return False
         assert cycle >= self.ready, f"start of frame at {cycle} may meet the pixel side before its first snapshot"
         if lookahead:
+            margin = self.clocks.snapshot_margin
             for start, end in self.ring_changes:
-                assert not start <= cycle < end + SNAPSHOT_MARGIN, \
-                    f"lookahead start of frame at {cycle} within {SNAPSHOT_MARGIN} of a register change at {start}"
+                assert not start <= cycle < end + margin, \
+                    f"lookahead start of frame at {cycle} within {margin} of a register change at {start}"
         return True
 
     # lookahead stream
@@ -525,20 +556,21 @@ class Block:
 
     def delivery(self, cycle):
         """Cycles in which an event can set STATUS, and whether it must."""
-        latest = cycle + STATUS_MARGIN
+        margin = self.clocks.status_margin
+        latest = cycle + margin
         certain = True
 
         # A pixel reset that begins while the event is in the crossing lets
         # it set STATUS at most once.
         for start, _ in self.pixel_resets:
-            if start - STATUS_MARGIN < cycle <= start + RESET_SYNC:
+            if start - margin < cycle <= start + RESET_SYNC:
                 certain = False
 
         # A ring reset clears STATUS, and the event may set it again once
         # the reset has ended.
         for start, end in self.ring_resets:
-            if start - STATUS_MARGIN < cycle < end:
-                latest = max(latest, end + STATUS_MARGIN)
+            if start - margin < cycle < end:
+                latest = max(latest, end + margin)
                 certain = False
         return latest, certain
 
@@ -557,7 +589,7 @@ class Block:
             # keeps this event's causes and clears the others, as a clear
             # before the event would.
             bits = ALIGNMENT_FLAG | EVENT_CAUSES[reason]
-            if certain and event > last_clear + RING_CYCLE and latest < cycle:
+            if certain and event > last_clear + self.clocks.ring_cycle and latest < cycle:
                 settled |= bits
             else:
                 optional.append(bits)
@@ -570,13 +602,14 @@ class Block:
     def sweep_value(self, word):
         """Flag and causes of the one event whose ring cycle a sweep trial's clear may meet."""
         clear = word.sweep.clear
-        near = [(event, reason) for event, reason in self.events if abs(event - clear) < STATUS_MARGIN]
+        margin = self.clocks.status_margin
+        near = [(event, reason) for event, reason in self.events if abs(event - clear) < margin]
         assert near and len({event for event, _ in near}) == 1, \
             f"sweep trial of the clear at {clear} must meet exactly one event, not {near}"
         event = near[0][0]
         assert self.delivery(event)[1], f"event at {event} of a sweep trial lies near a reset"
         if word.sweep.read == 2:
-            assert word.cycle > event + STATUS_MARGIN, f"later read at {word.cycle} comes before the event has settled"
+            assert word.cycle > event + margin, f"later read at {word.cycle} comes before the event has settled"
         value = ALIGNMENT_FLAG
         for _, reason in near:
             value |= EVENT_CAUSES[reason]

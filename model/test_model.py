@@ -1,13 +1,19 @@
 import dataclasses
 import functools
+import pathlib
 
 import numpy as np
 import pytest
 
 import make_cases
 import rosella_model
-from rosella_model import (INFO, SEED, STATUS, Block, blur, block_code, block_max, code_level, dilate, front_value,
-                           gradient, iterate, neighbour, rear_level, rear_levels, reciprocal, split_frame)
+from rosella_model import (INFO, SEED, STATUS, Block, Clocks, blur, block_code, block_max, code_level, dilate,
+                           front_value, gradient, iterate, neighbour, rear_level, rear_levels, reciprocal,
+                           split_frame)
+
+GRADE_1188 = Clocks(842)
+GRADE_1300 = Clocks(770)
+BOTH = pytest.mark.parametrize("clocks", [GRADE_1188, GRADE_1300], ids=["842ps", "770ps"])
 
 
 def single_block_codes(column=7, row=3, blocks=16, rows=8, maximum=4095):
@@ -244,7 +250,7 @@ def test_edges_replicated_on_all_four_sides():
 def walk(case):
     case.timeline.build()
     cycles = case.timeline.end + 2000
-    block = Block(case.iterations)
+    block = Block(case.iterations, case.clocks)
     return block.walk(case.timeline.stimulus(cycles), case.ring.words, case.ring.resets)
 
 
@@ -253,7 +259,7 @@ def test_record_window_edges():
     # lookahead start of frame (taken, two records queued), 129 (missed),
     # 128 twice, none (dropped), 107 (missed), 108 (taken while an older
     # record waits), 110 and 111 (the last frame, with no line after it)
-    case = make_cases.run_misaligned()
+    case = make_cases.run_misaligned(GRADE_1188)
     result = walk(case)
     taken = [frame.record.age if frame.record else None for frame in result.display_frames]
     assert taken == [128, None, 128, 128, None, 108, 110, 111]
@@ -275,7 +281,7 @@ def test_flush_guard_geometry():
     # 16 blocks, one every 8 cycles, could not end before line 15 starts, so
     # the scheduler leaves the row to that line's step, and nothing is
     # abandoned.
-    case = make_cases.run_misaligned()
+    case = make_cases.run_misaligned(GRADE_1188)
     case.timeline.build()
     frame = make_cases.MISALIGNED_ORDER.index("A")
     due = case.timeline.line_cycle(frame, 15, display=True)
@@ -288,7 +294,7 @@ def test_flush_guard_geometry():
 def test_step_lines_sweep_write_phase():
     # Step lines followed by a display line start 18 to 33 cycles into their
     # line period, plus the display shift, and their pairs follow contiguously.
-    case = make_cases.run_misaligned()
+    case = make_cases.run_misaligned(GRADE_1188)
     case.timeline.build()
     stimulus = case.timeline.stimulus(case.timeline.end)
     shifts = []
@@ -303,7 +309,7 @@ def test_step_lines_sweep_write_phase():
     assert min(shifts) >= 18 and max(shifts) <= 33 + 8
     assert len(set(shifts)) >= 16
 def test_registers_clamped_at_record_latch():
-    case = make_cases.run_ring()
+    case = make_cases.run_ring(GRADE_1188)
     result = walk(case)
     assert [(record.blocks, record.rows, record.step, record.floor_level) for record in result.records] == \
         [(16, 8, 16, 64), (23, 8, 40, 900), (16, 7, 1023, 0)]
@@ -317,13 +323,91 @@ def test_registers_clamped_at_record_latch():
 
 def test_outputs_pass_seventeen_register_stages():
     # The sampling edge is stage 1, so the output registers load 16 edges later.
-    case = make_cases.run_idle()
+    case = make_cases.run_idle(GRADE_1188)
     result = walk(case)
     start = case.timeline.display_sof(0)
     assert result.outputs[0][:2] == (start + 16, 7)
     assert result.outputs[1][:2] == (start + 17, 1)
     assert result.outputs[128][:2] == (case.timeline.line_cycle(0, 1, display=True) + 16, 3)
 
+
+# CLOCKS
+
+@pytest.mark.parametrize("period_ns, clocks, ring_cycle, ready_reset, margin, offset",
+                         [(0.8417, GRADE_1188, 24, 240, 600, 421), (0.7692, GRADE_1300, 26, 260, 650, 385)],
+                         ids=["842ps", "770ps"])
+def test_clocks_follow_the_bench_period(period_ns, clocks, ring_cycle, ready_reset, margin, offset):
+    # two half periods of round(period_ns x 500) ps, as the bench makes clk_pix
+    assert 2 * round(period_ns * 500) == clocks.pixel_period_ps
+    assert clocks.ring_cycle == ring_cycle
+    assert (ring_cycle - 1) * clocks.pixel_period_ps < clocks.ring_period_ps <= ring_cycle * clocks.pixel_period_ps
+    assert clocks.ready_reset == ready_reset
+    assert clocks.snapshot_margin == clocks.status_margin == margin
+    assert make_cases.ring_offset_ps(clocks) == offset
+
+
+def check_short_reset(clocks, ready):
+    block = Block(4, clocks)
+    block.reset_pixel_side(1000, 250)
+    assert block.ready == ready
+
+
+# A pixel reset of 250 cycles lasts 210.5 ns at 842 ps, so its snapshot is
+# waiting and a start of frame in R+4 is accepted. At 770 ps it lasts
+# 192.5 ns, less than 10 ring cycles, and only the snapshot margin holds.
+@pytest.mark.parametrize("clocks, ready", [(GRADE_1188, 1254), (GRADE_1300, 1250 + 650)], ids=["842ps", "770ps"])
+def test_short_reset_waits_for_its_snapshot(clocks, ready):
+    check_short_reset(clocks, ready)
+
+
+def test_short_reset_fails_on_a_wrong_ring_cycle(monkeypatch):
+    monkeypatch.setattr(Clocks, "ring_cycle", property(lambda clocks: 24))
+    with pytest.raises(AssertionError):
+        check_short_reset(GRADE_1300, 1250 + 650)
+
+
+def check_ring_edges(clocks, placed):
+    """Cycles that the generator places with the clocks `placed`, against clk_ring edges of an aligned run."""
+    period = clocks.pixel_period_ps
+    offset = make_cases.ring_offset_ps(clocks)
+    times = [offset + edge * clocks.ring_period_ps for edge in range(12000)]
+    for edge, time in enumerate(times):
+        before = make_cases.cycle_before_edge(placed, edge)
+        assert before * period < time < (before + 1) * period
+        assert make_cases.cycle_after_edge(placed, edge) == before + 1
+        assert make_cases.ring_edge_after(placed, before) == edge
+
+    # first cycles after an edge, found by search
+    firsts = sorted(time // period + 1 for time in times)
+    for cycle in range(0, 200000, 97):
+        assert make_cases.just_after_edge(placed, cycle) == next(first for first in firsts if first >= cycle)
+
+
+@BOTH
+def test_ring_edges_placed_against_the_bench_clock(clocks):
+    check_ring_edges(clocks, clocks)
+
+
+def test_ring_edges_fail_on_the_other_period():
+    with pytest.raises(AssertionError):
+        check_ring_edges(GRADE_1300, GRADE_1188)
+
+
+@pytest.mark.parametrize("folder, clocks", [("cases", GRADE_1188), ("cases_1300", GRADE_1300)])
+def test_case_sets_record_their_period(folder, clocks):
+    root = pathlib.Path(__file__).resolve().parent.parent
+    aligned = []
+    for name in make_cases.CASES:
+        lines = (root / "tests" / folder / name / "case.txt").read_text().splitlines()
+        assert lines[0] == f"# {make_cases.command(f'tests/{folder}', clocks)}"
+        arguments = make_cases.parser().parse_args(lines[0].split()[3:])
+        assert arguments.out == f"tests/{folder}" and Clocks(arguments.period_ps) == clocks
+        settings = dict(line.split(" ", 1) for line in lines[1:])
+        if "ring_offset_ps" in settings:
+            aligned.append(name)
+            assert int(settings["pixel_period_ps"]) == clocks.pixel_period_ps
+            assert int(settings["ring_offset_ps"]) == make_cases.ring_offset_ps(clocks)
+    assert aligned == ["abandon", "misaligned"]
 
 
 # PIXEL RESET
@@ -352,8 +436,9 @@ def check_reset_rule(case, result):
     assert frame_6[-1] == reset + 1
 
 
-def test_pixel_reset_drops_pairs_in_flight():
-    case = make_cases.run_resets_flight()
+@BOTH
+def test_pixel_reset_drops_pairs_in_flight(clocks):
+    case = make_cases.run_resets_flight(clocks)
     check_reset_rule(case, walk(case))
 
 
@@ -361,7 +446,7 @@ def test_pixel_reset_drops_pairs_in_flight():
                                          ("FIRST_ACCEPT", 5)])
 def test_reset_rule_fails_on_a_wrong_model(monkeypatch, name, value):
     monkeypatch.setattr(rosella_model, name, value)
-    case = make_cases.run_resets_flight()
+    case = make_cases.run_resets_flight(GRADE_1188)
     result = walk(case)
     with pytest.raises(AssertionError):
         check_reset_rule(case, result)
@@ -370,19 +455,19 @@ def test_reset_rule_fails_on_a_wrong_model(monkeypatch, name, value):
 # STATUS AND INFO
 
 @functools.lru_cache(maxsize=None)
-def whole_stimulus(name):
-    return make_cases.case_stimulus(make_cases.CASES[name]())
+def whole_stimulus(name, clocks):
+    return make_cases.case_stimulus(make_cases.CASES[name](clocks))
 
 
-def status_walk(name):
+def status_walk(name, clocks):
     """A case built afresh and walked over its whole stimulus, later phases included."""
-    case = make_cases.CASES[name]()
+    case = make_cases.CASES[name](clocks)
     case.timeline.build()
     if case.tail:
         case.tail.build()
-    block = Block(case.iterations)
+    block = Block(case.iterations, clocks)
     block.events.extend(case.events)
-    block.walk(whole_stimulus(name), case.ring.words, case.ring.resets)
+    block.walk(whole_stimulus(name, clocks), case.ring.words, case.ring.resets)
     return case
 
 
@@ -443,9 +528,10 @@ STATUS_CHECKS = {
 }
 
 
+@BOTH
 @pytest.mark.parametrize("name", STATUS_CHECKS)
-def test_status_and_info_reads(name):
-    STATUS_CHECKS[name](status_walk(name))
+def test_status_and_info_reads(name, clocks):
+    STATUS_CHECKS[name](status_walk(name, clocks))
 
 
 def clear_on_any_write(monkeypatch):
@@ -471,7 +557,7 @@ WRONG_MODELS = [
     ("misaligned", "clear in the event's cycle keeps other causes", sweep_keeps_other_causes),
     ("ring", "revision 0", lambda monkeypatch: monkeypatch.setattr(rosella_model, "LAYOUT_REVISION", 0)),
     ("resets_flight", "resets ignored", lambda monkeypatch: monkeypatch.setattr(
-        Block, "delivery", lambda block, cycle: (cycle + rosella_model.STATUS_MARGIN, True))),
+        Block, "delivery", lambda block, cycle: (cycle + block.clocks.status_margin, True))),
     ("abandon", "overrun without its bit", lambda monkeypatch: monkeypatch.setitem(
         rosella_model.EVENT_CAUSES, "lookahead step while a step runs", 0)),
 ]
@@ -481,4 +567,4 @@ WRONG_MODELS = [
 def test_status_checks_fail_on_a_wrong_model(monkeypatch, name, wrong, change):
     change(monkeypatch)
     with pytest.raises(AssertionError):
-        STATUS_CHECKS[name](status_walk(name))
+        STATUS_CHECKS[name](status_walk(name, GRADE_1188))
