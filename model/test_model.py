@@ -500,7 +500,7 @@ def check_misaligned_status(case):
 
 def check_info(case):
     infos = [word.expect for word in case.ring.words if not word.write and word.address == INFO]
-    assert infos and all(expect == 0x0104 for expect in infos)
+    assert infos and all(expect == 0x0204 for expect in infos)
 
 
 def check_reset_crossings(case):
