@@ -33,6 +33,7 @@ module dls_dilation
   logic          column_inside;
   logic          column_left_edge;
   logic          column_right_edge;
+  logic          column_right_load;
   logic [9:0]    column_upper;
   logic [9:0]    column_middle;
   logic [9:0]    column_lower;
@@ -53,6 +54,7 @@ module dls_dilation
     .column_inside     (column_inside),
     .column_left_edge  (column_left_edge),
     .column_right_edge (column_right_edge),
+    .column_right_load (column_right_load),
     .column_upper      (column_upper),
     .column_middle     (column_middle),
     .column_lower      (column_lower),
@@ -79,32 +81,44 @@ module dls_dilation
     end
   end
 
-  logic [9:0]    window_right;                  // column of the slot
-  logic [9:0]    window_center;                 // column of the output block
-  logic [9:0]    window_left;
-  logic          clk_window;
+  // Edges are replicated as the window shifts, so that the window maximum
+  // reads the window registers directly. At the right edge the right column
+  // is held, and it then already equals the new centre column. The column
+  // past the edge is lost, which only blocks outside the row would read.
+  logic [9:0]    window_right;                  // column of the slot, edge replicated
+  logic          clk_window_right;
 
-  dls_clock_gate u_window_gate (
+  dls_clock_gate u_window_right_gate (
+    .clk       (clk),
+    .enable    (column_right_load),
+    .scan_en   (scan_en),
+    .gated_clk (clk_window_right)
+  );
+
+  always_ff @(posedge clk_window_right) begin
+    window_right <= column_maximum;
+  end
+
+  logic [9:0]    window_center;                 // column of the output block
+  logic [9:0]    window_left;                   // edge replicated
+  logic          clk_window_center;
+
+  dls_clock_gate u_window_center_gate (
     .clk       (clk),
     .enable    (column_block),
     .scan_en   (scan_en),
-    .gated_clk (clk_window)
+    .gated_clk (clk_window_center)
   );
 
-  always_ff @(posedge clk_window) begin
-    window_right  <= column_maximum;
+  always_ff @(posedge clk_window_center) begin
     window_center <= window_right;
-    window_left   <= window_center;
+    window_left   <= column_left_edge ? window_right : window_center;
   end
 
   // WINDOW MAXIMUM
-  logic [9:0]    left_value;
-  logic [9:0]    right_value;
   logic [9:0]    dilated;
 
-  assign left_value  = column_left_edge ? window_center : window_left;
-  assign right_value = column_right_edge ? window_center : window_right;
-  assign dilated     = largest3(left_value, window_center, right_value);
+  assign dilated = largest3(window_left, window_center, window_right);
 
   // OUTPUT REGISTERS
   // The kind and the row of an output token come straight from registers of
@@ -144,5 +158,30 @@ module dls_dilation
   assign token_out.empty   = output_empty;
   assign token_out.code    = output_code;
   assign token_out.dilated = output_code;
+
+  // ASSERTIONS
+  // Track where the column held at a right edge sits in the window. Only a
+  // block outside the row may read it from the centre or the left.
+  logic          held_right;
+  logic          held_center;
+  logic          held_left;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_right  <= 1'b0;
+      held_center <= 1'b0;
+      held_left   <= 1'b0;
+    end else if (column_block) begin
+      held_right  <= column_right_edge;
+      held_center <= held_right;
+      held_left   <= column_left_edge ? held_right : held_center;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && block_5 && column_inside) begin
+      held_column_outside: assert (!held_center && !held_left);
+    end
+  end
 
 endmodule

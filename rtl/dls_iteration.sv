@@ -33,6 +33,7 @@ module dls_iteration
   logic          column_inside;
   logic          column_left_edge;
   logic          column_right_edge;
+  logic          column_right_load;
   logic [9:0]    column_upper;
   logic [9:0]    column_middle;
   logic [9:0]    column_lower;
@@ -53,6 +54,7 @@ module dls_iteration
     .column_inside     (column_inside),
     .column_left_edge  (column_left_edge),
     .column_right_edge (column_right_edge),
+    .column_right_load (column_right_load),
     .column_upper      (column_upper),
     .column_middle     (column_middle),
     .column_lower      (column_lower),
@@ -83,7 +85,11 @@ module dls_iteration
     end
   end
 
-  logic [9:0]    right_maximum;                 // column of the slot
+  // Edges are replicated as the window shifts, so that stage 6 reads the
+  // window registers directly. At the right edge the right column is held,
+  // and it then already equals the new centre column. The column past the
+  // edge is lost, which only blocks outside the row would read.
+  logic [9:0]    right_maximum;                 // column of the slot, edge replicated
   logic [11:0]   right_sum;
   logic [9:0]    next_outer;
   logic [9:0]    next_dilated;
@@ -91,7 +97,7 @@ module dls_iteration
 
   dls_clock_gate u_window_right_gate (
     .clk       (clk),
-    .enable    (column_block),
+    .enable    (column_right_load),
     .scan_en   (scan_en),
     .gated_clk (clk_window_right)
   );
@@ -109,7 +115,7 @@ module dls_iteration
   logic [9:0]    center_outer;
   logic [11:0]   center_sum;
   logic [9:0]    center_dilated;
-  logic [9:0]    left_maximum;
+  logic [9:0]    left_maximum;                  // edge replicated
   logic [11:0]   left_sum;
   logic          clk_window_center;
 
@@ -125,24 +131,16 @@ module dls_iteration
     center_outer   <= next_outer;
     center_sum     <= right_sum;
     center_dilated <= next_dilated;
-    left_maximum   <= center_maximum;
-    left_sum       <= center_sum;
+    left_maximum   <= column_left_edge ? right_maximum : center_maximum;
+    left_sum       <= column_left_edge ? right_sum : center_sum;
   end
 
   // WINDOW TERMS
-  logic [9:0]    left_maximum_value;
-  logic [11:0]   left_sum_value;
-  logic [9:0]    right_maximum_value;
-  logic [11:0]   right_sum_value;
   logic [13:0]   blur_sum;                      // weights 1 2 1 / 2 4 2 / 1 2 1
   logic [9:0]    neighbour;                     // largest of the eight neighbours
 
-  assign left_maximum_value  = column_left_edge ? center_maximum : left_maximum;
-  assign left_sum_value      = column_left_edge ? center_sum : left_sum;
-  assign right_maximum_value = column_right_edge ? center_maximum : right_maximum;
-  assign right_sum_value     = column_right_edge ? center_sum : right_sum;
-  assign blur_sum            = {2'b00, left_sum_value} + {1'b0, center_sum, 1'b0} + {2'b00, right_sum_value};
-  assign neighbour           = largest3(left_maximum_value, center_outer, right_maximum_value);
+  assign blur_sum  = {2'b00, left_sum} + {1'b0, center_sum, 1'b0} + {2'b00, right_sum};
+  assign neighbour = largest3(left_maximum, center_outer, right_maximum);
 
   // STAGE 6
   logic          valid_6;
@@ -259,5 +257,30 @@ module dls_iteration
   assign token_out.empty   = output_empty;
   assign token_out.code    = output_code;
   assign token_out.dilated = output_dilated;
+
+  // ASSERTIONS
+  // Track where the column held at a right edge sits in the window. Only a
+  // block outside the row may read it from the centre or the left.
+  logic          held_right;
+  logic          held_center;
+  logic          held_left;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_right  <= 1'b0;
+      held_center <= 1'b0;
+      held_left   <= 1'b0;
+    end else if (column_block) begin
+      held_right  <= column_right_edge;
+      held_center <= held_right;
+      held_left   <= column_left_edge ? held_right : held_center;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && block_5 && column_inside) begin
+      held_column_outside: assert (!held_center && !held_left);
+    end
+  end
 
 endmodule

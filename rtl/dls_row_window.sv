@@ -15,6 +15,7 @@ module dls_row_window
   output logic          column_inside,          // output block lies in the output row
   output logic          column_left_edge,       // output block is column 0
   output logic          column_right_edge,      // output block is the last column
+  output logic          column_right_load,      // token at stage 4 that shifts a new right column in
   output logic [9:0]    column_upper,           // column of the slot, edges replicated
   output logic [9:0]    column_middle,
   output logic [9:0]    column_lower,
@@ -273,11 +274,26 @@ module dls_row_window
     right_edge_2 <= slot_1 == output_row.width;
   end
 
+  // RIGHT COLUMN LOAD
+  // Every block token shifts the window at stage 4, but the right column
+  // loads only away from the right edge. The enable comes from a flop of its
+  // own, because the window gates see an early clock.
+  logic          right_load_4;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      right_load_4 <= 1'b0;
+    end else begin
+      right_load_4 <= block_3 && !right_edge_2;
+    end
+  end
+
   // OUTPUT POSITION
   assign column_index      = index_2;
   assign column_inside     = inside_2;
   assign column_left_edge  = left_edge_2;
   assign column_right_edge = right_edge_2;
+  assign column_right_load = right_load_4;
 
   // ROW SRAM
   // Word w holds blocks 2w and 2w+1 of two rows, in bits 19:0 for the row of
@@ -343,7 +359,11 @@ module dls_row_window
       column_selects_held: assert (middle_pick == (4'b0001 << middle_field)
                                    && upper_pick == (4'b0001 << upper_field)
                                    && index_2 == index_next
+                                   && left_edge_2 == (index_next == 9'd0)
                                    && right_edge_2 == (slot_1 == output_row.width));
+    end
+    if (!rst) begin
+      right_load_held: assert (right_load_4 == (block_4 && !right_edge_2));
     end
   end
 
