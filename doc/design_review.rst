@@ -352,3 +352,199 @@ except where the row says that it was reasoned.
      - low
      - A sentence in the interface.
      - none needed, release 1.1 is unchanged
+
+Release 2.0 review
+------------------
+
+Release 2.0 is a new layout of the RTL with release 1.2's change folded in,
+closed at 769.2 ps and signed off at 841.7 and 769.2 ps. It was reviewed in the
+same way against the requirements, both limits files, the plan, the interface
+and integration notes, the constraints and both sign-off configurations. Rows
+S1 to S6 come from a first pass over the documents (they are not the rows of
+the second review). Rows V1 to V7 come from a second pass, which worked the
+cases through:
+
+* run E1's final database and SPEF, timed in OpenSTA one corner a session with
+  the sign-off constraints and ``PIX_PERIOD_PS`` at 769.2, or with the flow's
+* a synthesis and floorplan of the folded RTL by the flow's own scripts
+* the bench at 842 and at 770 ps on the cases in ``tests/cases``
+
+Much of the plan holds. At 769.2 ps run E1's port groups keep +110.6 ps
+(``la_*``), +53.5 ps (``dp_*``), +148.0 ps (``front_*``) and +68.2 ps
+(``rear_*``), exactly 72.5 ps less than at 841.7 ps. Under the 750 ps bounds
+the reset pins keep +610.2 and +692.0 ps and the alignment toggle's synchronizer
++580.9 ps. Apart from the held causes, which E1 keeps in spare flops under other
+names, only the ten endpoints of iteration stage 3 fail, and the next path (the
+step scheduler from ``la_step_due``) keeps +18.4 ps. The stage, port and SRAM
+budgets, the power of 28.79 mW and the drop of 1.65% were recomputed and add
+up as written.
+The RTL counts no time on the pixel side, since every wait across the crossing
+is counted in ring cycles, so only the model and its cases follow the period. In
+the synthesized netlist each of the four tie cells of INFO 11:8 drives one gate
+of the read path (an ``AO32x1`` for bits 8, 10 and 11, an ``AND3x1`` for bit 9),
+so a later metal-only change can move each bit by one wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The locked bench and the model hold the display path at exactly 17
+       cycles (``LATENCY = 17``). A display stage split for 769.2 ps gives 18
+       cycles and every run fails, although the specification's limit of 20
+       would still be met.
+     - high
+     - The display path keeps exactly 17 cycles. Fixes there are register
+       moves and restructuring, and a stage is added only where the outputs
+       cannot see it.
+     - The locked bench, every run at both periods
+   * - S2
+     - Fixing the late launch of ``left_edge_2`` alone leaves the worst path
+       failing: +38.0 - 72.5 + 33.4 = -1.1 ps with no skew on the final
+       layout, and -24.1 ps at global route. A skew limit of 5% of the period
+       (38.5 ps) does not constrain this path.
+     - high
+     - The window-to-neighbour path of the iteration stages is restructured in
+       the RTL from the start, and the tree gets a local bound (launch against
+       capture inside a unit). V1 and V2 revise the figures.
+     - Placed and global-route timing at 769.2 ps, sign-off's setup at SS in
+       the 1.30 GHz configuration
+   * - S3
+     - After the fold ``u_snapshot.align_held_causes`` (``clk_pix``) feeds the
+       STATUS cause bits (``clk_ring``), and only release 1.2's configuration
+       listed that crossing, by the spare flops' names. The crossings check
+       then fails at both grades.
+     - high
+     - Both configurations list it as a qualified crossing by its RTL names,
+       and the constraints bound it by at most 0.75 ns.
+     - Sign-off ``crossings`` in both configurations, which both carry the
+       entry
+   * - S4
+     - The bench runs at 2 x round(0.7692 x 500) = 770 ps, so cases with ring
+       events must be written for 770 ps. The model's ring cycle (24 pixel
+       cycles) and ready delay (240 cycles) were worked out for 842 ps, while a
+       ring cycle is 26 pixel cycles at 770 ps. On the 842 ps cases at 770 ps,
+       ``abandon`` and ``misaligned`` stop at the bench's period check and the
+       other ten runs pass.
+     - medium
+     - The model derives both from the period, and the 1.30 GHz design file
+       runs on cases written for 770 ps (``tests/cases_1300``).
+     - The 1.30 GHz configuration's bench check, open until
+       ``design_1300.json`` and ``tests/cases_1300`` exist
+   * - S5
+     - The floorplan check fails above 56% starting utilization and the block
+       starts at 53.9%, which leaves about 404 um2 (8% of cell area) for the
+       fold, the restructuring and synthesis at the faster clock (synthesis
+       still aims at 800 ps). The check counts tap cells, so the plan now
+       derives 318.7 um2.
+     - medium
+     - The plan states the headroom, and the first synthesis at 769.2 ps
+       checks it. V3 and V4 revise both.
+     - The floorplan check in CI
+   * - S6
+     - A tighter tree costs idle power. Run R4 at 39.3 ps of skew idled at
+       14.30% of full load, run R6 at 61.4 ps at 12.14%.
+     - medium
+     - Each tree attempt is judged by idle power at global route as well as
+       by skew, with the balancing delay behind the gates.
+     - The power check at global route and on the final layout at both
+       grades, open
+   * - V1
+     - Stage 3's miss is a scan hop. In run E1 the output of
+       ``g_iteration[2].u_iteration.u_window.left_edge_2`` also feeds the scan
+       input of ``g_iteration[3].u_iteration.u_window.dilated_1[6]`` at
+       (107, 111) um, 61 um away, with 10.8 fF of wire. The flop takes 129.7 ps
+       into 12.4 fF (72.4 ps into 2.4 fF in stage 2), and its 162 ps edge slows
+       the inverter behind it. At 769.2 ps the paths into ``neighbour_6`` keep
+       +99.1, +74.1 and +110.4 ps in stages 1, 2 and 4. With wires estimated from placement,
+       cutting that hop takes stage 3 from -44.1 to +42.6 ps while stage 2
+       stays at +50.5 ps.
+     - high
+     - The stitch after the tree bounds the length of a hop from a register on
+       a critical path, or starts a long hop with a buffer, and the worst-path
+       records list the loads of each startpoint's net. The plan gives the
+       miss its cause and keeps the RTL change of S2 as margin.
+     - Open, until the worst-path records of the new layout at 769.2 ps
+   * - V2
+     - The local bound counts derate as skew. Below their common buffer
+       (``clkbuf_2_3_0_clk_pix``) the two clock pins of E1's worst path lie
+       155.6 and 155.4 ps deep at SS without derates, so that pair is already
+       balanced. Its 33.4 ps are the 5% derates, 17.6 ps on the common part,
+       which pessimism removal returns, and 15.6 ps below it. With about
+       280 ps of insertion no balanced pair reads under 28 ps. S2's -1.1 ps
+       needs the capture clock 35 ps late at SS, which takes the hold slack of
+       ``center_maximum[1]`` to ``neighbour_6[1]`` (two cells, FF) from
+       +25.0 ps to about +3 ps. With the tree as it is, the path needs 34.5 ps
+       less delay at the final layout and about 57.5 ps at global route, not
+       the plan's 39.1 ps.
+     - high
+     - The local bound is taken after pessimism removal, as the stage budget's
+       15 ps already is (15.8 ps on E1's worst path). The tree's lever is the
+       depth below the common buffer, where each balancing delay buffer adds a
+       tenth of its delay. The RTL target is derived again from that.
+     - Open, until placed and global-route timing at 769.2 ps report the
+       pessimism credit
+   * - V3
+     - The folded RTL starts at 54.84%. Synthesized and floorplanned by the
+       flow (39,656 cells, 5,150.5 um2 of cells and 85.6 um2 of taps), it
+       leaves 222.0 um2 under the check's 56.0%, not about 312. It differs from
+       release 1.2's patched RTL (10,220.4 um2) only in taking the four
+       revision bits from tie cells, yet maps to 10,310.2 um2, so a change of
+       a few gates moved the area by about 90 um2.
+     - medium
+     - The plan states 222.0 um2 (4.3% of cell area) measured on the folded
+       RTL, holds about 90 um2 of it against the mapper's spread, and counts
+       the flops of the restructuring against the rest.
+     - The floorplan check in CI on the first placement of release 2.0
+   * - V4
+     - ``flow/abc.script`` never uses the delay target, so ``ABC_PERIOD_PS``
+       changes nothing. The folded RTL gives the same netlist, byte for byte,
+       at 400, 769 and 800 ps. A first synthesis aimed at 769.2 ps is no check
+       of the headroom and gains no timing.
+     - medium
+     - The plan drops synthesis at the faster clock as a lever and as a cost,
+       and names the first floorplan of the restructured RTL as the headroom
+       check. A delay target that is wanted must be used by the script and
+       its area measured.
+     - Open
+   * - V5
+     - The flow times ``scan_en`` at the functional period. On E1's database
+       with ``constraints/flow.sdc`` at 769.2 ps, ``scan_en`` misses by 11.9 ps
+       at the clock gate of ``u_display_path.u_upsampler.g_buffer[1].g_half[1]``
+       (input 200 ps after the mean arrival of 303.7 ps, gate clocked at
+       163.7 ps, 63.1 ps of setup) and by 5.5 ps at upsampler scan flops. No
+       sign-off mode has this path, yet the flow repairs it and may report it
+       as the worst slack by which the restructuring is judged.
+     - medium
+     - The flow bounds ``scan_en`` and ``test_mode`` to ``clk_pix`` by one
+       shift cycle, as it already does to ``clk_ring``, with the reason that
+       the functional mode holds both at 0, and keeps their hold checks.
+     - Open, until the flow's placed timing at 769.2 ps
+   * - V6
+     - Only the 1.188 GHz grade is signed off and handed over. ``make
+       signoff``, ``make release``, ``make early``, ``make function`` and CI
+       run ``signoff/rosella_dls.toml`` alone, ``runs/signoff.csv`` has no rows
+       for the 1.30 GHz configuration, and the views and generated port slacks
+       are written at ``func.sdc``'s default of 841.7 ps, since nothing sets
+       ``PIX_PERIOD_PS`` for them. The grade that the layout is closed for is
+       never judged, and the integration notes promise its own SDC view.
+     - high
+     - Signoff and release run both configurations and record both. CI runs
+       lock, design, bench and the early check in both. Views and generated
+       tables are written for each grade.
+     - Open
+   * - V7
+     - The stage budget takes 24 ps of scan-flop setup. On E1's worst path the
+       ``SDFHx1`` needs 33.1 ps at SS behind an ``AOI22x1`` with a 52.5 ps edge
+       (25.0 ps behind stage 2's ``AO21x1``), which is 9.1 ps of the 34.5 ps
+       miss.
+     - low
+     - The budget takes the setup at the edge that a stage's last gate may
+       leave, or the restructuring ends each stage on a gate that drives D
+       sharply.
+     - Open
