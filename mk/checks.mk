@@ -1,16 +1,16 @@
 # PROJECT CHECKS
 # The database, netlists and SPEF are variables, so that the same checks
 # run on the placed and on the final layout
+include mk/grades.mk
 CHECKS := build/checks
 CHECKS_ODB ?= $(FLOW)/6_placed.odb
 CHECKS_SPEF ?=
 CHECKS_SYNTH ?= $(FLOW)/1_synth.v
-CHECKS_FUNC_SDC ?= constraints/func.sdc constraints/rosella_dls.sdc
+CHECKS_FUNC_SDC ?= $(GRADE_FUNC_SDC)
 CHECKS_FLOW_SDC ?= $(firstword $(FLOW_SDC))
 CHECKS_POWER_CORNER ?= TT
 CHECKS_THREADS ?= 4
 CHECKS_TB ?= tb/rosella_dls_tb.sv
-CHECKS_CASES ?= tests/cases
 
 CHECKS_OPENROAD := THREADS=$(CHECKS_THREADS) FLOW_SCRIPTS=flow openroad -no_init -exit
 CHECKS_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps -j $(CHECKS_THREADS)
@@ -23,12 +23,14 @@ LAYOUT := $(CHECKS)/$(basename $(notdir $(CHECKS_ODB)))
 CHECKS_NETLIST ?= $(LAYOUT)/netlist.v
 RESET_FLOP := u_reset_pix.stage1$$_DFF_P_
 
-.PHONY: checks checks-fails check-power check-power-fails check-gating check-gating-fails \
+.PHONY: checks checks-fails check-power check-power-fails power-activity check-gating check-gating-fails \
 	check-xcheck check-xcheck-fails check-scan check-scan-fails check-shift-timing check-shift-timing-fails
 
-checks: check-power check-gating check-xcheck check-scan check-shift-timing
+# Power runs at every grade, and the checks that don't depend on the
+# period run once
+checks: check-power-grades check-gating check-xcheck check-scan check-shift-timing
 
-checks-fails: check-power-fails check-gating-fails check-xcheck-fails check-scan-fails check-shift-timing-fails
+checks-fails: check-power-fails-grades check-gating-fails check-xcheck-fails check-scan-fails check-shift-timing-fails
 
 # Runs a command into a log, and prints the log's report from its first
 # line that starts with the given word
@@ -84,50 +86,66 @@ $(CHECKS)/models/kit_cells.v:
 	@echo "kit models: $$(grep -c '^module' $@) cells in $@"
 
 # POWER
-# The bench runs on the netlist and records its inputs. The run is then
-# replayed with SAIF tracing, since Verilator cannot trace the bench
-# itself, over the window that the bench printed.
-POWER := $(LAYOUT)/power
+# The bench runs on the netlist at the grade's period and records its
+# inputs. The run is then replayed with SAIF tracing, since Verilator
+# cannot trace the bench itself, over the window that the bench printed.
+# Both simulations serve every grade.
+POWER_SIMS := $(LAYOUT)/power
+POWER := $(POWER_SIMS)/$(GRADE)
 POWER_RUNS := workload idle partial
 power_window = $(if $(filter workload,$(1)),full,$(1))
 
-$(POWER)/record/sim: $(CHECKS_NETLIST) $(CHECKS)/models/cells.v $(CHECKS_MACRO_MODELS) $(CHECKS_TB) scripts/power_record.sv
+$(POWER_SIMS)/record/sim: $(CHECKS_NETLIST) $(CHECKS)/models/cells.v $(CHECKS_MACRO_MODELS) $(CHECKS_TB) scripts/power_record.sv
 	@mkdir -p $(@D)
-	$(call run_check,$(CHECKS_VERILATOR) --top-module power_record --Mdir $(@D) -o sim $^,$(POWER)/record.log,power)
+	$(call run_check,$(CHECKS_VERILATOR) --top-module power_record --Mdir $(@D) -o sim $^,$(POWER_SIMS)/record.log,power)
 
-$(POWER)/replay/sim: $(CHECKS_NETLIST) $(CHECKS)/models/cells.v $(CHECKS_MACRO_MODELS) scripts/power_replay.sv
+$(POWER_SIMS)/replay/sim: $(CHECKS_NETLIST) $(CHECKS)/models/cells.v $(CHECKS_MACRO_MODELS) scripts/power_replay.sv
 	@mkdir -p $(@D)
-	$(call run_check,$(CHECKS_VERILATOR) --trace-saif --trace-underscore --top-module power_replay --Mdir $(@D) -o sim $^,$(POWER)/replay.log,power)
+	$(call run_check,$(CHECKS_VERILATOR) --trace-saif --trace-underscore --top-module power_replay --Mdir $(@D) -o sim $^,$(POWER_SIMS)/replay.log,power)
+
+# The grade's configuration holds its period, so the bench runs again
+# when it or the plusargs change
+$(POWER)/bench.stamp: FORCE
+	@$(STAMP) $@ $(GRADE_CONFIG) -- $(BENCH_PLUSARGS)
 
 # Every run's window, stimulus and pin activity
-$(POWER)/activity.done: $(POWER)/record/sim $(POWER)/replay/sim scripts/power_activity.sh scripts/saif_pins.py \
-		scripts/netlist.py $(foreach run,$(POWER_RUNS),$(wildcard $(CHECKS_CASES)/$(run)/*))
-	$(call run_check,PYTHON=$(PYTHON) scripts/power_activity.sh $(POWER) $(CHECKS_NETLIST) $(TOP) $(POWER_RUNS),$(POWER)/activity.log,power)
+$(POWER)/activity.done: $(POWER_SIMS)/record/sim $(POWER_SIMS)/replay/sim $(POWER)/bench.stamp scripts/power_activity.sh \
+		scripts/saif_pins.py scripts/netlist.py $(foreach run,$(POWER_RUNS),$(wildcard $(GRADE_CASES)/$(run)/*))
+	$(call run_check,PYTHON=$(PYTHON) BENCH_PLUSARGS="$(BENCH_PLUSARGS)" \
+		scripts/power_activity.sh $(POWER_SIMS) $(POWER) $(CHECKS_NETLIST) $(TOP) $(POWER_RUNS),$(POWER)/activity.log,power)
 	@touch $@
+
+power-activity: $(POWER)/activity.done
 
 power_activity = $(foreach run,$(POWER_RUNS),$(call power_window,$(run)) $(POWER)/$(run).saif $(POWER)/$(run).names.tcl)
 power_windows = $(foreach run,$(POWER_RUNS),$(run) $$(cat $(POWER)/$(run).window | tr ' ' -) ps)
 power_env = CHECK_ODB=$(LAYOUT)/design.odb CHECK_NETLIST=$(CHECKS_NETLIST) CHECK_SPEF=$(CHECKS_SPEF) \
-	CHECK_CORNER=$(CHECKS_POWER_CORNER) CHECK_SDC="$(CHECKS_FUNC_SDC)"
+	CHECK_CORNER=$(CHECKS_POWER_CORNER) CHECK_SDC="$(CHECKS_FUNC_SDC)" CHECK_GRADE=$(GRADE) $(GRADE_FUNC_VARS)
 
 check-power: $(LAYOUT)/design.odb $(POWER)/activity.done
 	$(call run_check,$(power_env) CHECK_ACTIVITY="$(power_activity)" CHECK_WINDOWS="$(power_windows)" \
 		$(CHECKS_OPENROAD) scripts/power.tcl,$(POWER)/power.log,power)
 
-# Bad input: the idle run with scan_en (bit 17 of the recorded inputs)
-# held high, so that every clock gate stays open
+# Bad inputs: the idle run with scan_en (bit 17 of the recorded inputs)
+# held high, so that every clock gate stays open, and this grade's
+# activity timed at the other grade's period
+POWER_FAILS := $(POWER)/fails
+POWER_OTHER_GRADE := $(firstword $(filter-out $(GRADE),$(GRADES)))
+
 check-power-fails: $(LAYOUT)/design.odb $(POWER)/activity.done
-	@mkdir -p $(LAYOUT)/fails
-	@$(PYTHON) scripts/bad_input.py stimulus-bit $(POWER)/idle.stim $(LAYOUT)/fails/idle.stim 17 1
+	@mkdir -p $(POWER_FAILS)
+	@$(PYTHON) scripts/bad_input.py stimulus-bit $(POWER)/idle.stim $(POWER_FAILS)/idle.stim 17 1
 	@read start end < $(POWER)/idle.window; \
-	$(POWER)/replay/sim +stimulus=$(LAYOUT)/fails/idle.stim +saif=$(LAYOUT)/fails/idle.nets.saif \
-		+start_ps=$$start +end_ps=$$end > $(LAYOUT)/fails/idle.replay.log 2>&1 && \
-	$(PYTHON) scripts/saif_pins.py --netlist $(CHECKS_NETLIST) --top $(TOP) --saif $(LAYOUT)/fails/idle.nets.saif \
-		--scope power_replay/dut --start-ps $$start --end-ps $$end --out $(LAYOUT)/fails/idle.saif \
-		--tcl $(LAYOUT)/fails/idle.names.tcl
+	$(POWER_SIMS)/replay/sim +stimulus=$(POWER_FAILS)/idle.stim +saif=$(POWER_FAILS)/idle.nets.saif \
+		+start_ps=$$start +end_ps=$$end > $(POWER_FAILS)/idle.replay.log 2>&1 && \
+	$(PYTHON) scripts/saif_pins.py --netlist $(CHECKS_NETLIST) --top $(TOP) --saif $(POWER_FAILS)/idle.nets.saif \
+		--scope power_replay/dut --start-ps $$start --end-ps $$end --out $(POWER_FAILS)/idle.saif \
+		--tcl $(POWER_FAILS)/idle.names.tcl
 	$(call expect_fail,$(power_env) CHECK_WINDOWS="idle with scan_en held high" \
-		CHECK_ACTIVITY="full $(POWER)/workload.saif $(POWER)/workload.names.tcl idle $(LAYOUT)/fails/idle.saif $(LAYOUT)/fails/idle.names.tcl partial $(POWER)/partial.saif $(POWER)/partial.names.tcl" \
-		$(CHECKS_OPENROAD) scripts/power.tcl,$(LAYOUT)/fails/power.log,^idle / full .*FAIL,check-power)
+		CHECK_ACTIVITY="full $(POWER)/workload.saif $(POWER)/workload.names.tcl idle $(POWER_FAILS)/idle.saif $(POWER_FAILS)/idle.names.tcl partial $(POWER)/partial.saif $(POWER)/partial.names.tcl" \
+		$(CHECKS_OPENROAD) scripts/power.tcl,$(POWER_FAILS)/power.log,^idle / full .*FAIL,check-power)
+	$(call expect_fail,$(power_env) PIX_PERIOD_PS=$(call grade_period_ps,$(POWER_OTHER_GRADE)) CHECK_ACTIVITY="$(power_activity)" \
+		CHECK_WINDOWS="$(power_windows)" $(CHECKS_OPENROAD) scripts/power.tcl,$(POWER_FAILS)/other_period.log,^power: FAIL clk_pix .* ps in the activity of,check-power)
 
 # GATED FLOPS AND SLVT
 check-gating: $(LAYOUT)/design.odb
@@ -221,3 +239,21 @@ check-shift-timing-fails: $(LAYOUT)/design.odb
 	@mkdir -p $(LAYOUT)/fails/shift_timing
 	$(call expect_fail,$(shift_env) CHECK_CORNER=SS CHECK_DIR=$(LAYOUT)/fails/shift_timing \
 		CHECK_EXTRA_SDC=tests/cases/checks/held_scan_en.sdc $(CHECKS_OPENROAD) scripts/shift_timing.tcl,$(LAYOUT)/fails/shift_timing.log,^scan flops unclocked .*FAIL,check-shift-timing)
+
+# GRADES
+$(eval $(call at_grades,power-activity,$(LAYOUT)/design.odb $(POWER_SIMS)/record/sim $(POWER_SIMS)/replay/sim))
+$(eval $(call at_grades,check-power,power-activity-%))
+$(eval $(call at_grades,check-power-fails,power-activity-%))
+
+# The grades' figures side by side, from each grade's log
+check-power-grades:
+	@{ \
+		echo "Standard-cell power of $(CHECKS_ODB) at each grade (make check-power-grades), in mW"; \
+		printf '%-6s %8s %9s %9s %9s %10s %13s\n' grade "clk_pix" full idle partial "idle/full" "partial/full"; \
+		for grade in $(GRADES); do \
+			awk -v grade=$$grade '/^power: grade / { period = $$5 } /^(full|idle|partial) +[0-9]/ { power[$$1] = $$5 } \
+				/^(idle|partial) \/ full / { share[$$1] = $$4 } \
+				END { printf "%-6s %5s ps %9s %9s %9s %10s %13s\n", grade, period, power["full"], power["idle"], power["partial"], share["idle"], share["partial"] }' \
+				$(POWER_SIMS)/$$grade/power.log; \
+		done; \
+	} | tee $(POWER_SIMS)/grades.txt

@@ -1,7 +1,9 @@
 # POWER BY GROUP
-# check-power's inputs, read as they stand and never rebuilt, so that
-# CHECKS=/path reads the checks folder of a finished build. The copy of
-# the database must equal CHECKS_ODB, and its activity must be younger.
+# check-power's inputs at the grade, read as they stand and never
+# rebuilt, so that CHECKS=/path reads the checks folder of a finished
+# build. The copy of the database must equal CHECKS_ODB, and its activity
+# must be younger.
+include mk/grades.mk
 POWER_GROUPS ?= $(POWER)
 POWER_GROUPS_INPUTS = $(CHECKS_ODB) $(LAYOUT)/design.odb $(POWER)/power.log $(CHECKS_SPEF) \
 	$(foreach run,$(POWER_RUNS),$(POWER)/$(run).saif $(POWER)/$(run).window)
@@ -45,3 +47,7 @@ power-groups-fails: power-groups-inputs
 	@$(CHECKS_OPENROAD) $(POWER_GROUPS_FAILS)/unclocked.tcl > $(POWER_GROUPS_FAILS)/unclocked_db.log 2>&1 || { tail -20 $(POWER_GROUPS_FAILS)/unclocked_db.log; exit 1; }
 	$(call expect_fail,$(groups_env) CHECK_ODB=$(POWER_GROUPS_FAILS)/unclocked.odb CHECK_ACTIVITY="$(power_activity)" CHECK_GROUPS= \
 		$(CHECKS_OPENROAD) scripts/power_groups.tcl,$(POWER_GROUPS_FAILS)/unclocked.log,^power groups: .* is not classified,power-groups)
+
+# GRADES
+$(eval $(call at_grades,power-groups))
+$(eval $(call at_grades,power-groups-fails))

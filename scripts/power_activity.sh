@@ -1,11 +1,13 @@
 #!/bin/bash
-# Usage: power_activity.sh DIR NETLIST TOP RUN...
+# Usage: BENCH_PLUSARGS=... power_activity.sh SIMS DIR NETLIST TOP RUN...
 set -uo pipefail
-dir=$1
-netlist=$2
-top=$3
-shift 3
+sims=$1
+dir=$2
+netlist=$3
+top=$4
+shift 4
 python=${PYTHON:-python3}
+plusargs=${BENCH_PLUSARGS:?the bench needs its period, case folder and layout revision}
 
 window_name() {
     if [ "$1" = workload ]; then echo full; else echo "$1"; fi
@@ -14,9 +16,11 @@ window_name() {
 # BENCH ON THE NETLIST
 # The runs go side by side, one thread each. Each records the netlist's
 # inputs and prints its window.
+mkdir -p "$dir"
 pids=()
 for run in "$@"; do
-    "$dir/record/sim" +test="$run" +record="$dir/$run.stim" > "$dir/$run.bench.log" 2>&1 &
+    # The plusargs are split at spaces
+    "$sims/record/sim" +test="$run" $plusargs +record="$dir/$run.stim" > "$dir/$run.bench.log" 2>&1 &
     pids+=($!)
 done
 for pid in "${pids[@]}"; do wait "$pid"; done
@@ -46,7 +50,7 @@ pids=()
 for run in "$@"; do
     read -r start end < "$dir/$run.window"
     (
-        "$dir/replay/sim" +stimulus="$dir/$run.stim" +saif="$dir/$run.nets.saif" \
+        "$sims/replay/sim" +stimulus="$dir/$run.stim" +saif="$dir/$run.nets.saif" \
             +start_ps="$start" +end_ps="$end" > "$dir/$run.replay.log" 2>&1 || {
             tail -5 "$dir/$run.replay.log"
             exit 1

@@ -297,6 +297,7 @@ foreach kind $required {
 
 puts "power groups: database $::env(CHECK_ODB)"
 puts "power groups: parasitics $parasitics, corner $corner, constraints $::env(CHECK_SDC)"
+puts [format "power groups: grade %s, clk_pix %.1f ps" $::env(CHECK_GRADE) [get_property [get_clocks clk_pix] period]]
 puts "power groups: activity from the testbench's windows: $::env(CHECK_WINDOWS)"
 puts "power groups: [dict get $counts macro] macros taken out"
 set totals {}
@@ -387,7 +388,8 @@ if {[info exists ::env(CHECK_GROUPS)] && $::env(CHECK_GROUPS) ne "" && ![llength
     }
     set rule [join [lmap width $widths { string repeat = $width }] "  "]
     set handle [open $::env(CHECK_GROUPS) w]
-    puts $handle "Standard-cell power of $::env(CHECK_ODB) by group, in mW, at $corner with $parasitics."
+    puts $handle [format "Standard-cell power of %s by group, in mW, at %s with %s, grade %s (clk_pix %.1f ps)." \
+        $::env(CHECK_ODB) $corner $parasitics $::env(CHECK_GRADE) [get_property [get_clocks clk_pix] period]]
     puts $handle "Activity from the testbench's windows: $::env(CHECK_WINDOWS)."
     puts $handle ""
     puts $handle $rule
