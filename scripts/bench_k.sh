@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Usage: bench_k.sh build K DIR [DESIGN_K]
-#        bench_k.sh run K DIR CASE [LOG_DIR]
+#        BENCH_PLUSARGS=... bench_k.sh run K DIR CASE [LOG_DIR]
 set -euo pipefail
 step=$1
 k=$2
@@ -9,7 +9,6 @@ PYTHON=${PYTHON:-python3}
 threads=${BENCH_K_THREADS:-4}
 build_limit=${BENCH_K_BUILD_TIMEOUT:-600}
 run_limit=${BENCH_K_RUN_TIMEOUT:-120}
-root=$(pwd)
 design() {
     $PYTHON - "$@" <<'PYTHON'
 import json, sys
@@ -73,24 +72,27 @@ fi
 
 # RUNS
 # The bench measures throughput only in a run named workload, so the case
-# is run twice: under its own name from the checkout, and under that name
-# from a folder whose tests/cases/workload points at it.
+# is run twice: under its own name from the grade's case folder, and
+# under that name from a folder whose workload points at it.
 case_name=$4
 logs=${5:-$dir}
 [ "$step" = run ] || fail "unknown step $step"
 [ -x "$dir/sim" ] || fail "no bench at $dir/sim"
-[ -d "tests/cases/$case_name" ] || fail "no case tests/cases/$case_name"
-period_ns=$(design clocks 0 period_ns)
+plusargs=${BENCH_PLUSARGS:-}
+cases=$(printf '%s\n' $plusargs | sed -n 's/^+cases=//p' | tail -1)
+[ -n "$cases" ] || fail "BENCH_PLUSARGS ('$plusargs') give no +cases="
+others=$(printf '%s\n' $plusargs | { grep -v '^+cases=' || true; } | tr '\n' ' ')
+[ -d "$cases/$case_name" ] || fail "no case $cases/$case_name"
 alias=$logs/$case_name.alias
-mkdir -p "$alias/tests/cases"
-ln -sfn "$root/tests/cases/$case_name" "$alias/tests/cases/workload"
+mkdir -p "$alias"
+ln -sfn "$(cd "$cases/$case_name" && pwd)" "$alias/workload"
 
-# Runs the bench from a folder into a log, and passes only when the last
-# line of the bench's own output is BENCH PASS
+# Runs the bench on a case folder into a log, and passes only when the
+# last line of the bench's own output is BENCH PASS
 run_bench() {
     local folder=$1 name=$2 log=$3 status last
     local start=$(date +%s.%N)
-    ( cd "$folder" && timeout --kill-after=10 "$run_limit" "$root/$dir/sim" +test="$name" +period_ns="$period_ns" ) \
+    timeout --kill-after=10 "$run_limit" "$dir/sim" +test="$name" +cases="$folder" $others \
         > "$log" 2>&1 && status=0 || status=$?
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
     if [ "$status" -eq 124 ] || [ "$status" -eq 137 ]; then
@@ -112,7 +114,7 @@ figure() {
     echo "$value"
 }
 
-run_bench . "$case_name" "$logs/$case_name.log"
+run_bench "$cases" "$case_name" "$logs/$case_name.log"
 named_seconds=$seconds
 latency=$(figure latency_cycles "$logs/$case_name.log")
 cycles=$(figure cycles "$logs/$case_name.log")
@@ -122,5 +124,7 @@ full_seconds=$seconds
 pixels=$(figure pixels_per_cycle "$logs/$case_name.full_load.log")
 window=$(sed -n 's/^full load from cycle \([0-9]*\) to \([0-9]*\), .*/\1-\2/p' "$logs/$case_name.full_load.log")
 
-printf 'bench-k K=%s: PASS %s, latency %s cycles, %s pixels a cycle over cycles %s, %s cycles, runs %.1f s and %.1f s\n' \
-    "$k" "$case_name" "$latency" "$pixels" "$window" "$cycles" "$named_seconds" "$full_seconds"
+period=$(sed -n 's/^case .*, clk_pix \([0-9]*\) ps,.*/\1/p' "$logs/$case_name.log" | head -1)
+
+printf 'bench-k K=%s: PASS %s at clk_pix %s ps, latency %s cycles, %s pixels a cycle over cycles %s, %s cycles, runs %.1f s and %.1f s\n' \
+    "$k" "$case_name" "$period" "$latency" "$pixels" "$window" "$cycles" "$named_seconds" "$full_seconds"
