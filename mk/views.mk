@@ -2,6 +2,7 @@
 # Every view comes from one copy of the final database. A layout outside
 # the checkout (FLOW=/path) is read as it stands and never rebuilt, so
 # that make writes nothing beside it.
+include mk/grades.mk
 VIEWS ?= build/views
 VIEWS_WORK := $(VIEWS)/work
 VIEWS_THREADS ?= 4
@@ -9,15 +10,22 @@ VIEWS_OPENROAD := THREADS=$(VIEWS_THREADS) FLOW_SCRIPTS=flow openroad -no_init -
 VIEWS_STA := THREADS=$(VIEWS_THREADS) FLOW_SCRIPTS=flow sta -no_init -exit
 VIEWS_LAYOUT := $(if $(filter /%,$(FLOW)),,$(FLOW)/9_final.gds)
 VIEWS_SDC_FILES := $(wildcard constraints/*.sdc)
-VIEWS_MODES := func shift
-VIEWS_CONFIG ?= signoff/$(TOP).toml
+VIEWS_CONFIGS := $(foreach grade,$(GRADES),$(GRADE_CONFIG_$(grade)))
+
+# The functional mode has a view at each grade's period, the shift mode one
+VIEWS_MODES := $(addprefix func_,$(GRADES)) shift
 
 VIEW := $(VIEWS)/$(TOP)
 VIEW_FILES := $(VIEW).gds $(VIEW).lef $(VIEW).v $(VIEW).spef $(VIEW)_ss.lib $(VIEW)_ff.lib \
 	$(foreach mode,$(VIEWS_MODES),$(VIEW)_$(mode).sdc)
 
-# Each mode's files, in the order that sign-off reads them
-views_mode_sdc = $(shell $(PYTHON) -c 'import tomllib; print(" ".join(next(mode["sdc"] for mode in tomllib.load(open("$(VIEWS_CONFIG)", "rb"))["mode"] if mode["name"] == "$(1)")))')
+# A view's mode and grade from its name (func_1300, shift), and the
+# mode's files in the order that sign-off reads them, with its variables
+views_mode = $(firstword $(subst _, ,$(1)))
+views_grade = $(or $(word 2,$(subst _, ,$(1))),$(GRADE))
+views_sdc = $(call grade_sdc,$(call views_grade,$(1)),$(call views_mode,$(1)))
+views_vars = $(call grade_vars,$(call views_grade,$(1)),$(call views_mode,$(1)))
+views_period = $(if $(filter func,$(call views_mode,$(1))),$(call grade_period_ps,$(call views_grade,$(1))))
 
 .PHONY: views check-views check-views-fails
 
@@ -69,19 +77,23 @@ $(VIEW).lef $(VIEW).v $(VIEWS_KEEPOUT) &: $(VIEWS_WORK)/final.odb scripts/views_
 	$(call views_session,$(PYTHON) scripts/views_keepout.py open $(VIEWS_WORK)/abstract_bloated.lef $(VIEWS_KEEPOUT) $(VIEW).lef,keepout_open,$(VIEW).lef)
 
 # TIMING MODELS
+# A model holds no clock period. Written from run R6's layout with the
+# functional mode at 841.7 and at 769.2 ps, the two models differ only in
+# the fourth decimal of the falling clock-tree delays, so one model at
+# the flow's period serves both grades.
+VIEWS_LIBERTY_GRADE ?= 1300
 $(VIEW)_ss.lib: VIEW_CORNER := SS
 $(VIEW)_ff.lib: VIEW_CORNER := FF
 
-# The functional mode's files come from the configuration, so that the
-# ECO's models are written with its patched constraints
-$(VIEW)_%.lib: $(VIEWS_WORK)/final.odb $(VIEW).spef flow/views.tcl flow/setup.tcl $(VIEWS_SDC_FILES) $(VIEWS_CONFIG)
-	$(call views_session,VIEW_CORNER=$(VIEW_CORNER) VIEW_SDC_FILES="$(call views_mode_sdc,func)" VIEWS_ODB=$< VIEWS_SPEF=$(VIEW).spef VIEWS_LIB=$@ \
+$(VIEW)_%.lib: $(VIEWS_WORK)/final.odb $(VIEW).spef flow/views.tcl flow/setup.tcl $(VIEWS_SDC_FILES) $(VIEWS_CONFIGS)
+	$(call views_session,VIEW_CORNER=$(VIEW_CORNER) VIEW_SDC_FILES="$(call views_sdc,func_$(VIEWS_LIBERTY_GRADE))" \
+		$(call views_vars,func_$(VIEWS_LIBERTY_GRADE)) VIEWS_ODB=$< VIEWS_SPEF=$(VIEW).spef VIEWS_LIB=$@ \
 		$(VIEWS_OPENROAD) flow/views.tcl,liberty_$*)
 
 # MODE CONSTRAINTS
-$(VIEW)_%.sdc: $(VIEWS_WORK)/final.odb $(VIEW).spef scripts/views_sdc.tcl flow/setup.tcl $(VIEWS_SDC_FILES) $(VIEWS_CONFIG)
-	$(call views_session,VIEW_MODE=$* VIEW_SDC_FILES="$(call views_mode_sdc,$*)" VIEWS_ODB=$< VIEWS_SPEF=$(VIEW).spef VIEWS_SDC=$@ \
-		$(VIEWS_OPENROAD) scripts/views_sdc.tcl,sdc_$*)
+$(VIEW)_%.sdc: $(VIEWS_WORK)/final.odb $(VIEW).spef scripts/views_sdc.tcl flow/setup.tcl $(VIEWS_SDC_FILES) $(VIEWS_CONFIGS)
+	$(call views_session,VIEW_MODE=$* VIEW_SDC_FILES="$(call views_sdc,$*)" $(call views_vars,$*) \
+		VIEWS_ODB=$< VIEWS_SPEF=$(VIEW).spef VIEWS_SDC=$@ $(VIEWS_OPENROAD) scripts/views_sdc.tcl,sdc_$*)
 
 # READ-BACK
 # Each view is read once by the tool that consumes it. The functional
@@ -105,7 +117,7 @@ check_views_lef = VIEWS_LEF=$(1) VIEWS_PARENT=$(2) VIEWS_KEEPOUT=$(VIEWS_KEEPOUT
 check_views_liberty = VIEW_CORNER=$(1) VIEWS_LIB=$(2) VIEWS_PARENT=$(3) VIEWS_UNTIMED_PINS="$(VIEWS_UNTIMED_PINS)" \
 	$(VIEWS_STA) scripts/check_views_liberty.tcl
 check_views_timing = VIEWS_MODE=$(1) VIEWS_NETLIST=$(2) VIEWS_SPEF=$(3) VIEWS_SDC=$(4) VIEWS_UNANNOTATED_MAX=$(VIEWS_UNANNOTATED_MAX) \
-	VIEWS_UNCONSTRAINED_MAX=$(VIEWS_UNCONSTRAINED_MAX) \
+	VIEWS_UNCONSTRAINED_MAX=$(VIEWS_UNCONSTRAINED_MAX) VIEWS_PERIOD_PS=$(call views_period,$(1)) \
 	$(VIEWS_STA) scripts/check_views_timing.tcl
 
 # One read-back into its log. It passes only on its own PASS line, and a
@@ -136,6 +148,7 @@ check-views: $(VIEW_FILES) $(VIEWS_WORK)/parent.v $(VIEWS_KEEPOUT)
 # BAD INPUTS
 # Each read-back must fail once on a view spoiled in one way
 VIEWS_FAILS := $(VIEWS_WORK)/fails
+VIEWS_OTHER_GRADE := $(firstword $(filter-out $(GRADE),$(GRADES)))
 
 define views_expect_fail
 @if { $(1); } > $(2) 2>&1; then echo "check-views: passed $(4), see $(2)"; exit 1; fi
@@ -159,8 +172,10 @@ check-views-fails: $(VIEW_FILES) $(VIEWS_WORK)/parent.v $(VIEWS_KEEPOUT)
 	@$(PYTHON) scripts/views_bad_input.py drop-pin $(VIEW)_ss.lib $(VIEWS_FAILS)/missing_pin.lib dp_valid
 	$(call views_expect_fail,$(call check_views_liberty,ss,$(VIEWS_FAILS)/missing_pin.lib,$(VIEWS_WORK)/parent.v),$(VIEWS_FAILS)/liberty.log,^check_views: liberty ss FAIL 1 ports of the netlist have no pin,a Liberty model without dp_valid)
 	@$(PYTHON) scripts/views_bad_input.py rename-cell $(VIEW).v $(VIEWS_FAILS)/unknown_cell.v UNKNOWN_CELL
-	$(call views_expect_fail,$(call check_views_timing,func,$(VIEWS_FAILS)/unknown_cell.v,$(VIEW).spef,$(VIEW)_func.sdc),$(VIEWS_FAILS)/netlist.log,^check_views: timing func FAIL .* does not link,a netlist with an unknown cell)
+	$(call views_expect_fail,$(call check_views_timing,func_$(GRADE),$(VIEWS_FAILS)/unknown_cell.v,$(VIEW).spef,$(VIEW)_func_$(GRADE).sdc),$(VIEWS_FAILS)/netlist.log,^check_views: timing func_$(GRADE) FAIL .* does not link,a netlist with an unknown cell)
 	@{ cat $(VIEW)_shift.sdc; echo 'set_case_analysis 1 [get_ports {scan_en}]'; } > $(VIEWS_FAILS)/held_scan_en.sdc
 	$(call views_expect_fail,$(call check_views_timing,shift,$(VIEW).v,$(VIEW).spef,$(VIEWS_FAILS)/held_scan_en.sdc),$(VIEWS_FAILS)/held_scan_en.log,^check_views: timing shift FAIL [0-9]+ registers unclocked,a shift view that holds scan_en at 1)
 	@$(PYTHON) scripts/views_bad_input.py drop-nets $(VIEW).spef $(VIEWS_FAILS)/missing_nets.spef 20
-	$(call views_expect_fail,$(call check_views_timing,func,$(VIEW).v,$(VIEWS_FAILS)/missing_nets.spef,$(VIEW)_func.sdc),$(VIEWS_FAILS)/spef.log,^check_views: timing func FAIL 20 loaded nets without parasitics,a SPEF without 20 nets)
+	$(call views_expect_fail,$(call check_views_timing,func_$(GRADE),$(VIEW).v,$(VIEWS_FAILS)/missing_nets.spef,$(VIEW)_func_$(GRADE).sdc),$(VIEWS_FAILS)/spef.log,^check_views: timing func_$(GRADE) FAIL 20 loaded nets without parasitics,a SPEF without 20 nets)
+	@cp $(VIEW)_func_$(VIEWS_OTHER_GRADE).sdc $(VIEWS_FAILS)/other_grade.sdc
+	$(call views_expect_fail,$(call check_views_timing,func_$(GRADE),$(VIEW).v,$(VIEW).spef,$(VIEWS_FAILS)/other_grade.sdc),$(VIEWS_FAILS)/other_grade.log,^check_views: timing func_$(GRADE) FAIL clk_pix has a period of [0-9.]+ ps$(comma) and the grade sets,the functional view of grade $(VIEWS_OTHER_GRADE) read at grade $(GRADE))

@@ -96,6 +96,21 @@ record "read $::env(VIEWS_SDC): [llength [all_clocks]] clocks, $warnings warning
 if {$warnings} { fail "$warnings warnings reading $::env(VIEWS_SDC)" }
 if {![llength [all_clocks]]} { fail "$::env(VIEWS_SDC) defines no clock" }
 
+# GRADE
+# A functional view is written for one grade and must carry its period
+if {[info exists ::env(VIEWS_PERIOD_PS)] && $::env(VIEWS_PERIOD_PS) ne ""} {
+    set clock [get_clocks -quiet clk_pix]
+    if {$clock eq ""} {
+        fail "$::env(VIEWS_SDC) defines no clk_pix"
+    } else {
+        set period [format %.1f [get_property $clock period]]
+        record "clk_pix period $period ps, the grade sets $::env(VIEWS_PERIOD_PS) ps"
+        if {abs($period - $::env(VIEWS_PERIOD_PS)) > 0.05} {
+            fail "clk_pix has a period of $period ps, and the grade sets $::env(VIEWS_PERIOD_PS) ps"
+        }
+    }
+}
+
 # CLOCKED REGISTERS
 # A register counts as clocked when the edge it samples on reaches its
 # clock pin. A clock gate whose test enable is held at 1 passes only the

@@ -14,4 +14,5 @@ if {![llength $::env(VIEW_SDC_FILES)]} { error "no constraint files for mode $mo
 foreach file $::env(VIEW_SDC_FILES) { read_sdc $file }
 report_slack views_$mode
 write_sdc -no_timestamp $::env(VIEWS_SDC)
-puts "views: $::env(VIEWS_SDC), $mode mode from $::env(VIEW_SDC_FILES)"
+set periods [lmap clock [all_clocks] { format "%s %.1f ps" [get_name $clock] [get_property $clock period] }]
+puts "views: $::env(VIEWS_SDC), $mode from $::env(VIEW_SDC_FILES), [join $periods {, }]"
