@@ -318,14 +318,26 @@ def picoseconds(value):
     return f"{value:+.1f} ps"
 
 
-def port_slack(folder):
+def port_slack(folder, grades):
     found = {}
+    for grade, period in grades:
+        for corner in ("SS", "FF"):
+            for row in read_table(folder, f"ports_{corner}_{grade}"):
+                if row["slack"] == "none":
+                    continue
+                slack = number(row["slack"], f"{row['group']} at {corner}, grade {grade}")
+                found.setdefault((row["group"], row["clock"]), {})[(row["delay"], corner, grade)] = slack
+
+    # Setup at each grade's period, hold once where every grade agrees
+    header = ["ports", "clock"]
+    columns = []
     for corner in ("SS", "FF"):
-        for row in read_table(folder, f"ports_{corner}"):
-            if row["slack"] == "none":
-                continue
-            slack = number(row["slack"], f"{row['group']} at {corner}")
-            found.setdefault((row["group"], row["clock"]), {})[(row["delay"], corner)] = slack
+        for grade, period in grades:
+            header.append(f"setup, {corner}, {period} ps")
+            columns.append(("max", corner, [grade]))
+        header.append(f"hold, {corner}")
+        columns.append(("min", corner, [grade for grade, period in grades]))
+
     table = []
     for group, label in PORT_GROUPS:
         clocks = sorted(clock for name, clock in found if name == group)
@@ -333,26 +345,34 @@ def port_slack(folder):
             raise FigureError(f"port slack: group {group} has no timed path")
         for clock in clocks:
             cells = []
-            for corner in ("SS", "FF"):
-                for delay in ("max", "min"):
-                    value = found[(group, clock)].get((delay, corner))
+            for delay, corner, among in columns:
+                values = []
+                for grade in among:
+                    value = found[(group, clock)].get((delay, corner, grade))
                     if value is None:
                         if group != "reset" or delay != "min":
-                            raise FigureError(f"port slack: no {delay} path of {group} on {clock} at {corner}")
-                        cells.append("not timed")
+                            raise FigureError(f"port slack: no {delay} path of {group} on {clock} at {corner}, grade {grade}")
+                        values.append("not timed")
                     else:
-                        cells.append(picoseconds(value))
+                        values.append(picoseconds(value))
+                if len(set(values)) == 1:
+                    cells.append(values[0])
+                else:
+                    cells.append(", ".join(f"{value} ({grade})" for value, grade in zip(values, among)))
             table.append([label, clock] + cells)
-    return grid_table(["ports", "clock", "setup, SS", "hold, SS", "setup, FF", "hold, FF"], table)
+    lines = grid_table(header, table)
+    lines += ["", "Setup is timed at the clk_pix period of each grade. A hold figure that differs between the "
+                  "grades is given for each, with the grade in parentheses."]
+    return lines
 
 
-def clock_arrival(folder):
+def clock_arrival(folder, grade):
     table = []
     for clock, kind, label in (("clk_pix", "register", "registers"), ("clk_pix", "sram", "SRAM clock pins"),
                                ("clk_ring", "register", "registers")):
         for corner in CORNERS:
             arrivals = []
-            for row in read_table(folder, f"clock_{corner}"):
+            for row in read_table(folder, f"clock_{corner}_{grade}"):
                 if row["clock"] == clock and row["kind"] == kind:
                     early = number(row["early"], row["pin"])
                     late = number(row["late"], row["pin"])
@@ -373,8 +393,6 @@ FRAGMENTS = {
     "straps": straps,
     "spares": spares,
     "scan_chains": scan_chains,
-    "port_slack": port_slack,
-    "clock_arrival": clock_arrival,
 }
 
 
@@ -382,11 +400,21 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tables", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--grade", action="append", required=True, metavar="NAME=PERIOD_PS",
+                        help="a speed grade and its clk_pix period, in the columns' order")
+    parser.add_argument("--clock-grade", required=True, help="the grade whose sessions give the clock arrivals")
     options = parser.parse_args()
+
+    grades = [tuple(text.split("=", 1)) for text in options.grade]
+    if any(len(grade) != 2 or not grade[1] for grade in grades):
+        print(f"records: FAIL each --grade needs NAME=PERIOD_PS, got {options.grade}")
+        sys.exit(1)
+    builders = dict(FRAGMENTS, port_slack=lambda folder: port_slack(folder, grades),
+                    clock_arrival=lambda folder: clock_arrival(folder, options.clock_grade))
 
     os.makedirs(options.out, exist_ok=True)
     try:
-        texts = {name: build(options.tables) for name, build in FRAGMENTS.items()}
+        texts = {name: build(options.tables) for name, build in builders.items()}
     except FigureError as error:
         print(f"records: FAIL {error}")
         sys.exit(1)

@@ -335,10 +335,12 @@ if {$session eq "layout"} {
     exit
 }
 
-# TIMING AT ONE CORNER
+# TIMING AT ONE CORNER AND GRADE
 # The parasitics are read ahead of the constraints, whose port budgets
 # count from the tree's mean arrival
 set corner $session
+set grade $::env(FIGURES_GRADE)
+if {$grade eq ""} { error "no grade for the $corner session" }
 set ::clock_tree_built 1
 read_spef $::env(FIGURES_SPEF)
 set sdc_files $::env(FIGURES_SDC)
@@ -347,6 +349,7 @@ foreach file $sdc_files { read_sdc $file }
 foreach clock {clk_pix clk_ring} {
     if {![get_property [get_clocks $clock] is_propagated]} { error "$clock is not propagated" }
 }
+puts [format "figures: grade %s, clk_pix %.1f ps" $grade [get_property [get_clocks clk_pix] period]]
 
 # CLOCK ARRIVALS
 # Each clock pin's arrival is taken midway between its early and its late
@@ -364,7 +367,7 @@ foreach clock {clk_pix clk_ring} {
         lappend rows [list $clock $kind [get_full_name $pin] $early $late]
     }
 }
-write_table clock_$corner {clock kind pin early late} $rows
+write_table clock_${corner}_$grade {clock kind pin early late} $rows
 
 # PORT SLACKS
 # The worst setup and hold path of each port group, one for each clock
@@ -389,4 +392,4 @@ foreach {group patterns} {
         }
     }
 }
-write_table ports_$corner {group direction delay clock slack startpoint endpoint} $rows
+write_table ports_${corner}_$grade {group direction delay clock slack startpoint endpoint} $rows

@@ -32,6 +32,7 @@ proc microns {value} { format %.2f [expr {double($value) / $::dbu}] }
 proc box {shape} { list [microns [$shape xMin]] [microns [$shape yMin]] [microns [$shape xMax]] [microns [$shape yMax]] }
 
 emit session $mode $corner $delay $::env(PATHS_ODB) $::env(PATHS_SPEF) {*}$::env(PATHS_SDC)
+emit clocks {*}[lmap clock [all_clocks] { format "%s %.1f" [get_name $clock] [get_property $clock period] }]
 emit die {*}[box [$block getDieArea]]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { emit macro [$inst getName] [[$inst getMaster] getName] {*}[box [$inst getBBox]] }
@@ -147,7 +148,7 @@ foreach row $rows {
     emit path [ps [lindex $row 0]] {*}[lrange $row 1 end]
 }
 close $out
-puts "worst paths: $mode $corner $delay, $written paths, $unclocked of $flops flops unclocked"
+puts "worst paths: $mode $corner $delay at clk_pix [format %.1f [get_property [get_clocks clk_pix] period]] ps, $written paths, $unclocked of $flops flops unclocked"
 if {$unclocked} {
     puts "worst paths: $unclocked flops see no rising clock edge, so the table misses their paths"
     exit 1
