@@ -54,14 +54,18 @@ $(PATHS)/%.tsv: $(PATHS)/inputs.stamp
 	@test -s $@.part || { echo "worst paths: $* wrote no table"; exit 1; }
 	@mv $@.part $@
 
+paths_grades = $(foreach grade,$(GRADES),--grade $(grade)=$(call grade_period_ps,$(grade)))
+
 $(PATHS_RECORD): $(foreach session,$(PATHS_SESSIONS),$(PATHS)/$(session).tsv) scripts/worst_paths.py
-	$(PYTHON) scripts/worst_paths.py --folder $(PATHS) --out $@ --run "$(PATHS_RUN)" \
-		$(foreach grade,$(GRADES),--grade $(grade)=$(call grade_period_ps,$(grade))) \
+	$(PYTHON) scripts/worst_paths.py --folder $(PATHS) --out $@ --run "$(PATHS_RUN)" $(paths_grades) \
 		$(foreach grade,$(GRADES),$(if $(PATHS_SIGNOFF_$(grade)),--signoff $(grade)=$(PATHS_SIGNOFF_$(grade))))
 
-# Bad input: the shift session with scan_en held at 1 again must stop on
-# the flops behind the clock gates
-worst-paths-fails: $(PATHS)/inputs.stamp
+# Bad inputs: the shift session with scan_en held at 1 again must stop on
+# the flops behind the clock gates, and the record must refuse a setup
+# table of one grade filed under the other
+PATHS_SWAPPED := $(PATHS)/fails/swapped
+
+worst-paths-fails: $(PATHS)/inputs.stamp $(foreach session,$(PATHS_SESSIONS),$(PATHS)/$(session).tsv)
 	@mkdir -p $(PATHS)/fails
 	@echo 'set_case_analysis 1 [get_ports scan_en]' > $(PATHS)/fails/held_scan_en.sdc
 	@if $(call paths_env,shift_FF_min,$(abspath $(PATHS)/fails/held_scan_en.sdc)) PATHS_TSV=$(PATHS)/fails/shift_FF_min.tsv \
@@ -69,3 +73,11 @@ worst-paths-fails: $(PATHS)/inputs.stamp
 		echo "worst paths: passed a shift mode with scan_en held at 1"; exit 1; fi
 	@grep -E "^worst paths: [0-9]+ flops see no rising clock edge" $(PATHS)/fails/shift_FF_min.log
 	@echo "worst paths: fails on a shift mode with scan_en held at 1, as it must"
+	@rm -rf $(PATHS_SWAPPED) && mkdir -p $(PATHS_SWAPPED)
+	@cp $(foreach session,$(PATHS_SESSIONS),$(PATHS)/$(session).tsv) $(PATHS_SWAPPED)
+	@cp $(PATHS)/func_SS_max_$(lastword $(GRADES)).tsv $(PATHS_SWAPPED)/func_SS_max_$(firstword $(GRADES)).tsv
+	@if $(PYTHON) scripts/worst_paths.py --folder $(PATHS_SWAPPED) --out $(PATHS_SWAPPED).rst --run "a bad input" \
+		$(paths_grades) > $(PATHS_SWAPPED).log 2>&1; then \
+		echo "worst paths: passed the setup table of grade $(lastword $(GRADES)) as grade $(firstword $(GRADES))"; exit 1; fi
+	@grep -E "^worst paths: the func SS max session of grade $(firstword $(GRADES)) times clk_pix at" $(PATHS_SWAPPED).log
+	@echo "worst paths: fails on a setup table of the wrong grade, as it must"
