@@ -1,12 +1,14 @@
 # OPERAND HOLD
+# The bench is built once on the netlist and run at the grade, with the
+# runs of each grade in a folder of their own
+include mk/grades.mk
 OPERANDS ?= build/checks/operands
 OPERANDS_NETLIST ?= $(FLOW)/9_final.v
 OPERANDS_RUNS := idle partial
 OPERANDS_THREADS ?= 4
 OPERANDS_MODELS := $(wildcard sim/fakeram*_model.sv)
-# The bench and its plusargs; the ECO's layout takes the patched bench
 OPERANDS_TB ?= tb/rosella_dls_tb.sv
-OPERANDS_PLUSARGS ?=
+OPERANDS_GRADE := $(OPERANDS)/$(GRADE)
 OPERANDS_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps -j $(OPERANDS_THREADS)
 OPERANDS_SOURCE = $<
 
@@ -40,8 +42,10 @@ $(OPERANDS)/%/sim: $(OPERANDS)/%/netlist.v $(OPERANDS)/%/operand_probes.svh $(OP
 		$< $(OPERANDS)/cells.v $(OPERANDS_MODELS) $(OPERANDS_TB) scripts/operand_hold.sv > $(@D)/build.log 2>&1 \
 		|| { tail -20 $(@D)/build.log; echo "operands: FAIL the bench does not build, see $(@D)/build.log"; exit 1; }
 
+operands_run = PYTHON=$(PYTHON) BENCH_PLUSARGS="$(BENCH_PLUSARGS)" scripts/operand_hold.sh $(OPERANDS)/$(1) $(OPERANDS_GRADE)/$(1) $(TOP) $(OPERANDS_RUNS)
+
 check-operands: $(OPERANDS)/design/sim
-	PYTHON=$(PYTHON) OPERANDS_PLUSARGS="$(OPERANDS_PLUSARGS)" scripts/operand_hold.sh $(OPERANDS)/design $(TOP) $(OPERANDS_RUNS)
+	$(call operands_run,design)
 
 # BAD INPUTS
 # A gate tied open: the gate trace must fail. The toggle counts cannot see
@@ -77,8 +81,13 @@ define operands_expect_fail
 endef
 
 check-operands-fails: $(OPERANDS)/tied_gate/netlist.v $(OPERANDS)/open_gates/sim
+	@mkdir -p $(OPERANDS_GRADE)/tied_gate $(OPERANDS_GRADE)/open_gates
 	$(call operands_expect_fail,$(PYTHON) scripts/operand_hold.py gates --netlist $< --top $(TOP) \
-		--out $(OPERANDS)/tied_gate/gates.json,$(OPERANDS)/tied_gate/check.log,^operands: FAIL the enable of .*u_gate12.* tied to a constant)
-	$(call operands_expect_fail,PYTHON=$(PYTHON) OPERANDS_PLUSARGS="$(OPERANDS_PLUSARGS)" scripts/operand_hold.sh $(OPERANDS)/open_gates $(TOP) $(OPERANDS_RUNS),\
-		$(OPERANDS)/open_gates/check.log,^operands: FAIL lane 0 (red|green|blue) product: [0-9]+ operand toggles)
+		--out $(OPERANDS_GRADE)/tied_gate/gates.json,$(OPERANDS_GRADE)/tied_gate/check.log,^operands: FAIL the enable of .*u_gate12.* tied to a constant)
+	$(call operands_expect_fail,$(call operands_run,open_gates),\
+		$(OPERANDS_GRADE)/open_gates/check.log,^operands: FAIL lane 0 (red|green|blue) product: [0-9]+ operand toggles)
 	@echo "check-operands: fails on both bad inputs, as it must"
+
+# GRADES
+$(eval $(call at_grades,check-operands,$(OPERANDS)/design/sim))
+$(eval $(call at_grades,check-operands-fails,$(OPERANDS)/tied_gate/netlist.v $(OPERANDS)/open_gates/sim))

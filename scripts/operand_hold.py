@@ -254,6 +254,7 @@ def check_gates(options):
 def read_counts(path, count):
     counts = {}
     passed = False
+    period = None
     with open(path) as handle:
         for line in handle:
             words = line.split()
@@ -261,7 +262,9 @@ def read_counts(path, count):
                 counts[int(words[1])] = [int(word) for word in words[2:]]
             elif line.startswith("BENCH PASS"):
                 passed = True
-    return passed, [counts.get(number) for number in range(count)]
+            elif line.startswith("case ") and (match := re.search(r"clk_pix (\d+) ps", line)):
+                period = int(match.group(1))
+    return passed, period, [counts.get(number) for number in range(count)]
 
 
 def report(options):
@@ -271,8 +274,10 @@ def report(options):
     failures = []
     rows = []
     live = Counter()
+    periods = []
     for run, log in options.run:
-        passed, counts = read_counts(log, len(table))
+        passed, period, counts = read_counts(log, len(table))
+        periods.append(f"{period} ps" if period else "no period")
         if not passed:
             failures.append(f"operands: FAIL the bench does not pass run {run}, see {log}")
         for unit, count in zip(table, counts):
@@ -296,7 +301,10 @@ def report(options):
               "toggles in those cycles", "toggles with a pixel"]
     widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
-    lines = [f"Operand hold on {design['netlist']}, bench runs {' and '.join(run for run, _ in options.run)}", "",
+    if len(set(periods)) > 1:
+        periods = [f"{period} ({run})" for period, (run, _) in zip(periods, options.run)]
+    lines = [f"Operand hold on {design['netlist']}, bench runs {' and '.join(run for run, _ in options.run)} "
+             f"at a clk_pix period of {', '.join(sorted(set(periods)))}", "",
              rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
     for row in rows:
         lines.append("  ".join(text.ljust(width) if column < 2 else text.rjust(width)
