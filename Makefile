@@ -161,25 +161,28 @@ $(FLOW)/9_final.gds: $(FLOW)/9_final.odb flow/gds.sh
 -include mk/checks.mk
 -include mk/power_groups.mk
 
-# Every own check runs on the final layout with its bad input
+# Every own check runs on the final layout with its bad input; power and
+# operand hold at both grades
 own-checks:
 	status=0; \
 	$(MAKE) -k checks checks-fails CHECKS_ODB=$(FLOW)/9_final.odb CHECKS_SPEF=$(FLOW)/9_final.spef || status=1; \
-	$(MAKE) -k check-floorplan check-floorplan-fails check-operands check-operands-fails || status=1; \
+	$(MAKE) -k check-floorplan check-floorplan-fails check-operands-grades check-operands-fails-grades || status=1; \
 	exit $$status
 
+# Both grades' sign-off runs, then the own checks and the views
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) gds THREADS=$(THREADS)
 	status=0; \
+	signoff run signoff/rosella_dls_1300.toml --out build/signoff/full_1300 -j $(THREADS) || status=1; \
 	signoff run signoff/rosella_dls.toml --out build/signoff/full -j $(THREADS) || status=1; \
 	$(MAKE) own-checks THREADS=$(THREADS) || status=1; \
 	$(MAKE) views check-views check-views-fails || status=1; \
 	exit $$status
 
 # RELEASE
-# The same clean build, judged by the release bars. The netlist and DEF
-# must equal those of the run that was signed off.
+# The same clean build, judged by the release bars at both grades. The
+# netlist and DEF must equal those of the run that was signed off.
 RELEASE_LAYOUT ?= runs/layout_r10.sha256
 
 release:
@@ -187,10 +190,12 @@ release:
 	$(MAKE) gds THREADS=$(THREADS)
 	status=0; \
 	$(MAKE) check-layout check-layout-fails || status=1; \
+	signoff run signoff/rosella_dls_1300.toml --release --out build/signoff/release_1300 -j $(THREADS) || status=1; \
+	signoff run signoff/rosella_dls.toml --release --out build/signoff/release -j $(THREADS) || status=1; \
 	$(MAKE) own-checks THREADS=$(THREADS) || status=1; \
 	$(MAKE) views check-views check-views-fails || status=1; \
-	$(MAKE) records check-records check-records-fails worst-paths || status=1; \
-	signoff run signoff/rosella_dls.toml --release --out build/signoff/release -j $(THREADS) || status=1; \
+	$(MAKE) records check-records check-records-fails || status=1; \
+	$(MAKE) worst-paths worst-paths-fails PATHS_SIGNOFF_1188=build/signoff/release PATHS_SIGNOFF_1300=build/signoff/release_1300 || status=1; \
 	exit $$status
 
 check-layout:
@@ -276,6 +281,7 @@ picture-final: $(FLOW)/9_final.odb
 	@echo "picture: $(FLOW)/9_final.png"
 
 early: $(FLOW)/6_placed.odb
+	signoff run signoff/rosella_dls_1300.toml --early $(FLOW)/6_placed.odb --out $(FLOW)/early_1300 -j $(THREADS)
 	signoff run signoff/rosella_dls.toml --early $(FLOW)/6_placed.odb --out $(FLOW)/early -j $(THREADS)
 
 # FUNCTION
@@ -290,6 +296,7 @@ cases:
 
 function:
 	signoff run signoff/rosella_dls.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
+	signoff run signoff/rosella_dls_1300.toml --only lock,design,bench --out build/signoff/function_1300 -j $(THREADS)
 
 # CI
 check-flow-ci: check-flow check-flow-fails check-floorplan check-floorplan-fails

@@ -12,6 +12,14 @@ source constraints/rosella_dls.sdc
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_ports {scan_en test_mode}] -to [get_clocks clk_ring]
 
+# On the pixel clock the scan controls get two cycles for setup. Sign-off
+# holds them constant in the functional mode and times them at the shift
+# period (10 ns) in the shift mode, so the functional period binds only
+# the flow; at 769.2 ps it made scan_en the flow's worst path and took
+# repair away from the functional paths. Hold keeps its edge.
+set_multicycle_path -setup 2 -from [get_ports {scan_en test_mode}] -to [get_clocks clk_pix]
+set_multicycle_path -hold 1 -from [get_ports {scan_en test_mode}] -to [get_clocks clk_pix]
+
 # INPUT HOLD MARGIN
 # The flow asks 20 ps more hold of every input that reaches a register
 # than sign-off does. In run R2 detailed routing took about 10 ps from

@@ -321,14 +321,14 @@ proc spread {arrivals} {
     return [format "%.1f to %.1f ps" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-foreach clock_name {clk_pix clk_ring} {
+# Balance points of a clock: each gate, and the free flops of each leaf
+proc balance_points {clock_name} {
     set points {}
     set weights {}
     foreach pin [all_registers -clock_pins -clock $clock_name] {
         set clock [sta::sta_to_db_pin $pin]
         if {![string match SDFH* [[[$clock getInst] getMaster] getName]]} continue
+        if {[$clock getNet] eq "NULL"} continue
         set gate [clock_gate_of $clock]
         if {$gate ne ""} {
             set name [$gate getName]
@@ -339,6 +339,18 @@ foreach clock_name {clk_pix clk_ring} {
             dict set points $name [list "" [concat [lindex [dict get $points $name] 1] [list $clock]]]
         }
         dict incr weights $name
+    }
+    return [list $points $weights]
+}
+
+proc balance_clock {clock_name pass} {
+    global ungated balance_corner delay_count
+    lassign [balance_points $clock_name] points weights
+    foreach name [dict keys $points] {
+        if {[string match leaf:port_clock_* $name]} {
+            dict unset points $name
+            dict unset weights $name
+        }
     }
     set means [point_arrivals $points]
     set ranked [lsort -real -index 1 [lmap {name mean} $means { list $name $mean }]]
@@ -373,10 +385,42 @@ foreach clock_name {clk_pix clk_ring} {
     dict for {name mean} $after {
         if {$mean <= $target + 10.0} continue
         incr late [dict get $weights $name]
-        puts [format "7_tree: %s at %.1f ps, %.1f ps before balancing" $name $mean [dict get $means $name]]
+        puts [format "7_tree: %s at %.1f ps, %.1f ps before balancing, pass %d" $name $mean [dict get $means $name] $pass]
     }
-    puts [format "7_tree: %s, %d gates and leaves balanced to %.1f ps at FF, %d gates moved earlier, %d delay buffers: from %s to %s, %d flops more than 10 ps later" \
-        $clock_name [dict size $points] $target $moved [expr {$delay_count - $delays_before}] [spread $means] [spread $after] $late]
+    puts [format "7_tree: %s pass %d, %d gates and leaves balanced to %.1f ps at FF, %d gates moved earlier, %d delay buffers: from %s to %s, %d flops more than 10 ps later" \
+        $clock_name $pass [dict size $points] $target $moved [expr {$delay_count - $delays_before}] [spread $means] [spread $after] $late]
+}
+
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach clock_name {clk_pix clk_ring} { balance_clock $clock_name 1 }
+
+# CLOCK TAPS
+# A clock structure hung on the tree after balancing takes its clock
+# through a buffer placed at the driver of the chosen net, so that the
+# long wire to it loads the buffer and not the tree. Wired straight to
+# the nets, the SRAM gates and port leaves made the balanced branches
+# about 10 ps later, and a second balance then needed 117 delay buffers.
+set tap_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set tap_count 0
+proc make_tap {} {
+    set block [ord::get_db_block]
+    set tap [odb::dbInst_create $block $::tap_master clock_tap_$::tap_count]
+    $tap setPlacementStatus PLACED
+    set output [odb::dbNet_create $block clock_tap_net_$::tap_count]
+    $output setSigType CLOCK
+    [$tap findITerm Y] connect $output
+    incr ::tap_count
+    return $tap
+}
+
+proc move_tap {tap net} {
+    set input [$tap findITerm A]
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+    $input connect $net
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { $tap setLocation {*}[[$iterm getInst] getLocation] }
+    }
 }
 
 # SRAM CLOCK GATES BACK ON THE TREE
@@ -392,14 +436,14 @@ foreach gate $macro_gates {
     set macro [$block findInst $wrapper.u_macro]
     set request [$block findInst $wrapper.u_request_gate.u_icg]
     set registers [request_clock_pins $wrapper]
-    set target [expr {[mean_arrival $registers] - $lead - [arrival [$request findITerm GCLK]] + [arrival [$request findITerm CLK]]}]
+    set target [expr {[mean_arrival $registers] - $lead - [arrival [$request findITerm GCLK]] + [arrival [$request findITerm CLK]] - 15.0}]
     lassign [$gate getLocation] gate_x gate_y
-    set input [$gate findITerm CLK]
+    set tap [make_tap]
+    [$gate findITerm CLK] connect [[$tap findITerm Y] getNet]
     set tried {}
     for {set round 0} {$round < 3} {incr round} {
         set net [nearest_net $net_arrival $target $gate_x $gate_y]
-        if {[$input getNet] ne "NULL"} { $input disconnect }
-        $input connect $net
+        move_tap $tap $net
         estimate_parasitics -placement
         sta::worst_slack_cmd max
         set offset [expr {[arrival [$macro findITerm clk]] - [mean_arrival $registers]}]
@@ -407,10 +451,10 @@ foreach gate $macro_gates {
         set target [expr {$target - $offset - $lead}]
     }
     set net [lindex [lsort -real -index 1 [lmap {net offset} $tried { list $net [expr {abs($offset + $lead)}] }]] 0 0]
-    $input disconnect
-    $input connect $net
-    puts [format "7_tree: %s on %s, %.1f ps from its request registers" $name [$net getName] [dict get $tried $net]]
+    move_tap $tap $net
+    puts [format "7_tree: %s on %s through %s, %.1f ps from its request registers" $name [$net getName] [$tap getName] [dict get $tried $net]]
 }
+detailed_placement
 estimate_parasitics -placement
 
 # PORT REGISTERS
@@ -446,14 +490,17 @@ dict for {side clocks} $sides {
         $branch setSigType CLOCK
         [$leaf findITerm Y] connect $branch
         foreach clock $members { $clock connect $branch }
-        set early [dict filter $net_arrival script {net arrival} { expr {$arrival < $mean - 20.0} }]
-        [$leaf findITerm A] connect [nearest_net $early [expr {$mean - 20.0}] $x $y]
+        set early [dict filter $net_arrival script {net arrival} { expr {$arrival < $mean - 40.0} }]
+        set tap [make_tap]
+        [$leaf findITerm A] connect [[$tap findITerm Y] getNet]
+        move_tap $tap [nearest_net $early [expr {$mean - 40.0}] $x $y]
         lappend leaves $leaf
         dict set port_points port:[llength $leaves] [list "" $members]
     }
 }
 set targets {}
 dict for {name point} $port_points { dict set targets $name $mean }
+detailed_placement
 lassign [balance $port_points $targets] before after
 set report {}
 foreach corner {ss ff} {
@@ -465,6 +512,62 @@ foreach corner {ss ff} {
     lappend report [format "%s mean %.1f ps, port registers within %.1f ps" [string toupper $corner] $corner_mean $worst]
 }
 puts "7_tree: [llength $port_clocks] free-running port registers on [llength $leaves] leaf buffers; [join $report {; }]"
+
+# SECOND PASS
+# The SRAM gates and the port registers' leaf buffers load nets that the
+# first pass had balanced, which made some branches late: in one layout a
+# window gate of iteration stage 3 ended 18 ps after the target and its
+# register launched the block's worst path. The gated branches are
+# balanced again with every load on the tree; the port registers keep the
+# mean that their own structure gives them.
+balance_clock clk_pix 2
+estimate_parasitics -placement
+
+# SKEW BY UNIT
+# The spread of the balance points' mean arrivals inside each unit and
+# over the block, at SS and at FF, without the port registers
+proc unit_of {name} {
+    set parts [split [string map {\\ ""} $name] .]
+    set unit [lindex $parts 0]
+    if {$unit eq "u_display_path" && [llength $parts] > 2} {
+        set unit [join [lrange $parts 0 [expr {[string match g_lane* [lindex $parts 1]] ? 2 : 1}]] .]
+    }
+    regsub {^leaf:.*} $unit free
+}
+
+lassign [balance_points clk_pix] points weights
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set spreads {}
+foreach corner {ss ff} {
+    set by_unit {}
+    dict for {name point} $points {
+        if {[string match leaf:port_clock_* $name]} continue
+        lassign $point gate sinks
+        if {$gate ne ""} { set sinks [point_sinks $gate] }
+        set unit [unit_of [expr {$gate ne "" ? $name : [[[lindex $sinks 0] getInst] getName]}]]
+        set mean [mean_arrival $sinks $corner]
+        if {abs($mean) > 1e4} {
+            puts "7_tree: $name has no $corner arrival"
+            continue
+        }
+        dict lappend by_unit $unit $mean
+    }
+    set local 0.0
+    set local_unit ""
+    set all {}
+    dict for {unit values} $by_unit {
+        lappend all {*}$values
+        set unit_spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+        if {$unit_spread > $local} {
+            set local $unit_spread
+            set local_unit $unit
+        }
+    }
+    lappend spreads [format "%s: widest unit %.1f ps (%s), block %.1f ps" [string toupper $corner] $local $local_unit \
+        [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+}
+puts "7_tree: clk_pix points' mean arrivals, [join $spreads {; }]"
 
 # SCAN CHAINS BY CLOCK LEAF
 restitch_scan_chains

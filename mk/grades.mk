@@ -12,7 +12,7 @@ GRADE ?= 1300
 GRADE_CONFIG_1188 ?= signoff/$(TOP).toml
 GRADE_CONFIG_1300 ?= signoff/$(TOP)_1300.toml
 GRADE_CASES_1188 ?= tests/cases
-GRADE_CASES_1300 ?= tests/cases
+GRADE_CASES_1300 ?= tests/cases_1300
 BENCH_LAYOUT_REVISION ?= 2
 comma := ,
 
