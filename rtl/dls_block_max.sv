@@ -18,6 +18,23 @@ module dls_block_max (
     return a >= b ? a : b;
   endfunction
 
+  // The three compares run side by side, so a pick waits for one compare only
+  function automatic logic [11:0] largest3(input logic [11:0] a, input logic [11:0] b, input logic [11:0] c);
+    logic a_over_b;
+    logic a_over_c;
+    logic b_over_c;
+    a_over_b = a >= b;
+    a_over_c = a >= c;
+    b_over_c = b >= c;
+    if (a_over_b && a_over_c) begin
+      return a;
+    end
+    if (!a_over_b && b_over_c) begin
+      return b;
+    end
+    return c;
+  endfunction
+
   // STAGE 1, CHANNEL PAIRS
   // The six channels of a pair are the six 12-bit fields in order.
   logic          valid_1;
@@ -78,7 +95,7 @@ module dls_block_max (
   );
 
   always_ff @(posedge clk_stage_2) begin
-    level_2 <= larger(larger(level_1[0], level_1[1]), level_1[2]);
+    level_2 <= largest3(level_1[0], level_1[1], level_1[2]);
     block_2 <= block_1;
     pair_2  <= pair_1;
     first_2 <= first_1;

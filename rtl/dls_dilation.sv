@@ -34,10 +34,8 @@ module dls_dilation
   logic          column_left_edge;
   logic          column_right_edge;
   logic          column_right_load;
-  logic [9:0]    column_upper;
-  logic [9:0]    column_middle;
-  logic [9:0]    column_lower;
   logic [9:0]    column_dilated;
+  logic [9:0]    column_maximum;                // all three rows
   row_info_t     output_row;
 
   dls_row_window #(
@@ -55,17 +53,14 @@ module dls_dilation
     .column_left_edge  (column_left_edge),
     .column_right_edge (column_right_edge),
     .column_right_load (column_right_load),
-    .column_upper      (column_upper),
-    .column_middle     (column_middle),
-    .column_lower      (column_lower),
+    .column_upper      (),
+    .column_middle     (),
+    .column_lower      (),
     .column_dilated    (column_dilated),
+    .column_maximum    (column_maximum),
+    .column_outer      (),
     .output_row        (output_row)
   );
-
-  // COLUMN MAXIMUM
-  logic [9:0]    column_maximum;
-
-  assign column_maximum = largest3(column_upper, column_middle, column_lower);
 
   // WINDOW OF THREE COLUMNS
   logic          valid_5;

@@ -38,6 +38,8 @@ module dls_iteration
   logic [9:0]    column_middle;
   logic [9:0]    column_lower;
   logic [9:0]    column_dilated;
+  logic [9:0]    column_maximum;                // all three rows
+  logic [9:0]    column_outer;                  // rows above and below
   row_info_t     output_row;
 
   dls_row_window #(
@@ -59,17 +61,15 @@ module dls_iteration
     .column_middle     (column_middle),
     .column_lower      (column_lower),
     .column_dilated    (column_dilated),
+    .column_maximum    (column_maximum),
+    .column_outer      (column_outer),
     .output_row        (output_row)
   );
 
-  // COLUMN TERMS
-  logic [9:0]    column_maximum;                // all three rows
-  logic [9:0]    column_outer;                  // rows above and below
+  // COLUMN SUM
   logic [11:0]   column_sum;                    // weights 1 2 1
 
-  assign column_maximum = largest3(column_upper, column_middle, column_lower);
-  assign column_outer   = column_upper > column_lower ? column_upper : column_lower;
-  assign column_sum     = {2'b00, column_upper} + {1'b0, column_middle, 1'b0} + {2'b00, column_lower};
+  assign column_sum = {2'b00, column_upper} + {1'b0, column_middle, 1'b0} + {2'b00, column_lower};
 
   // WINDOW OF THREE COLUMNS
   logic          valid_5;

@@ -54,12 +54,21 @@ module dls_record_queue #(
   assign take_newest = ~usable[oldest] & usable[~oldest];
   assign match       = take_oldest | take_newest;
 
+  // WRITE SLOT
+  // The slot is chosen from the registered state alone, so that the record
+  // mux does not wait for the take decode. It is the free slot, or the
+  // oldest of a full queue. A take in the same cycle leads to the same
+  // slot in every case, because it frees the oldest slot or empties the
+  // queue without moving the oldest pointer off the chosen slot.
+  logic write_slot;
+
+  assign write_slot = (slot_valid[oldest] && !slot_valid[~oldest]) ? ~oldest : oldest;
+
   // TAKE, THEN PUSH
   logic [1:0] valid_taken;
   logic       oldest_taken;
   logic [1:0] valid_next;
   logic       oldest_next;
-  logic       write_slot;
 
   always_comb begin
     valid_taken  = slot_valid;
@@ -73,17 +82,11 @@ module dls_record_queue #(
 
     valid_next  = valid_taken;
     oldest_next = oldest_taken;
-    write_slot  = oldest_taken;
     dropped     = 1'b0;
     if (push) begin
       if (valid_taken == 2'b11) begin
-        write_slot  = oldest_taken;
         oldest_next = ~oldest_taken;
         dropped     = 1'b1;
-      end else if (valid_taken[oldest_taken]) begin
-        write_slot = ~oldest_taken;
-      end else begin
-        write_slot = oldest_taken;
       end
       valid_next[write_slot] = 1'b1;
     end
@@ -147,5 +150,15 @@ module dls_record_queue #(
   end
 
   assign match_record = take_oldest ? slot_record[oldest] : slot_record[~oldest];
+
+  // ASSERTIONS
+  // The push takes the free slot left by the take, or the oldest slot of a
+  // full queue, as if the take had been decided first.
+  always_ff @(posedge clk) begin
+    if (!rst && push) begin
+      write_after_take: assert (write_slot == ((valid_taken == 2'b11 || !valid_taken[oldest_taken])
+                                               ? oldest_taken : ~oldest_taken));
+    end
+  end
 
 endmodule

@@ -20,6 +20,8 @@ module dls_row_window
   output logic [9:0]    column_middle,
   output logic [9:0]    column_lower,
   output logic [9:0]    column_dilated,         // D of the newer row
+  output logic [9:0]    column_maximum,         // largest of the three rows
+  output logic [9:0]    column_outer,           // larger of the rows above and below
   output row_info_t     output_row              // present is 0 when no row is output
 );
 
@@ -239,7 +241,7 @@ module dls_row_window
   logic [9:0]    dilated_2;
   logic [3:0]    middle_pick;
   logic [3:0]    upper_pick;
-  logic [4:0]    lower_pick;                    // bit 4 takes code_1
+  logic [4:0]    lower_pick;                    // bit 4 takes the row C code
   logic          dilated_pick;
   logic [8:0]    index_2;
   logic          inside_2;
@@ -340,7 +342,7 @@ module dls_row_window
   always_comb begin
     column_upper  = '0;
     column_middle = '0;
-    column_lower  = {10{lower_pick[4]}} & code_1;
+    column_lower  = {10{lower_pick[4]}} & code_2;
     for (int f = 0; f < 4; f++) begin
       column_upper  |= {10{upper_pick[f]}} & read_field[f];
       column_middle |= {10{middle_pick[f]}} & read_field[f];
@@ -350,7 +352,64 @@ module dls_row_window
 
   assign column_dilated = dilated_pick ? read_word[59:50] : read_word[49:40];
 
+  // COLUMN MAXIMA
+  // Every pick names a field of block dilated_pick, so the maximum and the
+  // outer value are each the largest of some of three candidates: the even
+  // row field, the odd row field and the row C code. The fields are
+  // compared as read, for both blocks of the word, and the picks choose
+  // only among the compare results, so that no compare waits for the field
+  // select. The compares take code_1 and the selected values take code_2,
+  // which holds the same code from stage 2 of a block token on.
+  logic [1:0]    even_over_odd_pair;            // per block of the word
+  logic [3:0]    field_over_code;
+  logic [2:0]    order;                         // odd over code, even over code, even over odd
+  logic [9:0]    even_field;
+  logic [9:0]    odd_field;
+  logic [2:0]    maximum_members;               // code, odd row, even row
+  logic [2:0]    outer_members;
+  logic [2:0]    maximum_winner;
+  logic [2:0]    outer_winner;
+
+  always_comb begin
+    for (int f = 0; f < 4; f++) begin
+      field_over_code[f] = read_field[f] >= code_1;
+    end
+  end
+
+  assign even_over_odd_pair[0] = read_field[0] >= read_field[2];
+  assign even_over_odd_pair[1] = read_field[1] >= read_field[3];
+  assign even_field = read_field[{1'b0, dilated_pick}];
+  assign odd_field  = read_field[{1'b1, dilated_pick}];
+  assign order      = {field_over_code[{1'b1, dilated_pick}], field_over_code[{1'b0, dilated_pick}],
+                       even_over_odd_pair[dilated_pick]};
+
+  assign maximum_members = {lower_pick[4], |(upper_pick[3:2] | middle_pick[3:2] | lower_pick[3:2]),
+                            |(upper_pick[1:0] | middle_pick[1:0] | lower_pick[1:0])};
+  assign outer_members   = {lower_pick[4], |(upper_pick[3:2] | lower_pick[3:2]), |(upper_pick[1:0] | lower_pick[1:0])};
+
+  function automatic logic [2:0] winner(input logic [2:0] members, input logic [2:0] compares);
+    if (members[0] && (!members[1] || compares[0]) && (!members[2] || compares[1])) begin
+      return 3'b001;
+    end
+    if (members[1] && (!members[2] || compares[2])) begin
+      return 3'b010;
+    end
+    return 3'b100;
+  endfunction
+
+  assign maximum_winner = winner(maximum_members, order);
+  assign outer_winner   = winner(outer_members, order);
+
+  assign column_maximum = ({10{maximum_winner[0]}} & even_field) | ({10{maximum_winner[1]}} & odd_field)
+                          | ({10{maximum_winner[2]}} & code_2);
+  assign column_outer   = ({10{outer_winner[0]}} & even_field) | ({10{outer_winner[1]}} & odd_field)
+                          | ({10{outer_winner[2]}} & code_2);
+
   // ASSERTIONS
+  function automatic logic one_hot(input logic [4:0] bits);
+    return bits != 5'd0 && (bits & (bits - 5'd1)) == 5'd0;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(read_1 && write_1));
@@ -364,6 +423,12 @@ module dls_row_window
     end
     if (!rst) begin
       right_load_held: assert (right_load_4 == (block_4 && !right_edge_2));
+    end
+    if (!rst && block_4) begin
+      picks_one_block: assert (one_hot({1'b0, upper_pick}) && one_hot({1'b0, middle_pick}) && one_hot(lower_pick)
+                               && ((upper_pick | middle_pick | lower_pick[3:0])
+                                   & (dilated_pick ? 4'b0101 : 4'b1010)) == 4'b0000);
+      code_copy_held: assert (code_2 == code_1);
     end
   end
 
