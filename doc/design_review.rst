@@ -402,7 +402,8 @@ so a later metal-only change can move each bit by one wire.
      - The display path keeps exactly 17 cycles. Fixes there are register
        moves and restructuring, and a stage is added only where the outputs
        cannot see it.
-     - The locked bench, every run at both periods
+     - The locked bench, every run at both periods. Both configurations'
+       bench checks passed 16 of 16 in CI on commit 772f7c6.
    * - S2
      - Fixing the late launch of ``left_edge_2`` alone leaves the worst path
        failing: +38.0 - 72.5 + 33.4 = -1.1 ps with no skew on the final
@@ -412,8 +413,14 @@ so a later metal-only change can move each bit by one wire.
      - The window-to-neighbour path of the iteration stages is restructured in
        the RTL from the start, and the tree gets a local bound (launch against
        capture inside a unit). V1 and V2 revise the figures.
-     - Placed and global-route timing at 769.2 ps, sign-off's setup at SS in
-       the 1.30 GHz configuration
+     - Commit e3439bf replicates the edges as the window shifts, and the
+       tree balances its gated branches a second time behind clock taps
+       (commit ee35933). At global route at 769.2 ps runs F1, F2, F2T and F3
+       kept +27.8, +13.3, +11.5 and +17.8 ps at SS, and from F2 on
+       ``left_edge_2`` led none of the worst paths (``runs/release_2.0.rst``).
+       The local bound holds at FF only, since F3's widest unit spreads
+       25.0 ps at SS. Sign-off's setup at SS on a final layout at 769.2 ps is
+       still open.
    * - S3
      - After the fold ``u_snapshot.align_held_causes`` (``clk_pix``) feeds the
        STATUS cause bits (``clk_ring``), and only release 1.2's configuration
@@ -422,8 +429,12 @@ so a later metal-only change can move each bit by one wire.
      - high
      - Both configurations list it as a qualified crossing by its RTL names,
        and the constraints bound it by at most 0.75 ns.
-     - Sign-off ``crossings`` in both configurations, which both carry the
-       entry
+     - Both configurations list ``u_snapshot.align_held_causes`` as a
+       qualified crossing. A sign-off run of the 1.30 GHz configuration on
+       run F2's layout passed the crossings check (8 of 8), although that run
+       as a whole failed in other checks and is no sign-off. The 1.188 GHz
+       configuration's crossings check has not yet run on a release 2.0
+       layout.
    * - S4
      - The bench runs at 2 x round(0.7692 x 500) = 770 ps, so cases with ring
        events must be written for 770 ps. The model's ring cycle (24 pixel
@@ -434,8 +445,12 @@ so a later metal-only change can move each bit by one wire.
      - medium
      - The model derives both from the period, and the 1.30 GHz design file
        runs on cases written for 770 ps (``tests/cases_1300``).
-     - The 1.30 GHz configuration's bench check, open until
-       ``design_1300.json`` and ``tests/cases_1300`` exist
+     - The period tests of ``model/test_model.py`` (ring cycle, ready delay
+       and margins at 842 and 770 ps, ring events placed against each clock,
+       and a wrong ring cycle that must fail) and ``tests/cases_1300``,
+       written at 770 ps. The 1.30 GHz configuration's bench passed 16 of 16
+       in CI on commit 772f7c6, and ``make bench-k-grades`` passed K = 3, 5
+       and 6 at 770 ps on the same commit.
    * - S5
      - The floorplan check fails above 56% starting utilization and the block
        starts at 53.9%, which leaves about 404 um2 (8% of cell area) for the
@@ -445,15 +460,21 @@ so a later metal-only change can move each bit by one wire.
      - medium
      - The plan states the headroom, and the first synthesis at 769.2 ps
        checks it. V3 and V4 revise both.
-     - The floorplan check in CI
+     - The floorplans of runs F1 to F3, synthesized from the folded and
+       the restructured RTL, read 54.8%, 54.3% and 54.4% by the floorplan
+       check's count (54.4%, 53.8% and 54.0% without the tap cells), and CI's
+       floorplan check passed at 54.4% on commit 772f7c6, the RTL of run F3.
    * - S6
      - A tighter tree costs idle power. Run R4 at 39.3 ps of skew idled at
        14.30% of full load, run R6 at 61.4 ps at 12.14%.
      - medium
      - Each tree attempt is judged by idle power at global route as well as
        by skew, with the balancing delay behind the gates.
-     - The power check at global route and on the final layout at both
-       grades, open
+     - Idle power at global route (``runs/release_2.0.rst``): run F2 at
+       10.35% of full load at 1.30 GHz and 10.38% at 1.188 GHz, run F2T with
+       the tree's second balance at 10.52% at 1.188 GHz, all with the
+       balancing delay behind the gates. Idle and partial load on the final
+       layout at both grades are still open.
    * - V1
      - Stage 3's miss is a scan hop. In run E1 the output of
        ``g_iteration[2].u_iteration.u_window.left_edge_2`` also feeds the scan
@@ -469,7 +490,10 @@ so a later metal-only change can move each bit by one wire.
        a critical path, or starts a long hop with a buffer, and the worst-path
        records list the loads of each startpoint's net. The plan gives the
        miss its cause and keeps the RTL change of S2 as margin.
-     - Open, until the worst-path records of the new layout at 769.2 ps
+     - Open. The stitch does not yet bound the length of a scan hop, and
+       there is no worst-path record of a release 2.0 final layout. At
+       global route ``left_edge_2`` led none of the worst paths of runs F2 and
+       F3, after the RTL change of S2.
    * - V2
      - The local bound counts derate as skew. Below their common buffer
        (``clkbuf_2_3_0_clk_pix``) the two clock pins of E1's worst path lie
@@ -487,8 +511,10 @@ so a later metal-only change can move each bit by one wire.
        15 ps already is (15.8 ps on E1's worst path). The tree's lever is the
        depth below the common buffer, where each balancing delay buffer adds a
        tenth of its delay. The RTL target is derived again from that.
-     - Open, until placed and global-route timing at 769.2 ps report the
-       pessimism credit
+     - Open. The tree of runs F2T and F3 reports the spread of its balance
+       points without the derates (F3: 25.0 ps in the widest unit at SS,
+       11.1 ps at FF), but no timing report yet gives a path's pessimism
+       credit.
    * - V3
      - The folded RTL starts at 54.84%. Synthesized and floorplanned by the
        flow (39,656 cells, 5,150.5 um2 of cells and 85.6 um2 of taps), it
@@ -500,7 +526,9 @@ so a later metal-only change can move each bit by one wire.
      - The plan states 222.0 um2 (4.3% of cell area) measured on the folded
        RTL, holds about 90 um2 of it against the mapper's spread, and counts
        the flops of the restructuring against the rest.
-     - The floorplan check in CI on the first placement of release 2.0
+     - Runs F1 to F3 and CI's floorplan check on commit 772f7c6, as in S5.
+       F1 is the folded RTL at 54.8%, and the restructured RTL of F3 reads
+       54.4%.
    * - V4
      - ``flow/abc.script`` never uses the delay target, so ``ABC_PERIOD_PS``
        changes nothing. The folded RTL gives the same netlist, byte for byte,
@@ -511,7 +539,9 @@ so a later metal-only change can move each bit by one wire.
        and names the first floorplan of the restructured RTL as the headroom
        check. A delay target that is wanted must be used by the script and
        its area measured.
-     - Open
+     - The plan names the floorplans of runs F1 to F3 as the headroom check,
+       and CI's floorplan check covers them as in S5. No delay target is
+       used, so none has been measured.
    * - V5
      - The flow times ``scan_en`` at the functional period. On E1's database
        with ``constraints/flow.sdc`` at 769.2 ps, ``scan_en`` misses by 11.9 ps
@@ -524,7 +554,11 @@ so a later metal-only change can move each bit by one wire.
      - The flow bounds ``scan_en`` and ``test_mode`` to ``clk_pix`` by one
        shift cycle, as it already does to ``clk_ring``, with the reason that
        the functional mode holds both at 0, and keeps their hold checks.
-     - Open, until the flow's placed timing at 769.2 ps
+     - ``constraints/flow.sdc`` gives ``scan_en`` and ``test_mode`` two
+       cycles for setup on ``clk_pix`` and keeps their hold edge, while
+       sign-off times them at 10 ns in the shift mode (commit ee35933). In
+       run F3, built with this constraint, the worst paths at global route
+       were the division lane and the step scheduler.
    * - V6
      - Only the 1.188 GHz grade is signed off and handed over. ``make
        signoff``, ``make release``, ``make early``, ``make function`` and CI
@@ -537,7 +571,11 @@ so a later metal-only change can move each bit by one wire.
      - Signoff and release run both configurations and record both. CI runs
        lock, design, bench and the early check in both. Views and generated
        tables are written for each grade.
-     - Open
+     - ``make signoff`` and ``make release`` run both configurations, the
+       own checks at both grades, the views, records and worst paths (commit
+       ee35933), and ``make function``, ``make early`` and CI run both
+       configurations. No ``make signoff`` of a release 2.0 layout has run
+       yet, so neither grade is signed off.
    * - V7
      - The stage budget takes 24 ps of scan-flop setup. On E1's worst path the
        ``SDFHx1`` needs 33.1 ps at SS behind an ``AOI22x1`` with a 52.5 ps edge
@@ -547,4 +585,5 @@ so a later metal-only change can move each bit by one wire.
      - The budget takes the setup at the edge that a stage's last gate may
        leave, or the restructuring ends each stage on a gate that drives D
        sharply.
-     - Open
+     - Open. No stage budget or restructuring takes the setup at the edge of
+       a stage's last gate yet.

@@ -256,6 +256,81 @@ A cut to less than about a sixteenth of the width breaks that bound: a frame
 owed width of the wide frame and still run when the next lookahead step falls
 due.
 
+Lookahead units
+---------------
+
+The block maximum takes one pixel pair a cycle. Stage 1 keeps the larger
+channel of each of three pairs of the six fields (``level_1``), stage 2 the
+largest of those three (``level_2``), and stage 3 the largest over the block's
+eight pairs of the line, where the 256x32 is also read and written. Stage 2
+forms its result with the three compares side by side (``largest3``), because
+in release 2.0's run F2 the two compares in series from ``level_1`` to
+``level_2`` kept only +22.8 ps at global route.
+
+The dilation and every iteration stage keep their two rows in one row window
+(``dls_row_window``), which fetches a column of three blocks for each block
+token. A token's registers load at these edges after it enters the unit:
+
+=====  ==========================================  ==========================================
+stage  registers                                   logic in front of them
+=====  ==========================================  ==========================================
+1      token (``slot_1``, ``code_1``), SRAM        token decode, access decision
+       request
+2      ``code_2``, the picks, the output block's   field and position decode of ``slot_1``
+       position and edge flags (``index_2``,
+       ``left_edge_2``, ``right_edge_2``), the
+       SRAM wrapper's request registers
+3      SRAM macro                                  none
+4      read word, ``right_load_4``                 none, and ``block_3`` and not
+                                                   ``right_edge_2`` for ``right_load_4``
+5      window of three columns: right, centre and  compares of the read fields, then the picks
+       left
+6      dilation: output token                      largest of the three window columns
+6      iteration: ``blur_sum_6``, ``neighbour_6``  blur sum and largest neighbour of the
+                                                   window registers
+7      iteration: ``blur_7``, ``gradient_7``       blur rounding, gradient compare
+8      iteration: output token                     largest of D, blur and gradient
+=====  ==========================================  ==========================================
+
+Every pick of a token names a field of one block of the read word
+(``dilated_pick``), so the column maximum and the outer value (the larger of the
+rows above and below) are each the largest of at most three candidates: the
+even row's field, the odd row's field and the code of the received row. The row
+window compares the fields as read, the even row against the odd row for both
+blocks of the word and every field against ``code_1``, and the picks only choose
+among the compare results. The selected code is ``code_2``, which holds the same
+value as ``code_1`` from stage 2 of a block token on. The window hands
+``column_maximum`` and ``column_outer`` to the dilation and the iteration
+stages, which still form the column sum from ``column_upper``,
+``column_middle`` and ``column_lower``. We compare before the select because in
+run F2 the 4:1 field select stood in front of the compares, and the path from
+``lower_pick`` to ``right_maximum`` kept only +23.1 ps at global route.
+
+The window replicates the edge columns as it shifts, so that the stage 6
+registers (``neighbour_6``, ``blur_sum_6`` and the dilation's ``output_code``)
+have nothing but the window registers in front of them:
+
+* At the left edge (``left_edge_2``, output block 0) the left registers load
+  the new centre column instead of the old one.
+* At the right edge (``right_edge_2``, output block NB-1) the clock gate of the
+  right register group stays closed, so the right column keeps the column that
+  becomes the new centre. The column past the right edge is lost, and only
+  blocks outside the output row would read it.
+* The right group's gate takes its enable from ``right_load_4``, a flop of the
+  row window loaded with ``block_3`` and not ``right_edge_2``, since the
+  window gates see an early clock. In the dilation the window gate is split
+  into a right and a centre gate.
+
+We moved the edges into the shift because in run F1 the flag ``left_edge_2``
+still led the path through the edge muxes into ``neighbour_6`` of iteration
+stage 3, at +29.7 ps at global route after -34.5 ps on run E1's layout at
+769.2 ps (Worst path and skew budget).
+
+None of these changes adds a stage. Every unit keeps its latency and the spacing of 8
+cycles between tokens, and the display path keeps its 17 cycles. The edge
+change adds one flop a unit (five at K = 4) and one clock gate in the
+dilation.
+
 Frame records
 -------------
 
@@ -281,6 +356,14 @@ A lookahead start of frame that finds the queue full drops the oldest record and
 sets the alignment flag. So a display frame that the reader drops costs one
 frame, and the next one takes its own record again. The rear floor of the record
 travels with each display pair.
+
+A push writes the free slot, or the oldest slot of a full queue, and that slot
+is chosen from the queue's registered state (``slot_valid`` and ``oldest``)
+alone. A take in the same cycle frees the oldest slot or empties the queue,
+and in either case a push decided after the take would write the same slot.
+The slot used to follow the take decode, which in run F2 put the
+lookahead line start and the age window in front of every ``slot_record`` bit,
+the run's worst path at +13.3 ps.
 
 Registers and snapshot
 ----------------------
@@ -498,7 +581,11 @@ one limit. A bound does not depend on the period, so every crossing loses
 exactly 50 ps of slack. In run E1 the reset pins kept +660.2 ps and the held
 causes +543.8 ps at SS against 800 ps. The flow's own bound of one shift cycle
 from ``scan_en`` and ``test_mode`` to the ring flops is not a crossing of
-either sign-off mode and stays.
+either sign-off mode and stays. On ``clk_pix`` the flow gives both controls two
+cycles for setup and keeps their hold edge. Sign-off holds them constant in the
+functional mode and times them at the shift period of 10 ns, so only the flow
+sees these paths at 769.2 ps, where ``scan_en`` had become the flow's worst
+path and drew repair away from the functional paths.
 
 The block has full scan (16 chains, 15 on ``clk_pix`` and one on ``clk_ring``)
 and clock gates of about 64 flops each on every register group that holds data,
@@ -509,7 +596,7 @@ Clock tree
 
 The tree is built from ``BUFx8`` and ``BUFx12`` with a ``BUFx12`` root, on wire
 estimates for M5, where its trunks run, and without dummy loads, which the
-builder would hang on branches that toggle in every cycle. Four steps follow
+builder would hang on branches that toggle in every cycle. Five steps follow
 the builder:
 
 * Gated branches are balanced at FF, where hold is decided. Every gate that
@@ -526,6 +613,10 @@ the builder:
   delay buffers. The gated port registers follow their gates. Budgets count
   from that mean, and every port register must lie within 5% of the period of
   it.
+* The SRAM gates and the port registers' leaf buffers take their clock through
+  a tap buffer (``BUFx4f``) placed at the driver of the chosen net, so that
+  their long wires load the tap and not the balanced branches. The gated
+  branches are then balanced a second time with every load in place.
 * The chains are stitched again in the order of the tree's leaves, so that
   neighbouring scan flops share a leaf or a gate.
 
@@ -540,8 +631,7 @@ the driver of each short path its slower Vt twin, which keeps every wire, and
 then by hold buffers routed incrementally.
 
 The signed-off tree is that of run R6, whose layout releases 1.1 and 1.2 hold.
-Release 2.0's tree is built the same way, to the skew budget of the timing
-plan (Worst path and skew budget). In R6's
+It had neither the taps nor the second balance. In R6's
 flow logs the gated branches of ``clk_pix`` reached their flops between 180.9
 and 194.9 ps at FF, against 163.8 to 194.9 ps as the builder left them, with 96
 delay buffers on ``clk_pix`` (84 behind gates, 12 ahead of the leaf buffers of
@@ -552,6 +642,18 @@ clock skew of 61.4 ps, and port registers within 20.6 ps of the mean arrival on
 both clocks at SS, TT and FF, read from R6's final layout, is tabled in the
 Rosella-DLS integration notes (Clocks), since the level above balances its tree
 to it.
+
+Release 2.0's tree is built to the skew budget of the timing plan (Worst path
+and skew budget). The taps and the second balance came from run F2, where the
+SRAM gates and port leaves, wired straight to balanced nets, left the window
+gate of iteration stage 3 (``u_previous_gate``, the gate of ``left_edge_2``)
+18 ps after its target. On F2's placement the second balance then needed 28
+delay buffers, against 117 without the taps. The tree reports the spread of
+its balance points' mean arrivals, which is the bound without the derates. In
+run F3 this was 25.0 ps in the widest unit and 33.7 ps over the block at SS,
+and 11.1 ps for both at FF. The global target of 40 ps is met at both corners
+and the local bound of 15 ps at FF alone, since the balance is made at FF and
+the branches' delays scale differently from FF to SS.
 
 Timing plan
 -----------
@@ -649,12 +751,15 @@ the same, read at global route                -39.1 ps
 ============================================  ========
 
 Global route read 23.0 ps below the final layout in run R9 (+15.0 against
-+38.0 ps at SS). No clock tree closes this path alone, so the RTL of the row
-window, which all K stages share, is changed from the start. The left-edge flag
-must reach the neighbour registers with at least 39.1 ps less data delay at SS
-(about 37 ps of logic before the derate, one of its 14 cells), with the
-window's latency and SRAM accesses unchanged. Its slack is judged at placement
-and at global route at 769.2 ps.
++38.0 ps at SS). No clock tree closes this path alone, so the row window,
+which all K stages share, replicates the edges as the window shifts (Lookahead
+units), with its latency and SRAM accesses unchanged. Synthesized at 769.2 ps
+with ideal clocks, the worst path into ``neighbour_6`` of stage 3 then starts
+at a window register and takes 402.1 ps over 12 cells, against 459.3 ps over
+15 cells from ``left_edge_2`` before, and ``left_edge_2`` reaches only
+``left_maximum`` and ``left_sum`` (179.6 ps, 4 cells). At global route at
+769.2 ps run F2 kept +13.3 ps and run F3 +17.8 ps at SS, and ``left_edge_2``
+led none of their worst paths.
 
 The tree of ``clk_pix`` must meet two bounds at SS besides sign-off's limit on
 the port registers:
@@ -676,8 +781,10 @@ at a skew of 39.3 ps. We take that 39.3 ps, which this floorplan and RTL have
 reached, as the global target, rounded to 40 ps. A path between units then
 keeps (769.2 - 25 - 24 - 40 - 15) / 1.05 - 85 = 548.5 ps of logic, where at run
 E1's 63.9 ps it would keep 526 ps. That path of run R4 carried about 558 ps, so
-the record match of the framing stage is the first path between units to watch
-at 769.2 ps, and it is restructured within its stage if it misses.
+the record queue was the first path between units to watch at 769.2 ps. In run
+F2 its write path from the lookahead input register to ``slot_record`` was the
+worst of the block, and the write slot is now chosen from registered state
+(Frame records).
 
 A tighter tree costs idle power. Run R4's tree (39.3 ps, its balancing delay
 ahead of the gates) idled at 14.30% of full load, and run R6's (61.4 ps, delay
@@ -740,6 +847,9 @@ abstract views and are estimates. On run E1 the project's power check gives, at
 TT, 15.60 mW at full load, 1.91 mW idle (12.25%) and 8.87 mW at partial load
 (56.87%). Scaled the same way they become 17.06, 2.08 and 9.70 mW, 12.22% and
 56.86%. The shares move only by leakage, so the new layout's tree decides them.
+At global route, with parasitics estimated from placement, run F2 idled at
+10.35% of full load at 1.30 GHz and 10.38% at 1.188 GHz, and run F2T, with the
+tree's second balance, at 10.52% at 1.188 GHz.
 
 Floorplan
 ---------
@@ -804,11 +914,27 @@ headroom                                   318.7       1.7%
 
 The headroom is 6.3% of the synthesized cell area. Release 1.2's change takes
 about 7 um2 of it (run R9 synthesized release 1.1's RTL to 10,213.5 um2 and the
-patched RTL to 10,220.4 um2, SRAMs included), so about 312 um2 remain for the
-restructuring and for synthesis at the faster clock. Synthesis aims at 800 ps
-today (``ABC_PERIOD_PS``). The first synthesis aimed at 769.2 ps is the check of
-this headroom. Its floorplan must read at most 56.0%, or the fixed outline
-cannot hold the design.
+patched RTL to 10,220.4 um2, SRAMs included). The folded RTL, which differs
+from the patched RTL only in taking the four revision bits from tie cells,
+mapped to 10,310.2 um2 and left 222.0 um2, so the mapper alone moves the area
+by about 90 um2. The mapper does not use its delay target (``ABC_PERIOD_PS``),
+so the faster clock costs no area by itself.
+
+The floorplans of release 2.0's RTL are the check of this headroom. By the
+floorplan check's count they read:
+
+=====  ===========================================  ============  ===========
+run    RTL                                          cells         utilization
+=====  ===========================================  ============  ===========
+F1     folded RTL                                   39,649        54.8%
+F2     F1 with the window edges moved               38,373        54.3%
+F3     F2 with the queue, block maximum and column  38,560        54.4%
+       maxima changed
+=====  ===========================================  ============  ===========
+
+Without the tap cells these are 54.4%, 53.8% and 54.0%. The restructured RTL
+of run F3 therefore keeps about 1.6 points, or roughly 300 um2, under the
+limit of 56.0%.
 
 Monitor access
 ~~~~~~~~~~~~~~

@@ -3,17 +3,19 @@ Rosella-DLS verification
 
 The reference model (``model/``) is a bit-exact Python description of the block
 at any K from 3 to 6. It generates the stimulus and the expected outputs of short
-programmed frames into ``tests/cases/``, one folder a run. The SystemVerilog
-testbench (``tb/``) drives the stimulus cycle by cycle, compares every output
-cycle with the expected file and checks the ring answers. Its runs are listed in
-``design.json`` and each ends with ``BENCH PASS`` or ``BENCH FAIL``.
+programmed frames, one folder a run, for the ``clk_pix`` period at which the
+bench will run them. The SystemVerilog testbench (``tb/rosella_dls_tb.sv``,
+release 1.2's bench, locked) drives the stimulus cycle by cycle, compares every
+output cycle with the expected file and checks the ring answers. Its runs are
+listed in ``design.json`` and ``design_1300.json``, and each ends with
+``BENCH PASS`` or ``BENCH FAIL``.
 
 Case files
 ----------
 
 Every case folder holds four text files. Numbers are hexadecimal unless stated,
 and a line starting with ``#`` is a comment (the generator writes the command that
-made the file there).
+made the file there, ``--period-ps`` included).
 
 ``stimulus.hex``
   One line a ``clk_pix`` cycle, counted from the first cycle after the bench's
@@ -34,7 +36,7 @@ made the file there).
   read of this node must return, and ``-`` where the answer is not checked. A
   word for another node is not checked against EXPECT, since it comes back
   unchanged with whatever data and ack the bench drove. Words lie at least 30
-  ``clk_pix`` cycles apart, so no two share a ring cycle.
+  ``clk_pix`` cycles apart, so no two share a ring cycle at either period.
   ``PIXRESET N`` holds ``rst_pix_n`` low in stimulus cycles CYCLE to CYCLE+N-1.
   ``RINGRESET N`` holds ``rst_ring_n`` low for N ``clk_ring`` cycles from the
   first ``clk_ring`` edge after CYCLE. A word listed right after a ``RINGRESET``
@@ -44,27 +46,79 @@ made the file there).
 
 ``case.txt``
   ``key value`` lines: ``iterations``, ``width``, ``height``, ``cycles`` (the
-  run's length), ``ring_period_ns``, and a free ``about`` line.
+  run's length), ``ring_period_ns``, and a free ``about`` line. A case that
+  places events against ``clk_ring`` edges also gives ``ring_offset_ps`` and
+  ``pixel_period_ps``. The bench then starts ``clk_ring`` at that offset after
+  the edge of cycle 0, and stops at setup if its own ``clk_pix`` period is not
+  ``pixel_period_ps``.
 
 Cycle 0 follows the bench's initial reset of both domains, synchronizers
 included, so ring words are served from cycle 0 on. A ``sof`` always comes with
 ``sol`` (control digit 7).
 
-The model takes a write as applied on the pixel side at most 600 ``clk_pix``
-cycles after its cycle, and the generator keeps every lookahead start of frame
+Speed grades
+------------
+
+Each grade has its own design file and case folder, and the bench runs at the
+design file's ``clk_pix`` period:
+
+=========  ==================================  ====================  =========  ====================
+grade      sign-off configuration              design file           clk_pix    cases
+=========  ==================================  ====================  =========  ====================
+1.188 GHz  ``signoff/rosella_dls.toml``        ``design.json``       0.8417 ns  ``tests/cases``
+1.30 GHz   ``signoff/rosella_dls_1300.toml``   ``design_1300.json``  0.7692 ns  ``tests/cases_1300``
+=========  ==================================  ====================  =========  ====================
+
+The bench makes ``clk_pix`` from two half periods of round(period x 500) ps, so
+the runs see 842 and 770 ps. ``make cases`` writes ``tests/cases`` for 842 ps
+and ``tests/cases_1300`` for 770 ps.
+
+The locked bench takes ``+test``, ``+cases``, ``+layout_revision`` and
+``+period_ns``. Its default case folder is release 1.2's build copy, which the
+tree no longer makes, and its default revision is 1, so every run names
+``+cases`` and ``+layout_revision=2``. The bench has a known fault. For every
+revision other than 1 it prints ``layout revision N expected: STATUS compared in
+bit 0 and INFO in bits 7:0 only``, which describes the masking of revision 0,
+while at revision 2 it still compares every bit of STATUS and INFO. The line is
+wrong and the comparison is right, and since the bench is locked the line
+stays.
+
+The ring clock is 20 ns at both grades, so every wait that the model counts in
+ring cycles has a length in ``clk_pix`` cycles that depends on the period. The
+model derives them from the period (``Clocks`` in ``model/rosella_model.py``):
+
+==========================================  ======================  ========  ========
+constant                                    rule                    842 ps    770 ps
+==========================================  ======================  ========  ========
+ring cycle, in ``clk_pix`` cycles           20 ns over the period,  24        26
+                                            rounded up
+ready delay                                 10 ring cycles          240       260
+snapshot and STATUS margin                  25 ring cycles          600       650
+tail of a run after its last ring word      4 ring cycles           96        104
+``clk_ring`` offset in aligned cases        half a period           421 ps    385 ps
+==========================================  ======================  ========  ========
+
+A run ends at least 100 cycles after the later of its last output and that
+tail. The period tests of ``model/test_model.py`` hold these values at both
+periods and place ring events against the bench's clock at each, and they fail
+on a model with the other period's ring cycle.
+
+The model takes a write as applied on the pixel side at most one snapshot
+margin after its cycle, and the generator keeps every lookahead start of frame
 and every reset end away from that window, so the frame that a write reaches is
 never in doubt.
 
 A ``PIXRESET`` follows the Resets section of the interface, with C the reset's
 cycle and R = C+N the first cycle with ``rst_pix_n`` high. The model drops the
 display pairs from cycle C-14 on and ignores every start of frame up to R+3. It
-accepts one in cycle R+4 only after a reset of at least 240 cycles (10 ring
-cycles) with no ring reset in that time, and otherwise the 600-cycle margin
-holds before the next start of frame that it accepts.
+accepts one in cycle R+4 only after a reset at least as long as the ready delay
+with no ring reset in that time, and otherwise the snapshot margin holds before
+the next start of frame that it accepts. A pixel reset of 250 cycles is
+therefore ready in R+4 at 842 ps but not at 770 ps.
 
 A STATUS read is checked only where no alignment event, clearing write or ring
-reset lies within 600 ``clk_pix`` cycles of the read or of the last clear before
-it. A reset of either side is not an alignment event.
+reset lies within the STATUS margin of the read or of the last clear before it.
+A reset of either side is not an alignment event.
 
 Runs
 ----
@@ -98,28 +152,19 @@ The flush step that ``abandon`` gives up is that of row 2 of the wide frame. Tha
 row is lost, so the display of the wide frame stops after line 23, before its
 first read.
 
-Release 1.2 bench
------------------
+Alignment causes
+~~~~~~~~~~~~~~~~
 
-The model, the case generator and the bench of release 1.2 are patches
-(``eco/model.patch``, ``eco/tb.patch``) that ``make eco-sources`` applies to a
-copy under ``build/eco/src``, where it also writes the cases. The released
-files stay as they are, and the bench keeps its twelve runs. The model
-predicts STATUS bits 0 to 3 and INFO 11:8 for every ring read. Where an event
-lies near a read, a clear or the start of a reset, the case file gives the set
-of values that the read may return (``0000|0003``) instead of one. The model
-does not run the step scheduler, so each step overrun is listed by the case
-generator, which places it by the plan's step timing and asserts that bound.
-
-The bench takes two more plusargs. ``+cases=DIR`` names the case folder (the
-copy's by default), and ``+layout_revision=0`` compares only release 1.1's
-fields, STATUS bit 0 and INFO 7:0, so that the same cases run on release 1.1.
-A case may align ``clk_ring`` to a stated phase of ``clk_pix``
-(``ring_offset_ps``, ``pixel_period_ps``). A sweep moves a clearing write one
-ring cycle later in each trial after an event placed just after a ring edge.
-Exactly one trial must meet the event's ring cycle and read the event's causes
-with the others cleared, the earlier ones read 0 and then the event, and the
-later ones 0.
+The model predicts STATUS bits 0 to 3 and INFO 11:8 for every ring read. Where
+an event lies near a read, a clear or the start of a reset, the case file gives
+the set of values that the read may return (``0000|0003``) instead of one. The
+model does not run the step scheduler, so each step overrun is listed by the
+case generator, which places it by the plan's step timing and asserts that
+bound. A sweep moves a clearing write one ring cycle later in each trial after
+an event placed just after a ring edge. Exactly one trial must meet the event's
+ring cycle and read the event's causes with the others cleared, the earlier ones
+read 0 and then the event, and the later ones 0. These phases came with release
+1.2 and lie inside the twelve runs:
 
 ==============  ============================================================  ===========
 run             phase                                                         STATUS
@@ -138,36 +183,108 @@ resets_flight   no record, then a pixel reset of 1,300 cycles with a          0 
                 clearing write during it                                      then 0
 resets_flight   no record, then a ring reset of six ring cycles               0 or 3,
                                                                               then 0
-ring            INFO reads, the bench's own after each ring reset included    INFO 0104
+ring            INFO reads, the bench's own after each ring reset included    INFO 0204
 ==============  ============================================================  ===========
 
-Every sweep met the event's ring cycle at the third ``clk_ring`` edge after the
-edge that samples the event. ``make eco-loop-r11`` runs the pixel-reset phase
-of ``resets_flight`` on release 1.1's RTL with ``+layout_revision=0``, where
-STATUS comes back after the clearing write during the reset in 10 reads.
-Eight altered copies of the patched RTL, made by hand once and not kept, each
-failed the bench: the clear
-winning over a same-cycle event, a same-cycle clear that keeps the other
+In release 1.2 every sweep met the event's ring cycle at the third ``clk_ring``
+edge after the edge that samples the event, and on release 1.1's RTL the
+pixel-reset phase of ``resets_flight`` showed release 1.1's reset loop, with
+STATUS coming back after the clearing write in 10 reads. Eight altered copies of
+release 1.2's RTL, made by hand once and not kept, each failed the bench: the
+clear winning over a same-cycle event, a same-cycle clear that keeps the other
 causes, pending causes left out of the held causes, the no-record and
 full-queue wires swapped, the overrun cause tied low, revision 0, the toggle
 copying the ring side during a reset, and held causes cleared by the pixel
-reset. The model's ten new tests each fail on a wrong model of their own.
+reset. The model's ten tests of these causes each fail on a wrong model of
+their own.
 
-On the ECO's layout, sign-off's ``gatesim`` of the release 1.2 configuration
-runs the twelve runs with these phases on the resynthesized patched netlist
-and on the ECO's final netlist, each from four initial states (24 of 24 in
-runs R8 and R9), and ``make eco-operands`` runs the ``idle`` and ``partial``
-runs of the patched bench on the final netlist with the operand probes
-(BENCH PASS in both, run R9).
+Netlists and own checks
+-----------------------
+
+Sign-off's ``gatesim`` runs the twelve runs on the synthesized and on the final
+netlist of its configuration (24 of 24 for release 1.2 in runs R8 and R9, and
+in a run of the 1.30 GHz configuration on release 2.0's run F2 layout).
+
+The project's own checks take the grade from ``GRADE`` (1188 or 1300, 1300 by
+default), which sets the sign-off configuration whose functional mode gives the
+period, and the case folder. Every bench that they run gets ``+period_ns`` of
+that period, ``+cases`` of that folder and ``+layout_revision=2``. A check runs
+at one grade as ``make CHECK-1188`` or ``make CHECK-1300`` and at both as
+``make CHECK-grades``, with each grade's results in a folder of its own. The
+checks whose result depends on the period run at both grades:
+
+=============================================  ===============================================
+check                                          targets at both grades
+=============================================  ===============================================
+standard-cell power of idle and partial load   ``check-power-grades``, ``check-power-fails-grades``
+against full load, from the bench's activity
+operand hold in ``idle`` and ``partial`` on    ``check-operands-grades``,
+the final netlist                              ``check-operands-fails-grades``
+the workload at K = 3, 5 and 6                 ``bench-k-grades``, ``bench-k-fails-grades``
+=============================================  ===============================================
+
+The power check must also fail when one grade's activity is timed at the other
+grade's period. The gated-flop and SLVT count, the four-state reset, the scan
+shift, shift-mode timing and the floorplan check do not depend on the period
+and run once. ``make own-checks`` runs power, operand hold and the
+period-independent checks with their bad inputs on the final layout, and
+``make signoff`` and ``make release`` run it after both configurations.
+
+At K = 3, 5 and 6, ``scripts/bench_k.sh`` copies the top and the bench with
+``ITERATIONS`` changed and runs the model's ``kK_workload`` case of the grade's
+folder. On commit 772f7c6 ``make bench-k-grades`` passed every K at 842 and at
+770 ps (latency 17 cycles, 2 pixels a cycle), and ``make bench-k-fails-grades``
+failed every bad input at both grades.
+
+RTL assertions
+--------------
+
+The assertions run in every bench run. Those added with release 2.0's RTL
+changes hold the conditions that the shorter logic relies on:
+
+=========================  ======================  ==================================================
+assertion                  module                  guards
+=========================  ======================  ==================================================
+``write_after_take``       ``dls_record_queue``    a push writes the slot that a take decided first
+                                                   would leave for it, the free slot or the oldest
+                                                   of a full queue
+``picks_one_block``        ``dls_row_window``      at stage 4 of a block token every pick is one-hot
+                                                   and names a field of block ``dilated_pick``, so
+                                                   the compare results stand for the picked fields
+``code_copy_held``         ``dls_row_window``      ``code_2`` equals ``code_1`` at stage 4 of a block
+                                                   token, so the compares on ``code_1`` hold for the
+                                                   selected ``code_2``
+``right_load_held``        ``dls_row_window``      ``right_load_4``, registered a cycle ahead, equals
+                                                   a stage 4 block token away from the right edge
+``held_column_outside``    ``dls_dilation``,       a block inside the output row never reads the
+                           ``dls_iteration``       column held at a right edge from the centre or
+                                                   the left of the window
+``column_selects_held``    ``dls_row_window``      now also ``left_edge_2`` against the token's
+                                                   slot at stage 4, so the left edge applied at the
+                                                   shift is that of the output block
+=========================  ======================  ==================================================
+
+Each was seen to fail once on a copy with one edit: the write slot tied to
+``oldest`` (in ``misaligned`` and ``abandon``), ``lower_pick`` on the other
+block, ``code_2`` loaded from ``dilated_1``, the right load ignoring the edge,
+an output block inside the row one block past the edge, and the left edge one
+column late. Two proofs were run once for commit 8da946c and are not kept as
+checks. A Yosys equivalence (``equiv_induct``) shows the old and the new
+record queue equal in all 155 registers and outputs, and fails on the copy with
+the tied write slot. A SAT proof shows that ``column_maximum`` and
+``column_outer`` equal ``largest3()`` of the three rows and the outer compare
+under the conditions of ``picks_one_block`` and ``code_copy_held``, and fails
+without the latter.
 
 Mutants
 -------
 
 We ran the bench, coverage and mutant checks of ``signoff`` (version 1.6d,
-default draw) alone on commit b62ca2f, whose RTL, bench and cases are those of
-run R4. The mutant check catches 26 of 30 mutants over all modules and 14 of 20
-in control logic, and coverage is 99.4% of lines and 99.2% of branches, the
-same figures as run R4. No legal input can show any of the ten survivors at an
+default draw) alone on commit 8da946c, which holds release 2.0's RTL changes.
+The mutant check catches 26 of 30 mutants over
+all modules and 14 of 20 in control logic, with the same ten survivors as on
+run R4's RTL (commit b62ca2f), and coverage is 99.6% of lines and 99.5% of
+branches. No legal input can show any of the ten survivors at an
 output with an outcome that the specification fixes. For three of them this is
 proven, and for the others it rests on an argument from the RTL:
 
@@ -177,8 +294,9 @@ survivor                         shown by   reason
 iteration 2, code 512 for        argument   such codes reach stage 3 only for blocks
 blocks outside the output row               beyond the width of their row, and stage 3
                                             uses a column of a row only for output blocks
-                                            of the same frame, where the column past the
-                                            last block is replaced by the replicated edge
+                                            of the same frame, where the window holds its
+                                            right column at the last block, so no block of
+                                            the row reads the column past it
 upsampler cache gate of slot 3   argument   the word is complete from the edge that
 clocked on the falling edge                 raises the registered load enable, so the
                                             cache takes the same word half a cycle
