@@ -12,10 +12,11 @@ source constraints/rosella_dls.sdc
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_ports {scan_en test_mode}] -to [get_clocks clk_ring]
 
-# On the pixel clock the scan controls get two cycles for setup. Sign-off
-# holds them constant in the functional mode and times them at the shift
-# period (10 ns) in the shift mode, so the functional period binds only
-# the flow; at 769.2 ps it made scan_en the flow's worst path and took
+# On the pixel clock the scan controls get two cycles for setup. The
+# exception is the flow's alone: sign-off's constraints have none, hold
+# the controls constant in the functional mode and time every path from
+# them at the shift period (10 ns) in the shift mode, which bounds them.
+# At 769.2 ps a single cycle made scan_en the flow's worst path and took
 # repair away from the functional paths. Hold keeps its edge.
 set_multicycle_path -setup 2 -from [get_ports {scan_en test_mode}] -to [get_clocks clk_pix]
 set_multicycle_path -hold 1 -from [get_ports {scan_en test_mode}] -to [get_clocks clk_pix]

@@ -415,10 +415,10 @@ so a later metal-only change can move each bit by one wire.
        capture inside a unit). V1 and V2 revise the figures.
      - Commit e3439bf replicates the edges as the window shifts, and the
        tree balances its gated branches a second time behind clock taps
-       (commit ee35933). At global route at 769.2 ps runs F1, F2, F2T and F3
-       kept +27.8, +13.3, +11.5 and +17.8 ps at SS, and from F2 on
+       (commit ee35933). At global route at 769.2 ps runs N1, N2, N2T and N3
+       kept +27.8, +13.3, +11.5 and +17.8 ps at SS, and from N2 on
        ``left_edge_2`` led none of the worst paths (``runs/release_2.0.rst``).
-       The local bound holds at FF only, since F3's widest unit spreads
+       The local bound holds at FF only, since N3's widest unit spreads
        25.0 ps at SS. Sign-off's setup at SS on a final layout at 769.2 ps is
        still open.
    * - S3
@@ -431,7 +431,7 @@ so a later metal-only change can move each bit by one wire.
        and the constraints bound it by at most 0.75 ns.
      - Both configurations list ``u_snapshot.align_held_causes`` as a
        qualified crossing. A sign-off run of the 1.30 GHz configuration on
-       run F2's layout passed the crossings check (8 of 8), although that run
+       run N2's layout passed the crossings check (8 of 8), although that run
        as a whole failed in other checks and is no sign-off. The 1.188 GHz
        configuration's crossings check has not yet run on a release 2.0
        layout.
@@ -460,18 +460,18 @@ so a later metal-only change can move each bit by one wire.
      - medium
      - The plan states the headroom, and the first synthesis at 769.2 ps
        checks it. V3 and V4 revise both.
-     - The floorplans of runs F1 to F3, synthesized from the folded and
+     - The floorplans of runs N1 to N3, synthesized from the folded and
        the restructured RTL, read 54.8%, 54.3% and 54.4% by the floorplan
        check's count (54.4%, 53.8% and 54.0% without the tap cells), and CI's
-       floorplan check passed at 54.4% on commit 772f7c6, the RTL of run F3.
+       floorplan check passed at 54.4% on commit 772f7c6, the RTL of run N3.
    * - S6
      - A tighter tree costs idle power. Run R4 at 39.3 ps of skew idled at
        14.30% of full load, run R6 at 61.4 ps at 12.14%.
      - medium
      - Each tree attempt is judged by idle power at global route as well as
        by skew, with the balancing delay behind the gates.
-     - Idle power at global route (``runs/release_2.0.rst``): run F2 at
-       10.35% of full load at 1.30 GHz and 10.38% at 1.188 GHz, run F2T with
+     - Idle power at global route (``runs/release_2.0.rst``): run N2 at
+       10.35% of full load at 1.30 GHz and 10.38% at 1.188 GHz, run N2T with
        the tree's second balance at 10.52% at 1.188 GHz, all with the
        balancing delay behind the gates. Idle and partial load on the final
        layout at both grades are still open.
@@ -492,8 +492,8 @@ so a later metal-only change can move each bit by one wire.
        miss its cause and keeps the RTL change of S2 as margin.
      - Open. The stitch does not yet bound the length of a scan hop, and
        there is no worst-path record of a release 2.0 final layout. At
-       global route ``left_edge_2`` led none of the worst paths of runs F2 and
-       F3, after the RTL change of S2.
+       global route ``left_edge_2`` led none of the worst paths of runs N2 and
+       N3, after the RTL change of S2.
    * - V2
      - The local bound counts derate as skew. Below their common buffer
        (``clkbuf_2_3_0_clk_pix``) the two clock pins of E1's worst path lie
@@ -511,8 +511,8 @@ so a later metal-only change can move each bit by one wire.
        15 ps already is (15.8 ps on E1's worst path). The tree's lever is the
        depth below the common buffer, where each balancing delay buffer adds a
        tenth of its delay. The RTL target is derived again from that.
-     - Open. The tree of runs F2T and F3 reports the spread of its balance
-       points without the derates (F3: 25.0 ps in the widest unit at SS,
+     - Open. The tree of runs N2T and N3 reports the spread of its balance
+       points without the derates (N3: 25.0 ps in the widest unit at SS,
        11.1 ps at FF), but no timing report yet gives a path's pessimism
        credit.
    * - V3
@@ -526,8 +526,8 @@ so a later metal-only change can move each bit by one wire.
      - The plan states 222.0 um2 (4.3% of cell area) measured on the folded
        RTL, holds about 90 um2 of it against the mapper's spread, and counts
        the flops of the restructuring against the rest.
-     - Runs F1 to F3 and CI's floorplan check on commit 772f7c6, as in S5.
-       F1 is the folded RTL at 54.8%, and the restructured RTL of F3 reads
+     - Runs N1 to N3 and CI's floorplan check on commit 772f7c6, as in S5.
+       N1 is the folded RTL at 54.8%, and the restructured RTL of N3 reads
        54.4%.
    * - V4
      - ``flow/abc.script`` never uses the delay target, so ``ABC_PERIOD_PS``
@@ -539,7 +539,7 @@ so a later metal-only change can move each bit by one wire.
        and names the first floorplan of the restructured RTL as the headroom
        check. A delay target that is wanted must be used by the script and
        its area measured.
-     - The plan names the floorplans of runs F1 to F3 as the headroom check,
+     - The plan names the floorplans of runs N1 to N3 as the headroom check,
        and CI's floorplan check covers them as in S5. No delay target is
        used, so none has been measured.
    * - V5
@@ -557,7 +557,7 @@ so a later metal-only change can move each bit by one wire.
      - ``constraints/flow.sdc`` gives ``scan_en`` and ``test_mode`` two
        cycles for setup on ``clk_pix`` and keeps their hold edge, while
        sign-off times them at 10 ns in the shift mode (commit ee35933). In
-       run F3, built with this constraint, the worst paths at global route
+       run N3, built with this constraint, the worst paths at global route
        were the division lane and the step scheduler.
    * - V6
      - Only the 1.188 GHz grade is signed off and handed over. ``make

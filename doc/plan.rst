@@ -264,7 +264,7 @@ channel of each of three pairs of the six fields (``level_1``), stage 2 the
 largest of those three (``level_2``), and stage 3 the largest over the block's
 eight pairs of the line, where the 256x32 is also read and written. Stage 2
 forms its result with the three compares side by side (``largest3``), because
-in release 2.0's run F2 the two compares in series from ``level_1`` to
+in release 2.0's run N2 the two compares in series from ``level_1`` to
 ``level_2`` kept only +22.8 ps at global route.
 
 The dilation and every iteration stage keep their two rows in one row window
@@ -303,7 +303,7 @@ value as ``code_1`` from stage 2 of a block token on. The window hands
 ``column_maximum`` and ``column_outer`` to the dilation and the iteration
 stages, which still form the column sum from ``column_upper``,
 ``column_middle`` and ``column_lower``. We compare before the select because in
-run F2 the 4:1 field select stood in front of the compares, and the path from
+run N2 the 4:1 field select stood in front of the compares, and the path from
 ``lower_pick`` to ``right_maximum`` kept only +23.1 ps at global route.
 
 The window replicates the edge columns as it shifts, so that the stage 6
@@ -321,7 +321,7 @@ have nothing but the window registers in front of them:
   window gates see an early clock. In the dilation the window gate is split
   into a right and a centre gate.
 
-We moved the edges into the shift because in run F1 the flag ``left_edge_2``
+We moved the edges into the shift because in run N1 the flag ``left_edge_2``
 still led the path through the edge muxes into ``neighbour_6`` of iteration
 stage 3, at +29.7 ps at global route after -34.5 ps on run E1's layout at
 769.2 ps (Worst path and skew budget).
@@ -361,7 +361,7 @@ A push writes the free slot, or the oldest slot of a full queue, and that slot
 is chosen from the queue's registered state (``slot_valid`` and ``oldest``)
 alone. A take in the same cycle frees the oldest slot or empties the queue,
 and in either case a push decided after the take would write the same slot.
-The slot used to follow the take decode, which in run F2 put the
+The slot used to follow the take decode, which in run N2 put the
 lookahead line start and the age window in front of every ``slot_record`` bit,
 the run's worst path at +13.3 ps.
 
@@ -644,13 +644,13 @@ Rosella-DLS integration notes (Clocks), since the level above balances its tree
 to it.
 
 Release 2.0's tree is built to the skew budget of the timing plan (Worst path
-and skew budget). The taps and the second balance came from run F2, where the
+and skew budget). The taps and the second balance came from run N2, where the
 SRAM gates and port leaves, wired straight to balanced nets, left the window
 gate of iteration stage 3 (``u_previous_gate``, the gate of ``left_edge_2``)
-18 ps after its target. On F2's placement the second balance then needed 28
+18 ps after its target. On N2's placement the second balance then needed 28
 delay buffers, against 117 without the taps. The tree reports the spread of
 its balance points' mean arrivals, which is the bound without the derates. In
-run F3 this was 25.0 ps in the widest unit and 33.7 ps over the block at SS,
+run N3 this was 25.0 ps in the widest unit and 33.7 ps over the block at SS,
 and 11.1 ps for both at FF. The global target of 40 ps is met at both corners
 and the local bound of 15 ps at FF alone, since the balance is made at FF and
 the branches' delays scale differently from FF to SS.
@@ -758,7 +758,7 @@ with ideal clocks, the worst path into ``neighbour_6`` of stage 3 then starts
 at a window register and takes 402.1 ps over 12 cells, against 459.3 ps over
 15 cells from ``left_edge_2`` before, and ``left_edge_2`` reaches only
 ``left_maximum`` and ``left_sum`` (179.6 ps, 4 cells). At global route at
-769.2 ps run F2 kept +13.3 ps and run F3 +17.8 ps at SS, and ``left_edge_2``
+769.2 ps run N2 kept +13.3 ps and run N3 +17.8 ps at SS, and ``left_edge_2``
 led none of their worst paths.
 
 The tree of ``clk_pix`` must meet two bounds at SS besides sign-off's limit on
@@ -782,7 +782,7 @@ reached, as the global target, rounded to 40 ps. A path between units then
 keeps (769.2 - 25 - 24 - 40 - 15) / 1.05 - 85 = 548.5 ps of logic, where at run
 E1's 63.9 ps it would keep 526 ps. That path of run R4 carried about 558 ps, so
 the record queue was the first path between units to watch at 769.2 ps. In run
-F2 its write path from the lookahead input register to ``slot_record`` was the
+N2 its write path from the lookahead input register to ``slot_record`` was the
 worst of the block, and the write slot is now chosen from registered state
 (Frame records).
 
@@ -847,8 +847,8 @@ abstract views and are estimates. On run E1 the project's power check gives, at
 TT, 15.60 mW at full load, 1.91 mW idle (12.25%) and 8.87 mW at partial load
 (56.87%). Scaled the same way they become 17.06, 2.08 and 9.70 mW, 12.22% and
 56.86%. The shares move only by leakage, so the new layout's tree decides them.
-At global route, with parasitics estimated from placement, run F2 idled at
-10.35% of full load at 1.30 GHz and 10.38% at 1.188 GHz, and run F2T, with the
+At global route, with parasitics estimated from placement, run N2 idled at
+10.35% of full load at 1.30 GHz and 10.38% at 1.188 GHz, and run N2T, with the
 tree's second balance, at 10.52% at 1.188 GHz.
 
 Floorplan
@@ -926,14 +926,14 @@ floorplan check's count they read:
 =====  ===========================================  ============  ===========
 run    RTL                                          cells         utilization
 =====  ===========================================  ============  ===========
-F1     folded RTL                                   39,649        54.8%
-F2     F1 with the window edges moved               38,373        54.3%
-F3     F2 with the queue, block maximum and column  38,560        54.4%
+N1     folded RTL                                   39,649        54.8%
+N2     N1 with the window edges moved               38,373        54.3%
+N3     N2 with the queue, block maximum and column  38,560        54.4%
        maxima changed
 =====  ===========================================  ============  ===========
 
 Without the tap cells these are 54.4%, 53.8% and 54.0%. The restructured RTL
-of run F3 therefore keeps about 1.6 points, or roughly 300 um2, under the
+of run N3 therefore keeps about 1.6 points, or roughly 300 um2, under the
 limit of 56.0%.
 
 Monitor access

@@ -203,7 +203,7 @@ Netlists and own checks
 
 Sign-off's ``gatesim`` runs the twelve runs on the synthesized and on the final
 netlist of its configuration (24 of 24 for release 1.2 in runs R8 and R9, and
-in a run of the 1.30 GHz configuration on release 2.0's run F2 layout).
+in a run of the 1.30 GHz configuration on release 2.0's run N2 layout).
 
 The project's own checks take the grade from ``GRADE`` (1188 or 1300, 1300 by
 default), which sets the sign-off configuration whose functional mode gives the

@@ -1,4 +1,4 @@
-Release 2.0, runs F1 to F3
+Release 2.0, runs N1 to N3
 ==========================
 
 Release 2.0 is a new layout of the RTL with release 1.2's metal-only change
@@ -6,7 +6,7 @@ folded in, closed at the 1.30 GHz speed grade (clk_pix 769.2 ps) at SS, 0.63 V,
 100 C and signed off at 1.30 GHz and at 1.188 GHz (841.7 ps). The flow closes
 the layout at 769.2 ps (``constraints/flow.sdc``); the sign-off configuration of
 each grade sets the functional mode's period (``signoff/rosella_dls_1300.toml``,
-``signoff/rosella_dls.toml``). Runs F1 to F3 were judged at global route in the
+``signoff/rosella_dls.toml``). Runs N1 to N3 were judged at global route in the
 functional mode at 769.2 ps, with scan flops, clock gates, OCV and uncertainty
 in, by a timing session of the global-route database with the sign-off mode's
 constraints and propagated clocks (worst setup at SS, worst hold at FF).
@@ -41,12 +41,12 @@ RTL changes
 path (run where it led)                             before                           change
 ==================================================  ===============================  ====================================================
 ``left_edge_2`` to ``neighbour_6``, iteration       459.3 ps, 15 cells (synthesis);  edge replicated as the window shifts, the right edge
-stage 3 (E1: -34.5 ps at 769.2 ps)                  +29.7 ps in F1                   by holding the right register group (commit e3439bf)
-``u_la_input`` to ``slot_record``, record queue     +13.3 ps in F2                   write slot chosen from registered state only
-(F2)                                                                                 (commit 8da946c)
-``level_1`` to ``level_2``, block maximum (F2)      +22.8 ps in F2                   three compares side by side (``largest3``)
-``lower_pick`` to ``right_maximum``, column         +23.1 ps in F2                   fields compared as read, picks choose among the
-select (F2)                                                                          results (commit 8da946c)
+stage 3 (E1: -34.5 ps at 769.2 ps)                  +29.7 ps in N1                   by holding the right register group (commit e3439bf)
+``u_la_input`` to ``slot_record``, record queue     +13.3 ps in N2                   write slot chosen from registered state only
+(N2)                                                                                 (commit 8da946c)
+``level_1`` to ``level_2``, block maximum (N2)      +22.8 ps in N2                   three compares side by side (``largest3``)
+``lower_pick`` to ``right_maximum``, column         +23.1 ps in N2                   fields compared as read, picks choose among the
+select (N2)                                                                          results (commit 8da946c)
 ==================================================  ===============================  ====================================================
 
 No register, stage or clock gate was added, latency stays 17 cycles and the
@@ -60,19 +60,19 @@ Runs at global route
 ===  ===========================  ==================  ===================  =============  ==========  ========
 run  RTL and flow                 setup SS (ps)       hold FF (ps)         hold buffers   cells       idle
 ===  ===========================  ==================  ===================  =============  ==========  ========
-F1   folded RTL                   +27.8               +9.6                 1,259 + 1,409  43,591      --
-F2   F1 with the window change    +13.3               +9.1                 791 + 977      41,376      10.35%
-F2T  F2's placement, new tree     +11.5               +9.2                 714 + 976      41,337      10.52% (1.188)
-F3   F2 with the second RTL pass  +17.8               +10.0                912 + 803      41,484      --
+N1   folded RTL                   +27.8               +9.6                 1,259 + 1,409  43,591      --
+N2   N1 with the window change    +13.3               +9.1                 791 + 977      41,376      10.35%
+N2T  N2's placement, new tree     +11.5               +9.2                 714 + 976      41,337      10.52% (1.188)
+N3   N2 with the second RTL pass  +17.8               +10.0                912 + 803      41,484      --
      and the new tree
 ===  ===========================  ==================  ===================  =============  ==========  ========
 
 Hold buffers are those of the tree stage's and the global-route stage's hold
 repair; run R6 had 927 and 1,163. Idle is the share of full load from ``make
 check-power`` at 1.30 GHz on the global-route database (parasitics estimated
-from placement); F2T's figure is at 1.188 GHz, where F2 read 10.38%. In F1 the
-worst paths were the old window path and the division lanes; in F2 the record
-queue, block maximum and column select; in F2T the record queue again; in F3
+from placement); N2T's figure is at 1.188 GHz, where N2 read 10.38%. In N1 the
+worst paths were the old window path and the division lanes; in N2 the record
+queue, block maximum and column select; in N2T the record queue again; in N3
 the division lane's ``seed10`` to ``estimate_sum11`` (+17.8 ps) and the step
 scheduler (+28.9 ps).
 
@@ -81,13 +81,13 @@ Clock tree
 
 The tree balances each clock gate's branch, and the free flops of each leaf, to
 the arrival that nine in ten of the flops reach at FF, where hold is decided.
-In F2 the window gate of iteration stage 3 (``u_previous_gate``, the gate of
+In N2 the window gate of iteration stage 3 (``u_previous_gate``, the gate of
 ``left_edge_2``) ended 18 ps after that target at the end of the tree stage,
 although the balance had left every point within 10 ps: the SRAM clock gates
 and the port registers' leaf buffers, hung on the tree after the balance, loaded
 its level-2 nets with their long wires. The tree now takes those clocks through
 a tap buffer at the chosen net's driver and balances the gated branches a
-second time with every load in place (F2T). On F2's placement the second pass
+second time with every load in place (N2T). On N2's placement the second pass
 then needed 28 delay buffers, against 117 without the taps.
 
 The plan's targets are a global skew of 40 ps and a local bound of 15 ps
@@ -97,8 +97,8 @@ balance points' mean arrivals, which is the bound without the derates:
 ====  ========================  ========================
 run   widest unit, SS / FF      block, SS / FF
 ====  ========================  ========================
-F2T   25.0 / 13.2 ps            36.3 / 13.9 ps
-F3    25.0 / 11.1 ps            33.7 / 11.1 ps
+N2T   25.0 / 13.2 ps            36.3 / 13.9 ps
+N3    25.0 / 11.1 ps            33.7 / 11.1 ps
 ====  ========================  ========================
 
 The global target is met at both corners and the local bound at FF; at SS the
