@@ -128,6 +128,30 @@ clock_tree_synthesis \
     -dont_use_dummy_load \
     -repair_clock_nets
 
+# LEAF BUFFERS NEAR THEIR SINKS
+# The builder leaves many leaf buffers at points of its tree rather than
+# among their sinks, up to 42 um away in one layout, whose longest leaf
+# wires then brought 14 flops over the clock-pin slew limit at TT. A leaf
+# buffer more than 10 um from the centre of its sinks moves there, and the
+# level above drives the longer wire.
+set leaves_moved 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    set sinks [net_loads $output]
+    if {![llength $sinks]} continue
+    if {[llength [lmap iterm $sinks { expr {[string match BUF* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]} }]]} continue
+    lassign [centre [lmap iterm $sinks { $iterm getInst }]] x y
+    lassign [$inst getLocation] leaf_x leaf_y
+    if {hypot($x - $leaf_x, $y - $leaf_y) > 10 * $dbu} {
+        $inst setLocation [expr {round($x)}] [expr {round($y)}]
+        incr leaves_moved
+    }
+}
+detailed_placement
+puts "7_tree: $leaves_moved leaf buffers moved to their sinks"
+
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
