@@ -106,3 +106,57 @@ widest unit spreads 25 ps, since the balance is made at FF and the branches'
 delays scale differently from FF to SS. Timing counts a further 10% of the
 clock latency that launch and capture do not share as derate (about 30 ps on
 paths between a gated and a free branch, which part at the clock root).
+
+Run N3, routed
+--------------
+
+Run N3 (commit e68bcfc, ``make gds THREADS=8`` in a build folder of its own)
+routed clean and read +57.2 ps of setup at SS at 769.2 ps in the flow's final
+report, against +17.8 ps at global route. Its hold ECO swapped 70 inverters
+on the stream inputs' paths to their RVT twins. ``signoff run
+signoff/rosella_dls_1300.toml`` on its layout passed 27 checks and failed one::
+
+    FAIL  clocks       14 of 16 items passed, 394 s
+            fail slew/func/TT: 67.268 ps (at most 60), u_display_path.pixel3[1]$_DFF_P_/CLK; 14 of 7212 pins over
+    SIGNOFF FAIL rosella_dls_1300 (not signed off): 27 passed; failed: clocks
+
+=====================================  ==========  ==========
+figure (sign-off, 1.30 GHz)            run E1      run N3
+=====================================  ==========  ==========
+setup slack at SS, 769.2 ps            -34.5 ps    +57.2 ps
+hold slack at SS, TT, FF               --          +20.0, +11.2, +0.6 ps
+clock skew                             63.9 ps     41.6 ps
+port-register skew                     --          24.9 ps
+clock latency                          --          291 ps
+clock-pin slew at TT                   48.1 ps     67.3 ps
+static IR drop                         1.51% (*)   1.72%
+total power                            26.4 mW (*) 29.4 mW
+wire length                            194,690 um  202,517 um
+=====================================  ==========  ==========
+
+(*) at 1.188 GHz. Run E1's setup at 769.2 ps is from its worst path timed at
+that period (runs/release_r9.txt).
+
+Cells by kind (``scripts/cell_kinds.tcl``):
+
+================================  ========  ========
+kind                              run E1    run N3
+================================  ========  ========
+flops                             7,195     7,212
+clock gates                       148       149
+clock buffers                     1,131     1,241
+hold buffers                      2,090     1,715
+other buffers and inverters       8,638     8,406
+logic                             22,200    22,338
+tie cells                         0         5
+spare cells                       418       418
+================================  ========  ========
+
+The 14 pins over the slew limit all hang on one leaf net of the display
+path's ``pixel3`` registers, whose buffer the tree builder had placed at
+(58.5, 31.9) um while its 16 flops lie between x = 18.8 and 28.2 um, 37.5 um
+from their centre. The builder places leaf buffers at points of its tree: in
+N3 fifteen leaf buffers stood 31 to 42 um from their sinks. N3 is therefore
+not released. The tree now moves a leaf buffer that lies more than 10 um from
+the centre of its sinks there before balancing (commit 366a1cf), and run N4
+builds the layout with it.
