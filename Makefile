@@ -34,7 +34,7 @@ grep -h "^$(2):" $(FLOW)/$(2).log || true; \
 echo "$(2): $$(( $$(date +%s) - start )) s at $(THREADS) threads"
 endef
 
-.PHONY: synth floorplan scan grid global place tree cts global-route route eco final gds signoff release check-layout check-layout-fails own-checks ci check-flow-ci check-signoff-ci \
+.PHONY: judge synth floorplan scan grid global place tree cts global-route route eco final gds signoff release check-layout check-layout-fails own-checks ci check-flow-ci check-signoff-ci \
 	model-test cases bench bench-k function \
 	check-flow check-flow-fails check-floorplan check-floorplan-fails early report picture picture-final clean-flow FORCE
 
@@ -266,6 +266,15 @@ check-floorplan-fails: $(FLOW)/6_placed.odb
 		echo "check_floorplan passed a wire across the monitor path"; exit 1; fi
 	@grep -A1 "FAIL monitor_path_wires" $(FLOW)/check_floorplan_wire.log || { tail -20 $(FLOW)/check_floorplan_wire.log; exit 1; }
 	@echo "check_floorplan fails a wire across the monitor path, as it must"
+
+# Functional-mode timing of a stage's database at SS and FF, with the
+# sign-off mode's constraints at the grade's period and propagated clocks
+JUDGE_STAGE ?= 8_global_route
+
+judge:
+	PIX_PERIOD_PS=$(GRADE_PERIOD_PS) JUDGE_STAGE=$(JUDGE_STAGE) FLOW_DIR=$(FLOW) FLOW_SCRIPTS=flow THREADS=$(THREADS) \
+		$(OPENROAD) scripts/judge_stage.tcl > $(FLOW)/judge_$(JUDGE_STAGE).log 2>&1 || { tail -20 $(FLOW)/judge_$(JUDGE_STAGE).log; exit 1; }
+	@grep -h "^judge" $(FLOW)/judge_$(JUDGE_STAGE).log | head -22
 
 report: $(FLOW)/6_placed.odb
 	$(call run_stage,$(OPENROAD) flow/report.tcl,report)

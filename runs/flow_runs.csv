@@ -53,3 +53,9 @@ date_utc,stage,setup_wns_ss_ps,setup_tns_ss_ps,setup_wns_ff_ps,hold_wns_ss_ps,ho
 2026-12-26T10:05,signoff release (run E1),38.0,0,,15.1,5.4,0,0,6007,59.3,41821,866,signoff run signoff/rosella_dls_eco1.toml --release -j 8,"SIGNOFF PASS, 30 passed; frozen: ports, pins, placement, base layers, clock tree but the 11 new sinks, V6 to M9 unchanged; nets_rerouted 150"
 2026-12-26T13:19,signoff release (run R8),38.0,0,,15.1,5.4,0,0,6007,59.3,41821,7441,"make release THREADS=8 (run R8, clean clone of commit 5a080d1)","release 1.1 and release 1.2 both SIGNOFF PASS with --release (29 and 30 passed); 1_synth.v and 9_final.def equal to run R6's, the ECO's 9_final.v and 9_final.def equal to run E1's by sha256; exit 0"
 2026-12-26T15:29,signoff release (run R9),38.0,0,,15.1,5.4,0,0,6007,59.3,41821,7294,"make release THREADS=8 (run R9, clean clone of commit 849b6e5)","release 1.1 and release 1.2 both SIGNOFF PASS with --release (29 and 30 passed); operand hold on the ECO's netlist passes and fails on both bad inputs; the four layout files equal to run R8's by sha256, every sign-off figure equal; exit 0"
+2026-12-26T16:45,8_global_route (run N1),27.8,0,,21.0,9.6,0,,6231,60.0,43591,809,make global-route THREADS=8 FLOW=build/x1,functional mode at 769.2 ps; folded RTL; hold buffers 1259 + 1409
+2026-12-26T16:56,8_global_route (run N2),13.3,0,,16.6,9.1,0,,6063,59.2,41376,432,make global-route THREADS=8 FLOW=build/x2,functional mode at 769.2 ps; window edges in the shift; hold buffers 791 + 977; idle 10.35% of full load at 1.30 GHz
+2026-12-26T17:51,9_final (run N2),23.9,0,,,5.1,0,0,6063,59.2,41376,3019,make gds THREADS=8 FLOW=build/x2,"flow's final report at 769.2 ps; signoff of the 1.30 GHz configuration on it passed slack, crossings and clocks (RTL check stale: the RTL had moved on)"
+2026-12-26T17:33,8_global_route (run N2T),11.5,0,,19.8,9.2,0,,6060,59.1,41337,,openroad flow/cts.tcl and flow/global_route.tcl on N2's placement,tree with taps and a second balance; hold buffers 714 + 976; idle 10.52% of full load at 1.188 GHz
+2026-12-26T18:11,8_global_route (run N3),17.8,0,,22.5,10.0,0,,6094,59.3,41484,433,make gds THREADS=8 (commit e68bcfc),"record queue, block maximum and column select shortened; hold buffers 912 + 803; idle 11.77% at 1.30 GHz"
+2026-12-26T19:14,signoff (run N3),57.2,0,,20.0,0.6,0,0,6009,59.3,41484,860,signoff run signoff/rosella_dls_1300.toml -j 8,"27 passed, clocks failed: clock-pin slew 67.3 ps at TT on 14 flops of one leaf net; the 1.188 GHz configuration the same"

@@ -218,6 +218,50 @@ markers. Area is standard-cell area, the SRAMs (5,267 um2) apart.
      - 6,007
      - 41,821
      - ``release_1.2.rst``, ``release_r9.txt``
+   * - N1
+     - d40f5fc
+     - global route at 769.2 ps (folded RTL)
+     - +27.8
+     - 0
+     - +9.6
+     - 0
+     - --
+     - 6,231
+     - 43,591
+     - ``release_2.0.rst``
+   * - N2
+     - 5514a8e
+     - global route at 769.2 ps, then routed (window edges in the shift)
+     - +13.3
+     - 0
+     - +9.1
+     - 0
+     - --
+     - 6,063
+     - 41,376
+     - ``release_2.0.rst``
+   * - N2T
+     - ee35933
+     - global route at 769.2 ps on N2's placement with the tree's taps and second pass
+     - +11.5
+     - 0
+     - +9.2
+     - 0
+     - --
+     - 6,060
+     - 41,337
+     - ``release_2.0.rst``
+   * - N3
+     - e68bcfc
+     - routed; sign-off of both grades fails only the clock-pin slew at TT (67.3 ps)
+     - +57.2
+     - 0
+     - +0.6
+     - 0
+     - 0
+     - 6,009
+     - 41,484
+     - ``release_2.0.rst``
 
 The per-stage figures of the flow, with run times and commands, are in
 ``flow_runs.csv``. Run R4 gave the same synthesized netlist and DEF as run R3,
@@ -232,3 +276,8 @@ E1's ECO from a fresh clone, netlists and DEFs equal by sha256, and signed off
 both; its hold figure is the ECO's at FF. Run R9 did the same at the release
 commit of release 1.2, whose own checks include operand hold on the ECO's
 layout, and gave run R8's files and figures.
+Runs N1 to N4 are release 2.0's, built in build folders of their own at
+the commit named and judged in the functional mode at 769.2 ps: N1 to N2T at
+global route (setup at SS and hold at FF from a timing session of the
+global-route database with the sign-off mode's constraints), N3 by the
+sign-off of the 1.30 GHz configuration on its final layout.

@@ -8,8 +8,9 @@ the layout at 769.2 ps (``constraints/flow.sdc``); the sign-off configuration of
 each grade sets the functional mode's period (``signoff/rosella_dls_1300.toml``,
 ``signoff/rosella_dls.toml``). Runs N1 to N3 were judged at global route in the
 functional mode at 769.2 ps, with scan flops, clock gates, OCV and uncertainty
-in, by a timing session of the global-route database with the sign-off mode's
-constraints and propagated clocks (worst setup at SS, worst hold at FF).
+in, by ``make judge`` (``scripts/judge_stage.tcl``): a timing session of the
+global-route database with the sign-off mode's constraints at the grade's
+period and propagated clocks (worst setup at SS, worst hold at FF).
 
 Fold and grade
 --------------
