@@ -161,3 +161,57 @@ N3 fifteen leaf buffers stood 31 to 42 um from their sinks. N3 is therefore
 not released. The tree now moves a leaf buffer that lies more than 10 um from
 the centre of its sinks there before balancing (commit 366a1cf), and run N4
 builds the layout with it.
+
+Run N4, the layout of release 2.0
+---------------------------------
+
+Run N4 is ``make gds THREADS=8`` of commit 366a1cf in a build folder of its
+own. Its synthesized netlist is run N3's (sha256 25a3ebd6…), and the tree moved
+102 leaf buffers to their sinks. At global route it read +16.5 ps of setup at
+SS at 769.2 ps (``make judge``) and a worst clock-pin slew of 52.3 ps at TT,
+where N3's database read 68.5 ps. Idle power at global route rose from 11.77%
+(N3) to 11.88% of full load at 1.30 GHz, with 150 and 20 delay buffers in the
+tree's two passes. The layout is held by ``runs/layout_n4.sha256``.
+
+``signoff run signoff/rosella_dls_1300.toml --record`` on its layout::
+
+    SIGNOFF PASS rosella_dls_1300: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The tree reported its balance points within 23.7 ps in the widest unit and
+32.0 ps over the block at SS, and within 10.8 and 11.4 ps at FF.
+
+=====================================  ==============  ==============  ==============
+figure (sign-off)                      run E1          run N3          run N4
+=====================================  ==============  ==============  ==============
+setup slack at SS, 769.2 ps            -34.5 ps        +57.2 ps        +56.6 ps
+hold slack at SS, TT, FF, both modes   --              +20.0, +11.2,   +11.5, +6.3,
+                                                       +0.6 ps         +0.8 ps
+clock skew                             63.9 ps         41.6 ps         44.5 ps
+port-register skew                     --              24.9 ps         23.5 ps
+clock latency                          --              291 ps          289 ps
+clock-pin slew at TT                   48.1 ps         67.3 ps         36.7 ps
+static IR drop                         1.51% (*)       1.72%           1.74%
+total power at 1.30 GHz                26.4 mW (*)     29.4 mW         29.4 mW
+wire length                            194,690 um      202,517 um      202,738 um
+clock buffers                          1,131           1,241           1,246
+hold buffers                           2,090           1,715           1,844
+=====================================  ==============  ==============  ==============
+
+(*) at 1.188 GHz.
+
+``make own-checks`` on run N4's layout gave standard-cell power at TT from the
+bench's activity on the final netlist:
+
+=======  ==========  =========  =========  ===========  =========  ============
+grade    clk_pix     full (mW)  idle (mW)  partial (mW) idle       partial
+=======  ==========  =========  =========  ===========  =========  ============
+1.188    841.7 ps    16.2360    2.1003     9.2846       12.94%     57.18%
+1.30     769.2 ps    17.7501    2.2913     10.1483      12.91%     57.17%
+=======  ==========  =========  =========  ===========  =========  ============
+
+Idle power is within the specification's 15% and above release 1.1's 12.14%:
+the tree's second pass, the taps and the moved leaf buffers cost about 1.5
+points at global route against run N2 (10.35%).
+
+INFO 11:8's tie cells and the nearest source of the other level of each bit
+are in ``runs/revision_bits_n4.csv`` (6.0 to 7.0 um).

@@ -22,45 +22,53 @@ pixels with 128 colours (ImageMagick `convert -resize 520x -colors 128`).
 ## Status
 
 Release 2.0 is a new layout of the RTL with release 1.2's change folded in,
-closed at 1.30 GHz (769.2 ps) and to be signed off at both grades; it is not
-signed off yet. The fold, the 1.30 GHz specification and its review, the
-period-following model and cases, both sign-off configurations and the own
-checks at both grades are in place, and the RTL passes signoff's function
-checks at both grades. Three layouts were judged at global route
-(runs/release_2.0.rst). Run N3 routed with +57.2 ps of setup at SS at
-769.2 ps and passed 27 of 28 sign-off checks of the 1.30 GHz configuration,
-failing only the clock-pin slew at TT (67.3 ps on 14 flops, limit 60 ps),
-whose cause was leaf buffers that the tree builder left far from their sinks.
-Run N4 builds the layout with the tree's fix; its sign-off at both grades and
-the clean `make release` follow.
+closed at 1.30 GHz (769.2 ps) and signed off at both grades in the working
+build, but not yet released: the clean `make release` of its commit from a
+fresh clone is still to run. Run N4 (`make gds THREADS=8` of commit 366a1cf
+in a build folder of its own, held by runs/layout_n4.sha256) gave SIGNOFF PASS
+for `signoff/rosella_dls_1300.toml` (28 passed, setup +56.6 ps at SS at
+769.2 ps) and for `signoff/rosella_dls.toml` (28 passed, setup +129.1 ps at
+841.7 ps), and runs/signoff.csv holds both records from those runs
+(runs/release_2.0.rst). The own checks, views, records and worst paths of run
+N4 are in runs/release_2.0.rst and doc/generated.
 
-Release 1.2 (run R9) stays the signed-off release of the block at 1.188 GHz.
+Release 1.2 (run R9) stays the released block at 1.188 GHz until release
+2.0's release run.
 
 ## Targets and results
 
-Release 2.0's column gives run N3's sign-off of the 1.30 GHz configuration
-(N3 is not released; see Status). Release 1.2's figures are run E1's and R9's.
+Both grades' figures are run N4's sign-off (`signoff run` of each
+configuration on the same layout) and `make own-checks` on it; release 1.2's
+are runs E1 and R9's.
 
-| target | limit | release 1.2 (1.188 GHz, runs E1, R9) | release 2.0 work (1.30 GHz, run N3) | source |
-| --- | --- | --- | --- | --- |
-| throughput | 2 pixels a cycle | 2.0 | 2.0 | bench `workload` |
-| latency, display input to outputs | at most 20 cycles (17 in the bench and model) | 17 | 17 | bench, every run |
-| bench runs, bit-exact against the model | all | 12 of 12, 24 of 24 on the netlists | 12 of 12 at 770 ps, 24 of 24 on the netlists | signoff `bench`, `gatesim` |
-| K = 3, 5, 6 | runs | not run on the patched RTL | pass at 842 and 770 ps | `make bench-k-grades` |
-| coverage, lines and branches | 90% | 99.6%, 99.5% | 99.6%, 99.5% | signoff `coverage` |
-| mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 15 of 20 | 26 of 30, 14 of 20 | signoff `mutants` |
-| die area | 19,750 to 19,770 um2 | 19,759 um2 | 19,759 um2 | signoff `goals` |
-| setup slack, SS, functional | at least 0 | +38.0 ps at 841.7 ps | +57.2 ps at 769.2 ps | signoff `slack` |
-| hold slack, SS, TT, FF | at least 0 | +15.1, +10.4, +5.4 ps | +20.0, +11.2, +0.6 ps | signoff `slack` |
-| clock-pin slew at TT | at most 60 ps | 48.1 ps | 67.3 ps (miss, fixed in the tree for N4) | signoff `clocks` |
-| clock skew | -- (plan: 40 ps) | 63.9 ps | 41.6 ps | signoff `clocks` |
-| port-register skew | within 5% of the period | 20.6 ps | 24.9 ps (limit 38.5 ps) | signoff `clocks` |
-| static IR drop | at most 2% per rail | 1.51% | 1.72% | signoff `ir` |
-| hold buffers | fewer than run R6's 2,090 | 2,090 | 1,715 | `scripts/cell_kinds.tcl` |
-| DRC, LVS, routing, equivalence, crossings | clean | pass | pass | signoff |
+| target | limit | release 1.2 at 1.188 GHz (runs E1, R9) | N4 at 1.188 GHz | N4 at 1.30 GHz | source |
+| --- | --- | --- | --- | --- | --- |
+| throughput | 2 pixels a cycle | 2.0 | 2.0 | 2.0 | bench `workload` |
+| latency, display input to outputs | at most 20 cycles (17 in the bench and model) | 17 | 17 | 17 | bench, every run |
+| bench runs, bit-exact against the model | all | 12 of 12, 24 of 24 on the netlists | 12 of 12 at 842 ps, 24 of 24 on the netlists | 12 of 12 at 770 ps, 24 of 24 on the netlists | signoff `bench`, `gatesim` |
+| K = 3, 5, 6 | runs | not run on the patched RTL | pass | pass | `make bench-k-grades` |
+| coverage, lines and branches | 90% | 99.6%, 99.5% | 99.6%, 99.5% | 99.6%, 99.5% | signoff `coverage` |
+| mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 15 of 20 | 26 of 30, 14 of 20 | 26 of 30, 14 of 20 | signoff `mutants` |
+| die area | 19,750 to 19,770 um2 | 19,759 um2 | 19,759 um2 | 19,759 um2 | signoff `goals` |
+| setup slack, SS, functional | at least 0 | +38.0 ps | +129.1 ps | +56.6 ps | signoff `slack` |
+| hold slack, SS, TT, FF, both modes | at least 0 | +15.1, +10.4, +5.4 ps | +11.5, +6.3, +0.8 ps | +11.5, +6.3, +0.8 ps | signoff `slack` |
+| clock-pin slew at TT | at most 60 ps | 48.1 ps | 36.7 ps | 36.7 ps | signoff `clocks` |
+| port-register skew | within 5% of the period | 20.6 ps | 23.5 ps (limit 42.1) | 23.5 ps (limit 38.5) | signoff `clocks` |
+| clock skew | plan: 40 ps | 63.9 ps | 44.5 ps | 44.5 ps | signoff `clocks` |
+| static IR drop | at most 2% per rail | 1.51% | 1.59% | 1.74% | signoff `ir` |
+| total power (SRAMs from the specification's figures) | -- | 26.4 mW | 26.9 mW | 29.4 mW | signoff `power` |
+| DRC, LVS, routing, equivalence, crossings | clean | pass | pass | pass | signoff |
+| idle power | at most 15% of full load | 12.25% | 12.94% (2.10 of 16.24 mW) | 12.91% (2.29 of 17.75 mW) | `make check-power-grades` |
+| partial-load power | at most 60% of full load | 56.9% | 57.18% | 57.17% | `make check-power-grades` |
+| operand toggles in stages without a pixel | none | 0 in 369 operand flops | 0 in 13 units | 0 in 13 units | `make check-operands-grades` |
+| flops behind clock gates | at least 92% | 95.6% | 95.58% | 95.58% | `make check-gating` |
+| SLVT cells | at most 32% | 0.02% | 0.00% | 0.00% | `make check-gating` |
+| hold buffers | fewer than run R6's 2,090 | 2,090 | 1,844 | 1,844 | `scripts/cell_kinds.tcl` |
+| scan shift, four-state, shift timing, floorplan | pass | pass | pass | pass | `make own-checks` |
 
-Power, gated flops and operand hold at both grades come with the released
-layout (`make own-checks`).
+Every figure that touches an SRAM is an estimate, since the SRAM views are
+typical only. Clock-pin slew is sign-off's `clocks` check; the project has no
+check of its own for it.
 
 ## Releases
 
@@ -70,7 +78,7 @@ layout (`make own-checks`).
 | 1.0.1 | d18e5d9 | R5, `make release` from a clean checkout: SIGNOFF PASS, 29 passed, exit 0 in 5,230 s (runs/release_1.0.1.rst) | layout unchanged (run R4's netlist and DEF by sha256); shift-mode constraints, view checks, records, worst paths | `git checkout d18e5d9 && make release THREADS=8` |
 | 1.1 | e1ab1c6 | R7, `make release` from a clean checkout: SIGNOFF PASS, 29 passed, exit 0 in 6,182 s (runs/release_1.1.rst) | new layout of the frozen RTL (run R6): monitor path and supply pins, idle 12.1% of full load, hold margin on every input, 38 spare sets | `git checkout e1ab1c6 && make release THREADS=8` |
 | 1.2 | 849b6e5 | R9, `make release` from a clean checkout: SIGNOFF PASS for 1.2 (30 passed) and for 1.1 (29 passed), exit 0 in 7,294 s (runs/release_1.2.rst) | metal-only ECO of release 1.1 (run E1): STATUS 3:1 give each alignment event's cause, a pixel reset sets STATUS at most once, INFO 11:8 read revision 1 | `git checkout 849b6e5 && make release THREADS=8`, in a clone of its own |
-| 2.0 | -- | not yet released | new layout at 1.30 GHz and 1.188 GHz (runs/release_2.0.rst) | -- |
+| 2.0 | -- | not yet released: run N4 signed off at both grades in the working build (runs/release_2.0.rst) | new layout of the RTL with release 1.2 folded in, closed at 1.30 GHz and signed off at 1.30 and 1.188 GHz | `make release THREADS=8` of the release commit, once made |
 
 ## Using it
 
@@ -134,19 +142,21 @@ specification's goal is 19,750 to 19,770 um2), kept from release 1.1
 
 ## Open items
 
-- Release 2.0 is not signed off: run N4's sign-off at both grades, its own
-  checks, views, records and worst paths, and the clean `make release` of the
-  release commit are still to run. runs/signoff.csv has no rows for the
-  1.30 GHz configuration yet, and doc/generated still holds release 1.1's
-  layout figures.
+- Release 2.0 is not released: the clean `make release THREADS=8` of its
+  commit from a fresh clone, which must rebuild run N4's layout by sha256 and
+  end in SIGNOFF PASS with the release bars at both grades, has not run.
 - The clock tree meets the plan's local bound of 15 ps at FF but not at SS:
-  in run N3 its balance points spread 25.0 ps inside the widest unit at SS and
-  11.1 ps at FF (block: 33.7 and 11.1 ps). The balance is made at FF, where
+  in run N4 its balance points spread 23.7 ps inside the widest unit at SS and
+  10.8 ps at FF (block: 32.0 and 11.4 ps). The balance is made at FF, where
   hold is decided (runs/release_2.0.rst).
-- Run N3's hold slack at FF was +0.6 ps at sign-off, after the flow's hold ECO
-  had swapped 70 inverters to RVT.
+- Hold slack at FF is +0.8 ps at sign-off in run N4 (+5.4 ps in release 1.2),
+  after the flow's hold ECO swapped inverters on the stream inputs' paths to
+  RVT.
+- Idle power rose from release 1.1's 12.14% to 12.9% of full load: the tree's
+  second balance, its taps and the moved leaf buffers cost about 1.5 points at
+  global route (runs/release_2.0.rst). The specification's limit is 15%.
 - The division lanes' `seed10` to `estimate_sum11` path was the worst at global
-  route in run N3 (+17.8 ps); it was not restructured.
+  route in runs N3 and N4 (+17.8 and +16.5 ps); it was not restructured.
 - Synthesis maps for delay whatever `ABC_PERIOD_PS` says, since the ABC script
   does not read the delay target (doc/design_review.rst, V4).
 - The locked bench prints, for any layout revision other than 1, a line that
