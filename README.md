@@ -11,13 +11,13 @@ of one layout: 1.30 GHz and 1.188 GHz at SS, 0.63 V, 100 C.
 
 ![routed layout](runs/layout.png)
 
-The routed layout of run E1, release 1.2's layout (a new picture comes with
-release 2.0's layout): the SRAM row along the north edge (block maximum,
-dilation, four iteration stages, and the upsampler's 256x128 at the east end),
-the monitor keep-out in the lower-left quadrant with its path to the south
-edge, the display path below the row. The picture is generated:
-flow/picture.tcl (`make picture-final`) on the final database, scaled to 520
-pixels with 128 colours (ImageMagick `convert -resize 520x -colors 128`).
+The routed layout of run N4, release 2.0's layout: the SRAM row along the
+north edge (block maximum, dilation, four iteration stages, and the
+upsampler's 256x128 at the east end), the monitor keep-out in the lower-left
+quadrant with its path to the south edge, the display path below the row. The
+picture is generated: flow/picture.tcl (`make picture-final`) on run N4's
+final database, scaled to 520 pixels with 128 colours (ImageMagick `convert
+-resize 520x -colors 128`).
 
 ## Status
 
