@@ -127,7 +127,7 @@ figure (sign-off, 1.30 GHz)            run E1      run N3
 setup slack at SS, 769.2 ps            -34.5 ps    +57.2 ps
 hold slack at SS, TT, FF               --          +20.0, +11.2, +0.6 ps
 clock skew                             63.9 ps     41.6 ps
-port-register skew                     --          24.9 ps
+port_skew figure (shift mode)          --          24.9 ps
 clock latency                          --          291 ps
 clock-pin slew at TT                   48.1 ps     67.3 ps
 static IR drop                         1.51% (*)   1.72%
@@ -187,7 +187,7 @@ setup slack at SS, 769.2 ps            -34.5 ps        +57.2 ps        +56.6 ps
 hold slack at SS, TT, FF, both modes   --              +20.0, +11.2,   +11.5, +6.3,
                                                        +0.6 ps         +0.8 ps
 clock skew                             63.9 ps         41.6 ps         44.5 ps
-port-register skew                     --              24.9 ps         23.5 ps
+port_skew figure (shift mode)          --              24.9 ps         23.5 ps
 clock latency                          --              291 ps          289 ps
 clock-pin slew at TT                   48.1 ps         67.3 ps         36.7 ps
 static IR drop                         1.51% (*)       1.72%           1.74%

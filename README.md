@@ -53,7 +53,7 @@ are runs E1 and R9's.
 | setup slack, SS, functional | at least 0 | +38.0 ps | +129.1 ps | +56.6 ps | signoff `slack` |
 | hold slack, SS, TT, FF, both modes | at least 0 | +15.1, +10.4, +5.4 ps | +11.5, +6.3, +0.8 ps | +11.5, +6.3, +0.8 ps | signoff `slack` |
 | clock-pin slew at TT | at most 60 ps | 48.1 ps | 36.7 ps | 36.7 ps | signoff `clocks` |
-| port-register skew | within 5% of the period | 20.6 ps | 23.5 ps (limit 42.1) | 23.5 ps (limit 38.5) | signoff `clocks` |
+| port-register skew | within 5% of the period | 20.6 ps | 13.9 ps on clk_pix (limit 42.1 ps) | 13.9 ps on clk_pix (limit 38.5 ps) | signoff `clocks` (doc/integration.rst); sign-off's port_skew figure, over every register in shift mode, is 23.5 ps |
 | clock skew | plan: 40 ps | 63.9 ps | 44.5 ps | 44.5 ps | signoff `clocks` |
 | static IR drop | at most 2% per rail | 1.51% | 1.59% | 1.74% | signoff `ir` |
 | total power (SRAMs from the specification's figures) | -- | 26.4 mW | 26.9 mW | 29.4 mW | signoff `power` |
