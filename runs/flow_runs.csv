@@ -59,3 +59,6 @@ date_utc,stage,setup_wns_ss_ps,setup_tns_ss_ps,setup_wns_ff_ps,hold_wns_ss_ps,ho
 2026-12-26T17:33,8_global_route (run N2T),11.5,0,,19.8,9.2,0,,6060,59.1,41337,,openroad flow/cts.tcl and flow/global_route.tcl on N2's placement,tree with taps and a second balance; hold buffers 714 + 976; idle 10.52% of full load at 1.188 GHz
 2026-12-26T18:11,8_global_route (run N3),17.8,0,,22.5,10.0,0,,6094,59.3,41484,433,make gds THREADS=8 (commit e68bcfc),"record queue, block maximum and column select shortened; hold buffers 912 + 803; idle 11.77% at 1.30 GHz"
 2026-12-26T19:14,signoff (run N3),57.2,0,,20.0,0.6,0,0,6009,59.3,41484,860,signoff run signoff/rosella_dls_1300.toml -j 8,"27 passed, clocks failed: clock-pin slew 67.3 ps at TT on 14 flops of one leaf net; the 1.188 GHz configuration the same"
+2026-12-26T19:22,8_global_route (run N4),16.5,0,,22.1,10.0,0,,6104,59.4,41618,482,make gds THREADS=8 (commit 366a1cf),102 leaf buffers moved to their sinks; worst clock-pin slew 52.3 ps at TT (N3: 68.5); hold buffers 920 + 924; idle 11.88% at 1.30 GHz
+2026-12-26T20:34,"signoff (run N4, 1.30 GHz)",56.6,0,,11.5,0.8,0,0,6019,59.4,41618,900,signoff run signoff/rosella_dls_1300.toml --record -j 8,"SIGNOFF PASS, 28 passed; clock-pin slew 36.7 ps, clock skew 44.5 ps, IR 1.74%"
+2026-12-26T20:50,"signoff (run N4, 1.188 GHz)",129.1,0,,11.5,0.8,0,0,6019,59.4,41618,900,signoff run signoff/rosella_dls.toml --record -j 8,"SIGNOFF PASS, 28 passed; IR 1.59%"

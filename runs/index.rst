@@ -262,6 +262,17 @@ markers. Area is standard-cell area, the SRAMs (5,267 um2) apart.
      - 6,009
      - 41,484
      - ``release_2.0.rst``
+   * - N4
+     - 366a1cf
+     - routed; SIGNOFF PASS at both grades in the working build (the layout of release 2.0)
+     - +56.6
+     - 0
+     - +0.8
+     - 0
+     - 0
+     - 6,019
+     - 41,618
+     - ``release_2.0.rst``, ``worst_paths_n4.rst``
 
 The per-stage figures of the flow, with run times and commands, are in
 ``flow_runs.csv``. Run R4 gave the same synthesized netlist and DEF as run R3,
@@ -280,4 +291,5 @@ Runs N1 to N4 are release 2.0's, built in build folders of their own at
 the commit named and judged in the functional mode at 769.2 ps: N1 to N2T at
 global route (setup at SS and hold at FF from a timing session of the
 global-route database with the sign-off mode's constraints), N3 by the
-sign-off of the 1.30 GHz configuration on its final layout.
+sign-off of the 1.30 GHz configuration on its final layout, N4 by the sign-off
+of both configurations (setup at 769.2 ps).
