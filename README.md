@@ -99,6 +99,7 @@ and `signoff run --early` of both grades on the placed database. Other targets:
 | target | result |
 |---|---|
 | `make place` | placed database, build/flow/6_placed.odb |
+| `make judge` | functional-mode timing of a stage's database (JUDGE_STAGE, default 8_global_route) at the grade's period, with the worst paths' launch and capture latencies |
 | `make gds` | routed, hold-repaired and extracted layout, build/flow/9_final.{odb,gds,v,spef} |
 | `make views` | hand-off views in build/views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode |
 | `make check-views` | each view read back by the tool that consumes it |
