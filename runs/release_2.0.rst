@@ -215,3 +215,18 @@ points at global route against run N2 (10.35%).
 
 INFO 11:8's tie cells and the nearest source of the other level of each bit
 are in ``runs/revision_bits_n4.csv`` (6.0 to 7.0 um).
+
+Release bars on run N4
+----------------------
+
+On run N4's build folder with commit 5560a50 checked out, ``make check-layout
+check-layout-fails`` matched ``runs/layout_n4.sha256`` and failed on a moved
+cell, ``make check-records check-records-fails`` matched doc/generated and
+failed on a changed figure, and ``signoff run signoff/rosella_dls_1300.toml
+--release`` gave::
+
+    SIGNOFF PASS rosella_dls_1300: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The 1.188 GHz configuration was not run with ``--release`` on N4. The clean
+``make release THREADS=8`` of the release commit from a fresh clone has not
+run.

@@ -30,7 +30,10 @@ for `signoff/rosella_dls_1300.toml` (28 passed, setup +56.6 ps at SS at
 769.2 ps) and for `signoff/rosella_dls.toml` (28 passed, setup +129.1 ps at
 841.7 ps), and runs/signoff.csv holds both records from those runs
 (runs/release_2.0.rst). The own checks, views, records and worst paths of run
-N4 are in runs/release_2.0.rst and doc/generated.
+N4 are in runs/release_2.0.rst and doc/generated. With commit 5560a50 on
+run N4's build, `signoff run signoff/rosella_dls_1300.toml --release` gave
+SIGNOFF PASS (29 passed), and the layout and records checks of `make release`
+passed.
 
 Release 1.2 (run R9) stays the released block at 1.188 GHz until release
 2.0's release run.
