@@ -89,9 +89,13 @@ proc eco_close {report} {
     global_route -end_incremental
 
     # Fill back, ahead of routing as in the flow
+    # Fill of every flavour that the database holds, since the hold swaps
+    # bring RVT cells, whose implant wants RVT fill beside them
     set fillers {}
-    foreach vt $::vt_flavours {
-        foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fillers ${cell}_ASAP7_75t_$vt }
+    foreach vt [lsort -unique [concat $::vt_flavours R]] {
+        foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+            if {[[ord::get_db] findMaster ${cell}_ASAP7_75t_$vt] ne "NULL"} { lappend fillers ${cell}_ASAP7_75t_$vt }
+        }
     }
     filler_placement $fillers
     global_connect
@@ -220,9 +224,12 @@ report_slack 8_eco_before
 # cell that drives its endpoint: SLVT becomes LVT, and an LVT buffer or
 # inverter becomes RVT, whose Liberty is read for those alone. The twin
 # has the same footprint and pins, so no wire changes, and this comes
-# first. The margin covers the 3.6 ps by which the flow's extracted hold
-# read better than sign-off's in run R2.
-set margin 5.0
+# first. The margin is the hold that the block keeps at SS and FF for the
+# level above: the flow's extracted hold read 3.6 ps better than
+# sign-off's in run R2, and a chip that times the block flat, with its
+# own wires beside the block's, may read short paths inside the block
+# shorter than the block's own sign-off does.
+set margin 6.0
 
 proc slower_twin {master} {
     set name [$master getName]
@@ -257,11 +264,14 @@ for {set round 0} {$round < 4} {incr round} {
 }
 dict for {name change} $swapped { puts "8_eco: $name from $change" }
 set missed [llength [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]]
-puts "8_eco: [dict size $swapped] cells swapped to a slower twin, $missed endpoints below 0 ps of hold left"
+set short [llength [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin]]
+puts "8_eco: [dict size $swapped] cells swapped to a slower twin, $missed endpoints below 0 ps and $short below $margin ps of hold left"
 
 # HOLD BY NEW BUFFERS
-# Only where the swaps leave a miss
-if {$missed} {
+# Only where the swaps leave an endpoint below the margin. Run N4 left
+# five endpoints below 6 ps at FF, the worst at +0.8 ps, since their
+# drivers are flops or logic gates, which have no slower twin.
+if {$short} {
     eco_open
     repair_timing -hold -hold_margin $margin -max_buffer_percent 2
     set markers [eco_close $flow_dir/8_eco_drc.rpt]
