@@ -62,3 +62,8 @@ date_utc,stage,setup_wns_ss_ps,setup_tns_ss_ps,setup_wns_ff_ps,hold_wns_ss_ps,ho
 2026-12-26T19:22,8_global_route (run N4),16.5,0,,22.1,10.0,0,,6104,59.4,41618,482,make gds THREADS=8 (commit 366a1cf),102 leaf buffers moved to their sinks; worst clock-pin slew 52.3 ps at TT (N3: 68.5); hold buffers 920 + 924; idle 11.88% at 1.30 GHz
 2026-12-26T20:34,"signoff (run N4, 1.30 GHz)",56.6,0,,11.5,0.8,0,0,6019,59.4,41618,900,signoff run signoff/rosella_dls_1300.toml --record -j 8,"SIGNOFF PASS, 28 passed; clock-pin slew 36.7 ps, clock skew 44.5 ps, IR 1.74%"
 2026-12-26T20:50,"signoff (run N4, 1.188 GHz)",129.1,0,,11.5,0.8,0,0,6019,59.4,41618,900,signoff run signoff/rosella_dls.toml --record -j 8,"SIGNOFF PASS, 28 passed; IR 1.59%"
+2026-12-26T22:52,8_eco (run N5),56.6,0,216.4,21.9,6.0,,0,6104,59.4,41622,3601,make gds THREADS=8 (commit 2169d89 on run N4's 8_routed),"hold margin 6 ps: 27 inverters to RVT, 4 hold buffers; detailed routing 1008, 902, ... 5, 0 markers by pass; first attempt stopped in filler_placement (DPL-0050, no RVT fill)"
+2026-12-26T22:53,9_final (run N5),56.4,0,216.7,21.8,-1.9,0,0,6104,59.4,41622,50,make gds THREADS=8 (commit 2169d89),flow's report keeps 20 ps of extra hold on the stream inputs
+2026-12-26T23:23,"signoff (run N5, 1.30 GHz)",56.4,0,,21.8,6.0,0,0,6019,59.4,41622,1511,signoff run signoff/rosella_dls_1300.toml --record -j 6,"SIGNOFF PASS, 28 passed; hold TT +14.9 ps; clock skew 44.7 ps; IR 1.74%"
+2026-12-26T23:35,"signoff (run N5, 1.188 GHz)",128.9,0,,21.8,6.0,0,0,6019,59.4,41622,2033,signoff run signoff/rosella_dls.toml --record -j 4,"SIGNOFF PASS, 28 passed; IR 1.60%"
+2026-12-27T00:34,signoff release (run R10),56.6,0,,11.5,0.8,0,0,6019,59.4,41618,10100,"make release THREADS=8 (run R10, clean clone of commit ee91503)","release 2.0: run N4's netlist and DEF by sha256; SIGNOFF PASS with --release at 1.30 and 1.188 GHz (29 passed each); own checks, views, records, worst paths pass and fail on their bad inputs"

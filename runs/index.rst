@@ -273,6 +273,28 @@ markers. Area is standard-cell area, the SRAMs (5,267 um2) apart.
      - 6,019
      - 41,618
      - ``release_2.0.rst``, ``worst_paths_n4.rst``
+   * - R10
+     - ee91503
+     - one clean ``make release``: run N4's layout by sha256, SIGNOFF PASS with the release bars at 1.30 and 1.188 GHz (release 2.0)
+     - +56.6
+     - 0
+     - +0.8
+     - 0
+     - 0
+     - 6,019
+     - 41,618
+     - ``release_2.0.rst``, ``release_r10.txt``
+   * - N5
+     - 2169d89
+     - hold ECO with a 6 ps margin on run N4's routed database; SIGNOFF PASS at both grades
+     - +56.4
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 6,019
+     - 41,622
+     - ``release_2.0.rst``
 
 The per-stage figures of the flow, with run times and commands, are in
 ``flow_runs.csv``. Run R4 gave the same synthesized netlist and DEF as run R3,
@@ -293,3 +315,6 @@ global route (setup at SS and hold at FF from a timing session of the
 global-route database with the sign-off mode's constraints), N3 by the
 sign-off of the 1.30 GHz configuration on its final layout, N4 by the sign-off
 of both configurations (setup at 769.2 ps).
+Run R10 is release 2.0's release run, which rebuilt run N4's layout from a
+fresh clone. Run N5 is run N4's routed database with the hold ECO of commit
+2169d89, built in a folder of its own from run N4's stages.

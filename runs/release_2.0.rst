@@ -1,5 +1,5 @@
-Release 2.0, runs N1 to N3
-==========================
+Release 2.0 and 2.0.1, runs N1 to N5, R10 and R11
+==================================================
 
 Release 2.0 is a new layout of the RTL with release 1.2's metal-only change
 folded in, closed at the 1.30 GHz speed grade (clk_pix 769.2 ps) at SS, 0.63 V,
@@ -227,6 +227,143 @@ failed on a changed figure, and ``signoff run signoff/rosella_dls_1300.toml
 
     SIGNOFF PASS rosella_dls_1300: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The 1.188 GHz configuration was not run with ``--release`` on N4. The clean
-``make release THREADS=8`` of the release commit from a fresh clone has not
-run.
+The 1.188 GHz configuration was not run with ``--release`` on N4 there; the
+release run R10 ran both.
+
+Release run R10: release 2.0
+----------------------------
+
+Run R10 is ``make release THREADS=8`` in a fresh clone of commit ee91503, with
+an empty build folder and an empty HOME (``runs/release_r10.txt``). For part
+of its time run N5 (below) ran beside it. It exited 0 after 10,100 s, with
+detailed routing 3,703 s of it.
+
+* ``make check-layout``: ``1_synth.v`` and ``9_final.def`` equal run N4's by
+  sha256 (25a3ebd6…, 3281b9a5…, ``runs/layout_n4.sha256``), and the check
+  failed on a moved cell.
+* ``signoff run --release`` of both configurations::
+
+      SIGNOFF PASS rosella_dls_1300: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+      SIGNOFF PASS rosella_dls: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+* The own checks at both grades passed, each failing on its bad input: idle
+  12.94% and 12.91% of full load, partial 57.18% and 57.17%, operand hold in
+  13 units, gating, four-state, scan shift, shift timing at SS and FF,
+  floorplan with keep-out and monitor path.
+* The views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, the SDC of each
+  grade's functional mode and of the shift mode) passed ``make check-views``,
+  with its 11 bad inputs failing. ``make check-records`` matched the 10
+  fragments of doc/generated and failed on a changed figure. ``make
+  worst-paths`` wrote 8 tables from 11 sessions, equal to
+  ``runs/worst_paths_n4.rst`` but for the sign-off folder named.
+
+Release 2.0 is commit ee91503 with run R10.
+
+Run N5: hold margin by the ECO stage
+------------------------------------
+
+Run N4's hold at FF was +0.8 ps at sign-off, on the scan input of
+``u_upsampler.landing_below[2]``, which a flop of division lane 1 drives
+directly (launch 156.8 ps, capture 187.0 ps at FF). The flow's hold ECO
+(``flow/eco.tcl``) had swapped inverters to RVT where a path was within 5 ps,
+but added buffers only below 0 ps, and a flop or a logic gate has no slower
+twin, so five endpoints stayed below 6 ps. A chip that times the block flat,
+with its own wires beside the block's, may read short paths inside the block
+shorter than the block's own sign-off does, so the block keeps a margin.
+
+Commit 2169d89 gives the ECO a margin of 6 ps at SS and FF for the swaps and
+for the buffers alike: after the swaps, any endpoint below the margin gets
+``repair_timing -hold`` on the routed database, with the new cells placed in
+the gaps of the taken-out fill and every routed cell held. That branch had
+never run. Its first attempt stopped in ``filler_placement`` with DPL-0050
+(no fill for the RVT implant), since the swaps bring RVT cells and the fill
+list held LVT and SLVT only; the fill list now holds every flavour that the
+database has.
+
+Run N5 is that ECO on run N4's routed database (``make gds THREADS=8`` in a
+build folder of its own, the stages up to ``8_routed`` copied from run N4's,
+equal by their stamps). It swapped 27 inverters to RVT (N4: 7) and added 4
+hold buffers; detailed routing reworked the die in 3,601 s (under the load of
+a second run) and ended at 0 markers. Setup at SS stayed at +56.4 ps at
+769.2 ps. The layout is held by ``runs/layout_n5.sha256`` (netlist 25a3ebd6…,
+as N4; DEF 3da8908f…).
+
+``signoff run --record`` of both configurations on run N5::
+
+    SIGNOFF PASS rosella_dls_1300: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rosella_dls: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+====================================  ============================  ============================
+hold slack at sign-off, both modes    run N4                        run N5
+====================================  ============================  ============================
+SS                                    +11.5 ps (``rear11[7]`` to    +21.8 ps (``code_a[1]`` to
+                                      ``landing_below[2]``, SI)     ``sol[14]``, SI)
+TT                                    +6.3 ps (the same)            +14.9 ps (``newer_row[33]``
+                                                                    to ``valid_7``, SI)
+FF                                    +0.8 ps (the same)            +6.0 ps (iteration stage 1's
+                                                                    SRAM write data, ``wd_in[14]``)
+====================================  ============================  ============================
+
+The flow's own final report (``9_final``), which keeps the flow's 20 ps of
+extra hold on the stream inputs, read -1.9 ps at FF on N5 and -1.2 ps on N4;
+sign-off times those inputs by the specification's budgets. The reworked
+routing moved the clock arrivals by at most 0.4 ps and the port slacks by at
+most 0.5 ps (``doc/generated``). The ECO's fill put 52 RVT fill and decap cells
+beside the swapped inverters; the flow's netlist ``9_final.v`` lists them,
+while the netlists of the own checks and of the views leave them out, as they
+do the LVT fill. Sign-off's equivalence, LVS and gate-level runs passed on it.
+
+Release run R11 of commit 2169d89, which must rebuild run N5's layout by
+sha256, was started from a fresh clone and has not completed.
+
+Before and after, against run E1
+--------------------------------
+
+Run E1 is release 1.2's layout (release 1.1's run R6 with the metal-only ECO);
+N4 is release 2.0's layout and N5 release 2.0.1's. Sign-off figures are from
+``signoff run`` of each configuration; power, gating and idle figures from
+``make own-checks``; cells from ``scripts/cell_kinds.tcl``.
+
+=========================================  ==================  ==================  ==================
+figure                                     run E1              run N4 (2.0)        run N5 (2.0.1)
+=========================================  ==================  ==================  ==================
+setup slack at SS, 841.7 ps                +38.0 ps            +129.1 ps           +128.9 ps
+setup slack at SS, 769.2 ps                -34.5 ps (*)        +56.6 ps            +56.4 ps
+hold slack at SS, both modes               +15.1 ps            +11.5 ps            +21.8 ps
+hold slack at TT, both modes               +10.4 ps            +6.3 ps             +14.9 ps
+hold slack at FF, both modes               +5.4 ps             +0.8 ps             +6.0 ps
+clock skew                                 63.9 ps             44.5 ps             44.7 ps
+port-register skew, clk_pix, func, SS      20.6 ps             13.9 ps             14.1 ps
+port-register skew, shift mode, SS         40.1 ps             23.5 ps             23.7 ps
+insertion delay, clk_pix registers, SS     282.7 ps            289.5 ps            289.5 ps
+clock-pin slew at TT                       48.1 ps             36.7 ps             36.7 ps
+flops                                      7,195 (**)          7,212               7,212
+clock gates                                148 (**)            149                 149
+clock buffers                              1,131               1,246               1,246
+hold buffers                               2,090               1,844               1,848
+other buffers and inverters                8,638               8,406               8,406
+logic                                      22,200              22,338              22,338
+tie cells                                  0                   5                   5
+spare cells                                418                 418                 418
+static IR drop, worst rail, 1.188 GHz      1.51%               1.59%               1.60%
+static IR drop, worst rail, 1.30 GHz       --                  1.74%               1.74%
+power at TT, 1.188 GHz / 1.30 GHz          26.4 mW / --        26.9 / 29.4 mW      26.9 / 29.4 mW
+idle power, share of full load             12.25%              12.94% / 12.91%     12.94% / 12.91%
+flops behind clock gates                   95.64%              95.58%              95.58%
+DRC (sign-off deck)                        0                   0                   0
+wire length                                194,694 um          202,738 um          202,801 um
+=========================================  ==================  ==================  ==================
+
+(*) run E1's worst path timed at 769.2 ps (runs/release_r9.txt). (**) as in
+the table of run N3 above: the 11 registers of release 1.2's ECO are spare
+flops, which ``scripts/cell_kinds.tcl`` counts as spare cells (runs/eco1.rst
+counts 7,206 registers). Idle power is given at 1.188 and 1.30 GHz.
+
+The RTL changes and their effect are in the table of section RTL changes: the
+window's edge replication removed E1's worst path (-34.5 ps at 769.2 ps), and
+the second pass moved the record queue, block maximum and column select off
+the top of the list at global route. The tree's taps, second balance and
+moved leaf buffers took the clock skew from 63.9 to 44.5 ps and the clock-pin
+slew from 48.1 to 36.7 ps, while idle power rose from 12.25% to 12.94% of full
+load. Run N5's ECO raised hold at every corner and changed nothing else by more
+than 0.2 ps of slack or skew.

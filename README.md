@@ -11,40 +11,42 @@ of one layout: 1.30 GHz and 1.188 GHz at SS, 0.63 V, 100 C.
 
 ![routed layout](runs/layout.png)
 
-The routed layout of run N4, release 2.0's layout: the SRAM row along the
+The routed layout of run N5, release 2.0.1's layout: the SRAM row along the
 north edge (block maximum, dilation, four iteration stages, and the
 upsampler's 256x128 at the east end), the monitor keep-out in the lower-left
 quadrant with its path to the south edge, the display path below the row. The
-picture is generated: flow/picture.tcl (`make picture-final`) on run N4's
+picture is generated: flow/picture.tcl (`make picture-final`) on run N5's
 final database, scaled to 520 pixels with 128 colours (ImageMagick `convert
 -resize 520x -colors 128`).
 
 ## Status
 
-Release 2.0 is a new layout of the RTL with release 1.2's change folded in,
-closed at 1.30 GHz (769.2 ps) and signed off at both grades in the working
-build, but not yet released: the clean `make release` of its commit from a
-fresh clone is still to run. Run N4 (`make gds THREADS=8` of commit 366a1cf
-in a build folder of its own, held by runs/layout_n4.sha256) gave SIGNOFF PASS
-for `signoff/rosella_dls_1300.toml` (28 passed, setup +56.6 ps at SS at
-769.2 ps) and for `signoff/rosella_dls.toml` (28 passed, setup +129.1 ps at
-841.7 ps), and runs/signoff.csv holds both records from those runs
-(runs/release_2.0.rst). The own checks, views, records and worst paths of run
-N4 are in runs/release_2.0.rst and doc/generated. With commit 5560a50 on
-run N4's build, `signoff run signoff/rosella_dls_1300.toml --release` gave
-SIGNOFF PASS (29 passed), and the layout and records checks of `make release`
-passed.
+Release 2.0 is released: a new layout of the RTL with release 1.2's change
+folded in, closed at 1.30 GHz (769.2 ps) and signed off at both grades. Its
+release run R10, `make release THREADS=8` of commit ee91503 in a fresh clone
+with an empty build folder and HOME, exited 0 in 10,100 s. It rebuilt run N4's
+netlist and DEF by sha256 (runs/layout_n4.sha256), and `signoff run --release`
+gave SIGNOFF PASS for `signoff/rosella_dls_1300.toml` (29 passed, setup +56.6 ps
+at SS at 769.2 ps) and for `signoff/rosella_dls.toml` (29 passed, setup
++129.1 ps at 841.7 ps). Its own checks, views, records and worst paths passed,
+each failing on its bad input (runs/release_2.0.rst, runs/release_r10.txt).
 
-Release 1.2 (run R9) stays the released block at 1.188 GHz until release
-2.0's release run.
+Release 2.0.1 candidate: commit 2169d89 gives the hold ECO a 6 ps margin at SS
+and FF. Run N5, that ECO on run N4's routed database, gave SIGNOFF PASS at both
+grades (28 passed each, hold +21.8, +14.9 and +6.0 ps at SS, TT and FF, where
+run N4 had +11.5, +6.3 and +0.8 ps), and runs/signoff.csv holds both records.
+Main's `make release` is held to run N5's layout (runs/layout_n5.sha256); its
+clean release run has not completed, so 2.0.1 is not released.
 
 ## Targets and results
 
-Both grades' figures are run N4's sign-off (`signoff run` of each
+Both grades' figures are run N5's sign-off (`signoff run` of each
 configuration on the same layout) and `make own-checks` on it; release 1.2's
-are runs E1 and R9's.
+are runs E1 and R9's. Release 2.0 (run N4) differs from N5 only in hold (+11.5,
++6.3, +0.8 ps), by at most 0.2 ps in setup and skew, and by 4 hold buffers
+(runs/release_2.0.rst).
 
-| target | limit | release 1.2 at 1.188 GHz (runs E1, R9) | N4 at 1.188 GHz | N4 at 1.30 GHz | source |
+| target | limit | release 1.2 at 1.188 GHz (runs E1, R9) | N5 at 1.188 GHz | N5 at 1.30 GHz | source |
 | --- | --- | --- | --- | --- | --- |
 | throughput | 2 pixels a cycle | 2.0 | 2.0 | 2.0 | bench `workload` |
 | latency, display input to outputs | at most 20 cycles (17 in the bench and model) | 17 | 17 | 17 | bench, every run |
@@ -53,12 +55,12 @@ are runs E1 and R9's.
 | coverage, lines and branches | 90% | 99.6%, 99.5% | 99.6%, 99.5% | 99.6%, 99.5% | signoff `coverage` |
 | mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 15 of 20 | 26 of 30, 14 of 20 | 26 of 30, 14 of 20 | signoff `mutants` |
 | die area | 19,750 to 19,770 um2 | 19,759 um2 | 19,759 um2 | 19,759 um2 | signoff `goals` |
-| setup slack, SS, functional | at least 0 | +38.0 ps | +129.1 ps | +56.6 ps | signoff `slack` |
-| hold slack, SS, TT, FF, both modes | at least 0 | +15.1, +10.4, +5.4 ps | +11.5, +6.3, +0.8 ps | +11.5, +6.3, +0.8 ps | signoff `slack` |
+| setup slack, SS, functional | at least 0 | +38.0 ps | +128.9 ps | +56.4 ps | signoff `slack` |
+| hold slack, SS, TT, FF, both modes | at least 0 | +15.1, +10.4, +5.4 ps | +21.8, +14.9, +6.0 ps | +21.8, +14.9, +6.0 ps | signoff `slack` |
 | clock-pin slew at TT | at most 60 ps | 48.1 ps | 36.7 ps | 36.7 ps | signoff `clocks` |
-| port-register skew | within 5% of the period | 20.6 ps | 13.9 ps on clk_pix (limit 42.1 ps) | 13.9 ps on clk_pix (limit 38.5 ps) | signoff `clocks` (doc/integration.rst); sign-off's port_skew figure, over every register in shift mode, is 23.5 ps |
-| clock skew | plan: 40 ps | 63.9 ps | 44.5 ps | 44.5 ps | signoff `clocks` |
-| static IR drop | at most 2% per rail | 1.51% | 1.59% | 1.74% | signoff `ir` |
+| port-register skew | within 5% of the period | 20.6 ps | 14.1 ps on clk_pix (limit 42.1 ps) | 14.1 ps on clk_pix (limit 38.5 ps) | signoff `clocks` (doc/integration.rst); sign-off's port_skew figure, over every register in shift mode, is 23.7 ps |
+| clock skew | plan: 40 ps | 63.9 ps | 44.7 ps | 44.7 ps | signoff `clocks` |
+| static IR drop | at most 2% per rail | 1.51% | 1.60% | 1.74% | signoff `ir` |
 | total power (SRAMs from the specification's figures) | -- | 26.4 mW | 26.9 mW | 29.4 mW | signoff `power` |
 | DRC, LVS, routing, equivalence, crossings | clean | pass | pass | pass | signoff |
 | idle power | at most 15% of full load | 12.25% | 12.94% (2.10 of 16.24 mW) | 12.91% (2.29 of 17.75 mW) | `make check-power-grades` |
@@ -66,7 +68,7 @@ are runs E1 and R9's.
 | operand toggles in stages without a pixel | none | 0 in 369 operand flops | 0 in 13 units | 0 in 13 units | `make check-operands-grades` |
 | flops behind clock gates | at least 92% | 95.6% | 95.58% | 95.58% | `make check-gating` |
 | SLVT cells | at most 32% | 0.02% | 0.00% | 0.00% | `make check-gating` |
-| hold buffers | fewer than run R6's 2,090 | 2,090 | 1,844 | 1,844 | `scripts/cell_kinds.tcl` |
+| hold buffers | fewer than run R6's 2,090 | 2,090 | 1,848 | 1,848 | `scripts/cell_kinds.tcl` |
 | scan shift, four-state, shift timing, floorplan | pass | pass | pass | pass | `make own-checks` |
 
 Every figure that touches an SRAM is an estimate, since the SRAM views are
@@ -81,7 +83,7 @@ check of its own for it.
 | 1.0.1 | d18e5d9 | R5, `make release` from a clean checkout: SIGNOFF PASS, 29 passed, exit 0 in 5,230 s (runs/release_1.0.1.rst) | layout unchanged (run R4's netlist and DEF by sha256); shift-mode constraints, view checks, records, worst paths | `git checkout d18e5d9 && make release THREADS=8` |
 | 1.1 | e1ab1c6 | R7, `make release` from a clean checkout: SIGNOFF PASS, 29 passed, exit 0 in 6,182 s (runs/release_1.1.rst) | new layout of the frozen RTL (run R6): monitor path and supply pins, idle 12.1% of full load, hold margin on every input, 38 spare sets | `git checkout e1ab1c6 && make release THREADS=8` |
 | 1.2 | 849b6e5 | R9, `make release` from a clean checkout: SIGNOFF PASS for 1.2 (30 passed) and for 1.1 (29 passed), exit 0 in 7,294 s (runs/release_1.2.rst) | metal-only ECO of release 1.1 (run E1): STATUS 3:1 give each alignment event's cause, a pixel reset sets STATUS at most once, INFO 11:8 read revision 1 | `git checkout 849b6e5 && make release THREADS=8`, in a clone of its own |
-| 2.0 | -- | not yet released: run N4 signed off at both grades in the working build (runs/release_2.0.rst) | new layout of the RTL with release 1.2 folded in, closed at 1.30 GHz and signed off at 1.30 and 1.188 GHz | `make release THREADS=8` of the release commit, once made |
+| 2.0 | ee91503 | R10, `make release` from a clean clone: run N4's layout by sha256, SIGNOFF PASS at 1.30 GHz and at 1.188 GHz (29 passed each), exit 0 in 10,100 s (runs/release_2.0.rst, runs/release_r10.txt) | new layout of the RTL with release 1.2 folded in, closed at 1.30 GHz (769.2 ps) and signed off at 1.30 and 1.188 GHz | `git checkout ee91503 && make release THREADS=8` |
 
 ## Using it
 
@@ -146,16 +148,19 @@ specification's goal is 19,750 to 19,770 um2), kept from release 1.1
 
 ## Open items
 
-- Release 2.0 is not released: the clean `make release THREADS=8` of its
-  commit from a fresh clone, which must rebuild run N4's layout by sha256 and
-  end in SIGNOFF PASS with the release bars at both grades, has not run.
 - The clock tree meets the plan's local bound of 15 ps at FF but not at SS:
   in run N4 its balance points spread 23.7 ps inside the widest unit at SS and
   10.8 ps at FF (block: 32.0 and 11.4 ps). The balance is made at FF, where
   hold is decided (runs/release_2.0.rst).
-- Hold slack at FF is +0.8 ps at sign-off in run N4 (+5.4 ps in release 1.2),
-  after the flow's hold ECO swapped inverters on the stream inputs' paths to
-  RVT.
+- Release 2.0 (run N4) has +0.8 ps of hold at FF, on a scan input driven
+  directly by a flop; release 2.0.1 (run N5) keeps 6.0 ps by the ECO's margin.
+  A level above that times the block flat may read short paths inside it
+  shorter than the block's sign-off does; 6 ps is the margin left for that,
+  not a measured figure.
+- The ECO stage's fill puts 52 RVT fill and decap cells beside the swapped
+  inverters, and the flow's netlist build/flow/9_final.v lists them (the own
+  checks' and the views' netlists leave them out, as they leave out the LVT
+  fill); sign-off's equivalence, LVS and gate-level runs passed on it.
 - Idle power rose from release 1.1's 12.14% to 12.9% of full load: the tree's
   second balance, its taps and the moved leaf buffers cost about 1.5 points at
   global route (runs/release_2.0.rst). The specification's limit is 15%.
@@ -178,7 +183,7 @@ specification's goal is 19,750 to 19,770 um2), kept from release 1.1
 - The monitor's supply limit (1 mA a rail) rests on a resistance calculation;
   sign-off's IR analysis does not include the monitor.
 - The metal-only route stage and the cell-adding ECO (`scripts/eco_cells.tcl`)
-  were not run on release 2.0's layout.
+  were not run on release 2.0's or 2.0.1's layout.
 - A width change to less than about half the previous width can make a flush
   step meet a lookahead step, which sets the alignment flag and loses rows of
   that frame (doc/plan.rst, Block-row steps).
