@@ -12,7 +12,8 @@ which is closed at 1.30 GHz and must pass sign-off at both speed grades of
 ``clk_pix`` (Speed grades). Release 2.0.1 is release 2.0's layout (run N4)
 with the hold ECO given a margin of 6 ps at SS and FF: run N5, which passed
 sign-off with the configuration of each grade (SIGNOFF PASS, 28 checks passed
-at each); its release run has not completed. The figures here are run N5's, from its
+at each); its release run R11 rebuilt it from a fresh clone and gave SIGNOFF
+PASS with the release bars at both grades. The figures here are run N5's, from its
 sign-off reports, its own checks and its view checks. The tables read from the
 final layout are written by ``make records`` from run N5's final database and
 included here as generated, and ``make check-records`` fails when they no

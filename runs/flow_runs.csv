@@ -67,3 +67,4 @@ date_utc,stage,setup_wns_ss_ps,setup_tns_ss_ps,setup_wns_ff_ps,hold_wns_ss_ps,ho
 2026-12-26T23:23,"signoff (run N5, 1.30 GHz)",56.4,0,,21.8,6.0,0,0,6019,59.4,41622,1511,signoff run signoff/rosella_dls_1300.toml --record -j 6,"SIGNOFF PASS, 28 passed; hold TT +14.9 ps; clock skew 44.7 ps; IR 1.74%"
 2026-12-26T23:35,"signoff (run N5, 1.188 GHz)",128.9,0,,21.8,6.0,0,0,6019,59.4,41622,2033,signoff run signoff/rosella_dls.toml --record -j 4,"SIGNOFF PASS, 28 passed; IR 1.60%"
 2026-12-27T00:34,signoff release (run R10),56.6,0,,11.5,0.8,0,0,6019,59.4,41618,10100,"make release THREADS=8 (run R10, clean clone of commit ee91503)","release 2.0: run N4's netlist and DEF by sha256; SIGNOFF PASS with --release at 1.30 and 1.188 GHz (29 passed each); own checks, views, records, worst paths pass and fail on their bad inputs"
+2026-12-27T03:11,signoff release (run R11),56.4,0,,21.8,6.0,0,0,6019,59.4,41622,12585,"make release THREADS=8 (run R11, clean clone of commit 2169d89)","release 2.0.1: run N5's netlist and DEF by sha256; SIGNOFF PASS with --release at 1.30 and 1.188 GHz (29 passed each); own checks, views, records, worst paths pass and fail on their bad inputs"

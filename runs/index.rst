@@ -295,6 +295,17 @@ markers. Area is standard-cell area, the SRAMs (5,267 um2) apart.
      - 6,019
      - 41,622
      - ``release_2.0.rst``
+   * - R11
+     - 2169d89
+     - one clean ``make release``: run N5's layout by sha256, SIGNOFF PASS with the release bars at 1.30 and 1.188 GHz (release 2.0.1)
+     - +56.4
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 6,019
+     - 41,622
+     - ``release_2.0.rst``, ``release_r11.txt``, ``worst_paths_n5.rst``
 
 The per-stage figures of the flow, with run times and commands, are in
 ``flow_runs.csv``. Run R4 gave the same synthesized netlist and DEF as run R3,
@@ -317,4 +328,5 @@ sign-off of the 1.30 GHz configuration on its final layout, N4 by the sign-off
 of both configurations (setup at 769.2 ps).
 Run R10 is release 2.0's release run, which rebuilt run N4's layout from a
 fresh clone. Run N5 is run N4's routed database with the hold ECO of commit
-2169d89, built in a folder of its own from run N4's stages.
+2169d89, built in a folder of its own from run N4's stages. Run R11 is release
+2.0.1's release run, which rebuilt run N5's layout from a fresh clone.

@@ -313,8 +313,27 @@ beside the swapped inverters; the flow's netlist ``9_final.v`` lists them,
 while the netlists of the own checks and of the views leave them out, as they
 do the LVT fill. Sign-off's equivalence, LVS and gate-level runs passed on it.
 
-Release run R11 of commit 2169d89, which must rebuild run N5's layout by
-sha256, was started from a fresh clone and has not completed.
+Release run R11: release 2.0.1
+------------------------------
+
+Run R11 is ``make release THREADS=8`` in a fresh clone of commit 2169d89, with
+an empty build folder and an empty HOME (``runs/release_r11.txt``). It exited
+0 after 12,585 s; detailed routing took 3,910 s and the hold ECO 2,903 s.
+
+* ``make check-layout``: ``1_synth.v`` and ``9_final.def`` equal run N5's by
+  sha256 (25a3ebd6…, 3da8908f…, ``runs/layout_n5.sha256``), and the check
+  failed on a moved cell.
+* ``signoff run --release`` of both configurations::
+
+      SIGNOFF PASS rosella_dls_1300: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+      SIGNOFF PASS rosella_dls: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+* The own checks at both grades, the views with their 11 bad inputs, ``make
+  check-records`` against doc/generated and ``make worst-paths`` passed, each
+  failing on its bad input. ``runs/worst_paths_n5.rst`` is the run's worst-path
+  tables.
+
+Release 2.0.1 is commit 2169d89 with run R11.
 
 Before and after, against run E1
 --------------------------------

@@ -31,12 +31,15 @@ at SS at 769.2 ps) and for `signoff/rosella_dls.toml` (29 passed, setup
 +129.1 ps at 841.7 ps). Its own checks, views, records and worst paths passed,
 each failing on its bad input (runs/release_2.0.rst, runs/release_r10.txt).
 
-Release 2.0.1 candidate: commit 2169d89 gives the hold ECO a 6 ps margin at SS
-and FF. Run N5, that ECO on run N4's routed database, gave SIGNOFF PASS at both
-grades (28 passed each, hold +21.8, +14.9 and +6.0 ps at SS, TT and FF, where
-run N4 had +11.5, +6.3 and +0.8 ps), and runs/signoff.csv holds both records.
-Main's `make release` is held to run N5's layout (runs/layout_n5.sha256); its
-clean release run has not completed, so 2.0.1 is not released.
+Release 2.0.1 is released: release 2.0's layout with the hold ECO given a
+6 ps margin at SS and FF (commit 2169d89; run N5 in the working build, whose
+records runs/signoff.csv holds). Hold is +21.8, +14.9 and +6.0 ps at SS, TT and
+FF, where release 2.0 has +11.5, +6.3 and +0.8 ps. Its release run R11, `make
+release THREADS=8` of commit 2169d89 in a fresh clone with an empty build
+folder and HOME, exited 0 in 12,585 s, rebuilt run N5's netlist and DEF by
+sha256 (runs/layout_n5.sha256), and gave SIGNOFF PASS with the release bars for
+both configurations (29 passed each), with its own checks, views, records and
+worst paths passing (runs/release_2.0.rst, runs/release_r11.txt).
 
 ## Targets and results
 
@@ -84,6 +87,7 @@ check of its own for it.
 | 1.1 | e1ab1c6 | R7, `make release` from a clean checkout: SIGNOFF PASS, 29 passed, exit 0 in 6,182 s (runs/release_1.1.rst) | new layout of the frozen RTL (run R6): monitor path and supply pins, idle 12.1% of full load, hold margin on every input, 38 spare sets | `git checkout e1ab1c6 && make release THREADS=8` |
 | 1.2 | 849b6e5 | R9, `make release` from a clean checkout: SIGNOFF PASS for 1.2 (30 passed) and for 1.1 (29 passed), exit 0 in 7,294 s (runs/release_1.2.rst) | metal-only ECO of release 1.1 (run E1): STATUS 3:1 give each alignment event's cause, a pixel reset sets STATUS at most once, INFO 11:8 read revision 1 | `git checkout 849b6e5 && make release THREADS=8`, in a clone of its own |
 | 2.0 | ee91503 | R10, `make release` from a clean clone: run N4's layout by sha256, SIGNOFF PASS at 1.30 GHz and at 1.188 GHz (29 passed each), exit 0 in 10,100 s (runs/release_2.0.rst, runs/release_r10.txt) | new layout of the RTL with release 1.2 folded in, closed at 1.30 GHz (769.2 ps) and signed off at 1.30 and 1.188 GHz | `git checkout ee91503 && make release THREADS=8` |
+| 2.0.1 | 2169d89 | R11, `make release` from a clean clone: run N5's layout by sha256, SIGNOFF PASS at 1.30 GHz and at 1.188 GHz (29 passed each), exit 0 in 12,585 s (runs/release_2.0.rst, runs/release_r11.txt) | release 2.0's layout with the hold ECO's 6 ps margin: 27 inverters to RVT, 4 hold buffers, hold at FF from +0.8 to +6.0 ps | `git checkout 2169d89 && make release THREADS=8` |
 
 ## Using it
 
