@@ -3,8 +3,9 @@ set flow_dir $::env(FLOW_DIR)
 set top $::env(TOP)
 set_thread_count $::env(THREADS)
 
-# Cells come in LVT and SLVT. RVT is read for the port driver of the
-# constraints alone and is never placed.
+# Cells come in LVT and SLVT. RVT buffers and inverters are read for the
+# port driver of the constraints and for the hold ECO, which swaps a
+# driver to its RVT twin and places RVT fill beside it.
 set vt_flavours {L SL}
 set macro_masters {fakeram7_256x32 fakeram_256x64 fakeram_256x128}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* *_ASAP7_75t_R}

@@ -45,7 +45,7 @@ module dls_stream_timing #(
   // step scheduler
   output logic                     la_step_due,   // lookahead line 16j+15 starts
   output dls_pkg::row_info_t       la_row,
-  output logic                     la_near_step,  // lookahead on line 16j+13 to 16j+15
+  output logic                     la_near_step,  // lookahead on line 16j+12 to 16j+15
   output logic                     align_event,
   output logic                     align_no_record,
   output logic                     align_queue_full
@@ -203,9 +203,10 @@ module dls_stream_timing #(
     la_row.step    = la_grad_step;
   end
 
-  // A flush step lasts up to W/2 + 112 cycles, so it must start at least two
-  // whole lines ahead of the next step line.
-  assign la_near_step = la_frame & (la_line[3:0] >= 4'd13);
+  // A flush step issues the owed frame's width, up to W/2 + 112 cycles, so it
+  // starts at least three whole lines of the new width ahead of the next step
+  // line. Two lines are too few for a cut to just over half the width.
+  assign la_near_step = la_frame & (la_line[3:0] >= 4'd12);
 
   // RECORD QUEUE
   display_record_t push_record;
