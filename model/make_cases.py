@@ -120,6 +120,18 @@ def random_codes(width, height, generator):
     return image
 
 
+def bright_and_dark(width, height, generator):
+    """Bright and dark blocks at random, each with a random texture below its maximum."""
+    image = np.zeros((height, width, 3), dtype=np.int64)
+    for row in range(height // 16):
+        for column in range(width // 16):
+            top = int(generator.integers(2048, 4096) if generator.random() < 0.3 else generator.integers(0, 300))
+            block = generator.integers(0, top + 1, size=(16, 16, 3))
+            block[generator.integers(0, 16), generator.integers(0, 16), generator.integers(0, 3)] = top
+            image[16 * row:16 * row + 16, 16 * column:16 * column + 16] = block
+    return image
+
+
 # TIMELINE
 
 @dataclass
@@ -596,40 +608,46 @@ def reset_crossings(schedule, ring, start, image):
 
 
 def abandon_trial(schedule, wide, narrow, start, display_lines=24):
-    """A 512-pixel frame from `start`, then a 256-pixel frame whose lookahead lines 12 to 14 take 128 cycles.
+    """A 768-pixel frame from `start`, then a 256-pixel frame whose lookahead lines 11 to 14 follow back to back.
 
-    Display line 15 of the wide frame starts the flush step of its row 2 80
-    cycles into lookahead line 12 of the narrow frame. That step issues 40
-    slots, one every 8 cycles, and the step line 15 of the narrow frame
-    starts 304 cycles after it, before its last slot. Returns the cycles of
+    Display line 15 of the wide frame starts the flush step of its row 2 in
+    the last cycle of lookahead line 11 of the narrow frame. That step issues
+    56 slots, one every 8 cycles, and the step line 15 of the narrow frame
+    starts 385 cycles after it, before its last slot. Returns the cycles of
     the wide frame's display start of frame, of the narrow frame's start of
     frame and step line 15, and of the end of its last line.
     """
     for y in range(112):
-        schedule.line(0, start + 256 * y, wide, y)
-    display = start + 256 * 112
+        schedule.line(0, start + 384 * y, wide, y)
+    display = start + 384 * 112
     for y in range(display_lines):
-        schedule.line(1, display + 256 * y, wide, y)
+        schedule.line(1, display + 384 * y, wide, y)
 
     # Lines from 32 on follow quickly too, since the display of the wide
     # frame has stopped by then. It stops before row 2, which is lost.
-    line_12 = display + 256 * 15 - 80
-    line_31 = line_12 + 128 * 3 + 256 * 16
+    flush = display + 384 * 15
+    line_12 = flush + 1
+    line_31 = line_12 + 128 * 3 + 384 * 16
     for y in range(112):
         if y < 12:
-            cycle = line_12 - 256 * (12 - y)
+            cycle = line_12 - 128 - 384 * (11 - y)
         elif y < 15:
             cycle = line_12 + 128 * (y - 12)
         else:
-            cycle = line_31 - 256 * (31 - y) if y <= 31 else line_31 + 128 * (y - 31)
+            cycle = line_31 - 384 * (31 - y) if y <= 31 else line_31 + 128 * (y - 31)
         schedule.line(0, cycle, narrow, y)
 
     step = line_12 + 128 * 3
-    assert step - (display + 256 * 15) < 8 * (32 + 8)
-    return display, line_12 - 256 * 12, step, line_31 + 128 * 81
+    assert step - flush < 8 * (48 + 8)
+    return display, line_12 - 128 - 384 * 11, step, line_31 + 128 * 81
 
 
-ABANDON_STEP = 256 * 112 + 256 * 15 - 80 + 128 * 3     # from the wide frame's start to the step line
+def wide_image(image):
+    """768 pixels: a 512-pixel image and its left half again."""
+    return np.concatenate((image, image[:, :256]), axis=1)
+
+
+ABANDON_STEP = 384 * 112 + 384 * 15 + 1 + 128 * 3     # from the wide frame's start to the step line
 
 
 WIDE_BLOCKS = 480
@@ -660,19 +678,64 @@ def wide_to_narrow(schedule, ring, start, wide, narrow):
     return narrow_start, overrun, narrow_start + 128 * 32 + 300 * 80
 
 
-def run_abandon(clocks):
-    """A 512-pixel frame, then a 256-pixel frame whose lookahead lines 12 to 14 take 128 cycles.
+def flush_guard(schedule, ring, start, generator, iterations=4):
+    """A 512-pixel frame from `start`, then a 272-pixel frame whose lookahead lines 16m+12 to 16m+15 come quickly.
 
-    Display line 15 of frame a starts the flush step of row 2 80 cycles into
-    lookahead line 12 of frame b, and the step line 15 of frame b starts
-    before that step of 32 blocks can end. The later phases take a lookahead
+    The flush step of owed row m+3 of the wide frame (m = 0 .. K) falls due
+    at a display line that starts in cycle t, as line 16m+12 of the narrow
+    frame sends its last pair. Lines 16m+13 to 16m+15 start at t+1, t+137
+    and t+273, before a flush step of 40 slots could end, so the row is left
+    to the step of line 16m+15. Both frames are shown at age LEAD-2. Returns
+    the cycle after the last display pair.
+    """
+    lead = lead_lines(iterations)
+    wide_rows = max(8, iterations + 3)
+    narrow_rows = max(9, iterations + 3)
+    wide = schedule.add(bright_and_dark(512, 16 * wide_rows, generator))
+    narrow = schedule.add(dark_left(random_blocks(272, 16 * narrow_rows, generator), generator))
+    pairs = 272 // 2
+
+    def slot(index):
+        return start + 256 * index
+
+    ring.setup(start - 2000, 32, wide_rows, 16, 64)
+    cycle = ring.write(start + 2000, WIDTH, 17)
+    ring.write(cycle, HEIGHT, narrow_rows)
+
+    # wide frame, no blanking
+    for y in range(16 * wide_rows):
+        schedule.line(0, slot(y), wide, y)
+        schedule.line(1, slot(lead - 2 + y), wide, y)
+
+    # narrow frame, one line a slot
+    first = 16 * wide_rows
+    for y in range(16 * narrow_rows):
+        cycle = slot(first + y)
+        group, line = divmod(y, 16)
+        if group <= iterations and line >= 12:
+            due = slot(first + 16 * group + 13)
+            cycle = due + (1 - pairs, 1, 1 + pairs, 1 + 2 * pairs)[line - 12]
+        schedule.line(0, cycle, narrow, y)
+        schedule.line(1, slot(first + lead - 2 + y), narrow, y)
+
+    assert 1 + 2 * pairs < 8 * (32 + 8)
+    return slot(first + lead - 2 + 16 * narrow_rows - 1) + pairs
+
+
+def run_abandon(clocks):
+    """A 768-pixel frame, then a 256-pixel frame whose lookahead lines 12 to 14 take 128 cycles.
+
+    Display line 15 of frame a starts the flush step of row 2 in the last
+    cycle of lookahead line 11 of frame b, and the step line 15 of frame b
+    starts before that step of 48 blocks can end. The later phases take a lookahead
     step over a running one after a 7,680-pixel frame, give all three causes
-    of STATUS, and sweep a clearing write across the ring cycle of an
-    abandoned flush step.
+    of STATUS, sweep a clearing write across the ring cycle of an abandoned
+    flush step, and let the owed rows of a 512-pixel frame fall due just
+    before step lines of a 272-pixel frame.
     """
     generator = np.random.default_rng(12)
     schedule = Schedule()
-    wide = schedule.add(dark_left(random_blocks(512, 112, generator), generator))
+    wide = schedule.add(wide_image(dark_left(random_blocks(512, 112, generator), generator)))
     narrow = schedule.add(dark_left(random_blocks(256, 112, generator), generator))
 
     start = FIRST_SLOT
@@ -682,7 +745,7 @@ def run_abandon(clocks):
         schedule.line(1, display_b + 128 * y, narrow, y)
 
     ring = Ring(clocks)
-    ring.setup(8, 32, 7, 24, 200)
+    ring.setup(8, 48, 7, 24, 200)
     ring.write(start + 2000, WIDTH, 16)
     ring.read(abandoned + 700, STATUS, check=True)
     events = [(abandoned, "flush step abandoned")]
@@ -701,7 +764,7 @@ def run_abandon(clocks):
     cycle = ring.write(cycle, STATUS, 0x0001)
     ring.read(cycle, STATUS, check=True)
     ring.read(end + 700, STATUS, check=True)
-    ring.write(short_start + 10000, WIDTH, 32)
+    ring.write(short_start + 10000, WIDTH, 48)
 
     # All three causes: the first wide frame finds the queue full, and a
     # display start of frame with no record meets the abandoned step.
@@ -714,7 +777,7 @@ def run_abandon(clocks):
     schedule.line(1, abandoned, narrow, 0)
     ring.read(start + 700, STATUS, check=True)
     ring.read(abandoned + 700, STATUS, check=True)
-    ring.write(narrow_start + 1000, WIDTH, 32)
+    ring.write(narrow_start + 1000, WIDTH, 48)
 
     # Clearing write swept across the ring cycle of an abandoned flush step,
     # with a display start of frame of no record before it. Each trial is
@@ -726,21 +789,30 @@ def run_abandon(clocks):
         _, narrow_start, abandoned, end = abandon_trial(schedule, wide, narrow, start)
         assert abandoned == start + ABANDON_STEP
         events.append((abandoned, "flush step abandoned"))
-        other = start + 256 * 60
+        other = start + 384 * 60
         ring.write(other - 700, STATUS, 0x0001)
         schedule.line(1, other, narrow, 0)
         ring.read(other + 700, STATUS, check=True)
         ring.write(start + 2000, WIDTH, 16)
         ring.sweep(3, trial, abandoned, offset, abandoned + 700)
-        ring.write(narrow_start + 1000, WIDTH, 32)
+        ring.write(narrow_start + 1000, WIDTH, 48)
 
-    about = ("width 512 to 256 with 128-cycle lookahead lines, so that a lookahead step falls due during a flush "
+    # 512 to 272 pixels, flush steps due next to a step line
+    start = end + 4000
+    cycle = ring.write(start - 2600, STATUS, 0x0001)
+    ring.read(cycle, STATUS, check=True)
+    end = flush_guard(schedule, ring, start, generator)
+    ring.read(end + 700, STATUS, check=True)
+
+    about = ("width 768 to 256 with 128-cycle lookahead lines, so that a lookahead step falls due during a flush "
              "step, which is abandoned; the display of the wide frame stops before the lost row; then width "
              "7,680 to 256, so that a lookahead step falls due while the step that carries the owed rows runs; "
              "all three causes of STATUS, the queue full at a wide frame and a display start of frame with no "
              "record in the cycle of an abandoned flush step; a clearing write swept across the ring cycle of "
-             "four abandoned flush steps")
-    case = Case("abandon", 4, 512, 112, about, schedule, ring, aligned=True)
+             "four abandoned flush steps; then width 512 to 272, each owed row of the wide frame falling due in "
+             "the last cycle of lookahead line 16m+12 with the step line 273 cycles later, so that no flush "
+             "step starts and STATUS stays clear")
+    case = Case("abandon", 4, 768, 112, about, schedule, ring, aligned=True)
     case.events.extend(events)
     return case
 

@@ -291,6 +291,33 @@ def test_flush_guard_geometry():
     assert case.events == []
 
 
+def test_flush_guard_narrowing_geometry():
+    # Owed row m+3 of the 512-pixel frame falls due at its display line
+    # 16m+31, which starts one cycle before lookahead line 16m+13 of the
+    # 272-pixel frame. Its step line 16m+15 follows 273 cycles later, before
+    # a flush step of 40 slots could end. Both frames are shown at age 110.
+    case = make_cases.run_abandon(GRADE_1188)
+    schedule = case.timeline
+    wide, narrow = len(schedule.images) - 2, len(schedule.images) - 1
+    assert schedule.images[wide].shape[:2] == (128, 512)
+    assert schedule.images[narrow].shape[:2] == (144, 272)
+
+    def starts(stream, frame):
+        return {y: cycle for cycle, line_frame, y in schedule.lines[stream] if line_frame == frame}
+
+    wide_lookahead, wide_display = starts(0, wide), starts(1, wide)
+    narrow_lookahead, narrow_display = starts(0, narrow), starts(1, narrow)
+    assert len(wide_display) == 128 and len(narrow_display) == 144
+    assert wide_display[0] == wide_lookahead[110]
+    assert narrow_display[0] == narrow_lookahead[110]
+    for m in range(5):
+        due = wide_display[16 * (m + 3) - 17]
+        assert narrow_lookahead[16 * m + 12] + 135 == due
+        assert narrow_lookahead[16 * m + 13] - due == 1
+        assert narrow_lookahead[16 * m + 15] - due == 273 < 8 * (32 + 8)
+    assert all(cycle < wide_lookahead[0] for cycle, _ in case.events)
+
+
 def test_step_lines_sweep_write_phase():
     # Step lines followed by a display line start 18 to 33 cycles into their
     # line period, plus the display shift, and their pairs follow contiguously.
@@ -514,9 +541,10 @@ def check_reset_crossings(case):
 
 
 def check_abandon_status(case):
-    # flush step abandoned; 7,680 to 256; all three causes; the sweep trials
+    # flush step abandoned; 7,680 to 256; all three causes; the sweep trials;
+    # flush steps held off
     trials = len(make_cases.CAUSE_3_OFFSETS)
-    assert status_reads(case) == [0x9, 0, 0x9, 0, 0, 0, 0x5, 0xF] + [0x3] * trials
+    assert status_reads(case) == [0x9, 0, 0x9, 0, 0, 0, 0x5, 0xF] + [0x3] * trials + [0, 0]
     assert sweep_values(case) == [(3, 0x9)]
 
 
