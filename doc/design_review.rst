@@ -253,7 +253,7 @@ except where the row says that it was reasoned.
        lookahead step's overrun (a cut below about a sixteenth) beside the
        flush step's (below about half).
      - ``abandon``: 7,680 pixels to 256, whose lookahead step overruns and
-       reads 0x9, besides the 512-to-256 flush cut (0x9)
+       reads 0x9, besides the 768-to-256 flush cut (0x9)
    * - E3
      - The bench already has twelve runs, the most that sign-off's design
        check allows, so the new cases cannot go into runs of their own; the

@@ -365,11 +365,14 @@ number needs a new synthesis and layout, for example
 ``make gds TOP_PARAMETERS="RING_NODE 5"``.
 
 A write reaches ``ring_out`` one ring cycle after it is sampled, and its
-snapshot is applied on the pixel side within 10 ring cycles after that. A frame
-uses the values of the last snapshot applied before its lookahead start of
-frame. Software that changes several registers for one frame therefore has the
-last write sampled at least 11 ring cycles (220 ns at 50 MHz) before that
-frame's lookahead start of frame.
+snapshot is applied on the pixel side within 10 ring cycles after that. A pixel
+reset that acts before the snapshot is applied delays it until within 10 ring
+cycles after the reset ends. A frame uses the values of the last snapshot
+applied before its lookahead start of frame. Software that changes several
+registers for one frame therefore has the last write sampled at least 11 ring
+cycles (220 ns at 50 MHz) before that frame's lookahead start of frame, and
+where a pixel reset acts after the write, that start of frame comes at least
+11 ring cycles after the reset ends.
 
 Latency and lookahead
 ---------------------
@@ -465,16 +468,17 @@ scan flops are on a chain, and the 38 spare flops are on none.
 Known limits
 ------------
 
-* A width change to less than about half the previous width can make a flush
-  step of the wider frame still meet a lookahead step of the narrower one, and
-  a cut to less than about a sixteenth makes lookahead steps that carry the
-  wider frame's rows overrun as well. The running step is then closed, STATUS
-  bit 3 is set with the flag, and the rest of that step's row is lost for the
-  frame. Software keeps each new width above half the previous one and makes a
-  larger reduction over several frames. The ``abandon`` run cuts 512 pixels to
-  256, exactly half, which abandons a flush step, and release 1.2's ``abandon``
-  run also cuts 7,680 pixels to 256, whose lookahead steps overrun. The other
-  runs use widths of 256 and 368 pixels, so no other cut has been run.
+* A width change to less than half the previous width can make a flush step
+  of the wider frame still meet a lookahead step of the narrower one, and a cut
+  to less than about a sixteenth makes lookahead steps that carry the wider
+  frame's rows overrun as well. The running step is then closed, STATUS bit 3
+  is set with the flag, and the rest of that step's row is lost for the frame.
+  Software keeps each new width above half the previous one and makes a larger
+  reduction over several frames. The ``abandon`` run cuts 768 pixels to 256,
+  which abandons a flush step, and 7,680 pixels to 256, whose lookahead steps
+  overrun. It also cuts 512 pixels to 272 with every owed row's flush step due
+  as a lookahead line 16j+12 ends, and that frame pair comes out exact with no
+  event. The other runs use widths of 256 and 368 pixels.
 * Alignment events that come within about four ring cycles of each other are
   merged by the toggle crossing, and STATUS shows them as one, with every cause
   among them in release 1.2. Software reads STATUS as "at least one event of

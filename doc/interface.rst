@@ -85,7 +85,10 @@ the next cycle is served.
 A read and a write in consecutive cycles to one register see each other in
 order: a read sampled in the cycle after a write returns the written value.
 Register values reach the pixel side by snapshot, and a frame uses the values
-of the last snapshot applied before its lookahead start of frame.
+of the last snapshot applied before its lookahead start of frame. A write's
+snapshot is applied within 10 ring cycles after the write reaches
+``ring_out``. A pixel reset that acts before the snapshot is applied delays it
+until within 10 ring cycles after the reset ends.
 
 Registers
 ---------
@@ -135,7 +138,8 @@ queue full or after the lookahead line start on which a step falls due while
 one still runs. STATUS takes the event at the third rising edge of ``clk_ring``
 after the toggle changes, so in the third or fourth ring cycle after the event,
 or later when earlier events still occupy the crossing. A ring word sampled at
-that edge is in the event's ring cycle.
+that edge is in the event's ring cycle, and a read sampled there returns STATUS
+without it.
 
 INFO 11:8 numbers the layout that the block was built from, and firmware tells
 the releases apart by it:
@@ -209,8 +213,16 @@ flag.
 
 ``rst_ring_n`` alone leaves the pixel side running, and display pairs in flight
 come out as usual. A ring word that arrives while the ring reset acts is dropped,
-but its address and data fields can still reach ``ring_out_addr`` and
-``ring_out_data``, as the last word's values.
+but its address, and its data field or for a read of this node the register's
+value, can still reach ``ring_out_addr`` and ``ring_out_data``, as the last
+word's values. After a ring reset alone, the snapshot of the reset values is
+applied within 10 ring cycles after the reset ends.
+
+At the start of a pixel reset an event whose toggle would change in cycle C+2
+or later is dropped. That is the event of a display start of frame sampled
+from cycle C on, and that of a lookahead start of frame or a step line sampled
+from cycle C-1 on. Earlier events reach STATUS, unless they wait behind an
+earlier change (Shared resources).
 
 Shared resources
 ----------------
@@ -227,6 +239,9 @@ display start of frame with no   frame not processed, outputs invalid until the
 matching record                  next display start of frame, flag and bit 1 set
 lookahead start of frame with    oldest record dropped, flag and bit 2 set
 full record queue
+display and lookahead start of   a display start of frame sampled in the same
+frame close together             cycle as a lookahead start of frame, or in the
+                                 cycle after it, takes its record first
 lookahead step falls due while   running step closed where it stands, its
 a step still runs                remaining blocks lost for the frame, flag and
                                  bit 3 set

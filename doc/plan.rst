@@ -27,10 +27,12 @@ and H lines high, both multiples of 16, with
 * 256 <= W <= 7680, so a line holds ``NB = W/16`` blocks (16 to 480);
 * 16(K+3) <= H <= 4320, so a frame holds ``NR = H/16`` block rows (K+3 to 270).
 
-The lookahead stream leads the display stream by ``LEAD = 16(K+3)`` lines
-(112 at K = 4). A pixel pair never straddles a block, since blocks start at
-multiples of 16. Pixels are numbered x = 0 .. W-1 and lines y = 0 .. H-1, and
-block (i, j) covers pixels 16i .. 16i+15 of lines 16j .. 16j+15.
+The lookahead stream leads the display stream by ``LEAD = 16(K+3)`` lines (112
+at K = 4). While both streams are inside frames, the lead moves by at most 4
+lines from its value when the later of them started its frame. A pixel pair
+never straddles a block, since blocks start at multiples of 16. Pixels are
+numbered x = 0 .. W-1 and lines y = 0 .. H-1, and block (i, j) covers pixels 16i
+.. 16i+15 of lines 16j .. 16j+15.
 
 The active size is programmed through the WIDTH and HEIGHT registers in blocks
 and block rows. Values below the minimum or above the maximum are clamped when a
@@ -229,8 +231,8 @@ scheduler starts flush steps, which carry no new row:
 
 * At the start of each display line y of a processed display frame, a flush step
   starts if a final row r of that frame is owed, ``y >= 16r - 17``, no step is
-  running, and the lookahead is not on line 16j+13, 16j+14 or 16j+15 of an
-  active frame.
+  running, and the lookahead is not on line 16j+12, 16j+13, 16j+14 or 16j+15
+  of an active frame.
 * A flush step issues the blocks 0 .. NB-1 of the frame, one every 8 cycles.
 
 Final row r of a frame is first read at display line 16r-8, and its ring slot is
@@ -238,13 +240,18 @@ free once row r-4 was last read at display line 16r-41. In steady state the step
 that writes row r starts at display line 16r-17, and a flush step starts no
 later, which leaves about 7 lines for the step to cross the K+2 units. A row
 whose flush step is skipped because the lookahead is near a step line is pushed
-by that step instead, at most three lines later.
+by that step instead, at most four lines later. That step ends within
+W/2 + 112 cycles, before display line 16r-11, so the row is written at least 3
+lines ahead of its first read.
 
 A flush step issues NB+8 slots, one every 8 cycles, and ends after the K+2
-units' latency, in at most W/2 + 112 cycles. That is less than the two whole
-lookahead lines between line 16j+12 and the next step line when W >= 256 and the
-owed frame is no wider than the frame the lookahead is on. Only a width change
-to less than about half the previous width breaks that bound. A lookahead step
+units' latency, in at most W/2 + 112 cycles. It starts on lookahead line 16j+11
+at the latest, so the three whole lines 16j+12 to 16j+14 pass before the next
+step line, at least 3W'/2 cycles at the width W' that the lookahead is on. For
+every ``W' >= W/2`` that is more than the flush step needs, since
+``W/2 + 112 <= W' + 112 <= 3W'/2`` for any W' of 224 or more. Only a width
+change to less than half the previous width can break that bound, as a cut from
+768 pixels to 256 does (56 slots, 448 cycles, against 384). A lookahead step
 that falls due while a step still runs closes that step where it stands and
 raises an alignment event of the step-overrun cause, and the rest of that
 step's row is lost for the frame. The running step need not be a flush step. A
@@ -345,7 +352,9 @@ Records are handed to the display through a queue of two. Each record has an
 age: the number of lookahead lines that have started since its start of frame,
 not counting that line, counted across later frames and saturating at 8191.
 A lookahead line that starts in the same cycle as a display start of frame is
-counted first. At a display start of frame:
+counted first. A display start of frame sampled in the same cycle as a
+lookahead start of frame, or in the cycle after it, takes its record first. At
+a display start of frame:
 
 * the oldest record whose age lies in ``LEAD - 4 .. LEAD + 16`` is taken for the
   frame, and it and every older record leave the queue;
@@ -377,7 +386,9 @@ holding register is stable while the request is high. Writes that arrive during 
 transfer set a pending flag and are sent by the next one. A snapshot applied
 before a lookahead start of frame takes effect for that frame. A write word
 reaches ``ring_out`` one ring cycle after it is sampled, and its snapshot is
-applied on the pixel side within 10 ring cycles after that.
+applied on the pixel side within 10 ring cycles after that. While a pixel reset
+acts the pixel side applies no snapshot, so a pixel reset that acts before the
+snapshot is applied delays it until within 10 ring cycles after the reset ends.
 
 The pixel side keeps a request level high from its reset until it has applied a
 snapshot. The ring side answers that level with a snapshot, and also starts one
@@ -446,7 +457,8 @@ reads STATUS must give the toggle a value at time 0.
 The STATUS cause registers must hang on an ungated leaf of ``clk_ring``, as the
 flag does, since they load in any ring cycle that sees a change.
 
-The layout revision in INFO 11:8 numbers the layout, not the RTL. It reads 0 on
+The layout revision in INFO 11:8 numbers the layout, not the RTL. The RTL
+reads 2. The revision reads 0 on
 the layout of releases 1.0 to 1.1, 1 on release 1.2, which changed that layout
 in metal alone, and 2 on the layout of release 2.0, which serves both speed
 grades. A later metal-only change must be able to move each bit by a wire, so

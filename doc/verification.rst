@@ -141,8 +141,9 @@ ring           every register, other nodes, unmapped addresses, writes between
                the two starts of frame, clamped sizes
 misaligned     display starts of frame across the record window, dropped
                display frames, full record queues, late step lines
-abandon        a width change from 512 to 256 pixels with short lookahead lines,
-               so that a flush step is abandoned and the flag set
+abandon        a width change from 768 to 256 pixels with short lookahead lines,
+               so that a flush step is abandoned and the flag set, and one from
+               512 to 272 pixels with flush steps due next to step lines
 extremes       white, near-white and black blocks, extreme step and floor
 gradient       single bright blocks at gradient steps 0, 1 and 1023
 snapshot       pixel resets at offsets from 8 to 500 cycles into a snapshot
@@ -163,8 +164,8 @@ case generator, which places it by the plan's step timing and asserts that
 bound. A sweep moves a clearing write one ring cycle later in each trial after
 an event placed just after a ring edge. Exactly one trial must meet the event's
 ring cycle and read the event's causes with the others cleared, the earlier ones
-read 0 and then the event, and the later ones 0. These phases came with release
-1.2 and lie inside the twelve runs:
+read 0 and then the event, and the later ones 0. These phases lie inside the
+twelve runs, and all but the 512-to-272 cut came with release 1.2:
 
 ==============  ============================================================  ===========
 run             phase                                                         STATUS
@@ -173,12 +174,14 @@ misaligned      no record, full queue, and both five lines apart              3,
 misaligned      each cause alone after the other's bit, clearing-write sweep  3 or 5
 misaligned      a write of 0x000E while STATUS holds a cause                  unchanged
 misaligned      full queue and no record in one cycle, and 30 cycles apart    7
-abandon         the 512-to-256 cut, whose flush step is abandoned             9
+abandon         the 768-to-256 cut, whose flush step is abandoned             9
 abandon         7,680 pixels to 256, whose lookahead steps overrun            9
 abandon         full queue at a wide frame, then no record in the cycle of    5, then F
                 an abandoned flush
 abandon         four abandoned flushes, each after a no-record event,         9
                 clearing-write sweep
+abandon         512 pixels to 272, each owed row's flush step due as          0
+                lookahead line 16m+12 ends, the step line 273 cycles later
 resets_flight   no record, then a pixel reset of 1,300 cycles with a          0 or 3,
                 clearing write during it                                      then 0
 resets_flight   no record, then a ring reset of six ring cycles               0 or 3,
@@ -280,13 +283,15 @@ Mutants
 -------
 
 We ran the bench, coverage and mutant checks of ``signoff`` (version 1.6d,
-default draw) alone on commit 8da946c, which holds release 2.0's RTL changes.
-The mutant check catches 26 of 30 mutants over
-all modules and 14 of 20 in control logic, with the same ten survivors as on
-run R4's RTL (commit b62ca2f), and coverage is 99.6% of lines and 99.5% of
-branches. No legal input can show any of the ten survivors at an
-output with an outcome that the specification fixes. For three of them this is
-proven, and for the others it rests on an argument from the RTL:
+default draw) alone on commit db9953e, which holds the flush rule from lookahead
+line 16j+12. The mutant check catches 26 of 30 mutants over all modules and 15
+of 20 in control logic. Its draw sets one control mutant aside by its SRAM rule,
+the upsampler END accepted with no row open, which survived the draws on
+commit 8da946c (14 of 20) and on run R4's RTL (commit b62ca2f). Coverage is
+99.6% of lines and 99.5% of branches. No legal input can show any of the ten
+mutants below at an output with an outcome that the specification fixes. For
+three of them this is proven, and for the others it rests on an argument from
+the RTL:
 
 ===============================  =========  ==============================================
 survivor                         shown by   reason
