@@ -183,7 +183,7 @@ signoff:
 # RELEASE
 # The same clean build, judged by the release bars at both grades. The
 # netlist and DEF must equal those of the run that was signed off.
-RELEASE_LAYOUT ?= runs/layout_n5.sha256
+RELEASE_LAYOUT ?= runs/layout_n6.sha256
 
 release:
 	$(MAKE) clean-flow

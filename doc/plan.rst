@@ -663,9 +663,13 @@ gate of iteration stage 3 (``u_previous_gate``, the gate of ``left_edge_2``)
 delay buffers, against 117 without the taps. The tree reports the spread of
 its balance points' mean arrivals, which is the bound without the derates. In
 run N3 this was 25.0 ps in the widest unit and 33.7 ps over the block at SS,
-and 11.1 ps for both at FF. The global target of 40 ps is met at both corners
-and the local bound of 15 ps at FF alone, since the balance is made at FF and
-the branches' delays scale differently from FF to SS.
+and 11.1 ps for both at FF. In run N6 it is 23.7 ps in the widest unit and
+28.9 ps over the block at SS, and 12.7 ps for both at FF. The local bound of
+15 ps is met at FF alone, since the balance is made at FF and the branches'
+delays scale differently from FF to SS. The global target of 40 ps bounds the
+clock skew that sign-off reports, which is not the spread of the balance
+points. Sign-off gives 44.5 ps for run N4 and 44.7 ps for run N5, so releases
+2.0 and 2.0.1 miss the target, and 34.0 ps for run N6, which meets it.
 
 Timing plan
 -----------
