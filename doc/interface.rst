@@ -153,13 +153,17 @@ release    INFO 11:8    STATUS 3:1   behaviour at a pixel reset
 1.2        1            causes       an event in the crossing when the reset begins
                                      sets STATUS once
 2.0        2            causes       as release 1.2
+2.1        2            causes       as release 1.2
 =========  ===========  ===========  ===============================================
 
 Release 1.2 changed the layout of release 1.1 in metal alone to add the cause
 bits and the revision. Release 2.0 is a new layout of the RTL, in which the
 cause bits and the reset behaviour of release 1.2 are part of the RTL. Both of
-its speed grades are the same layout and read 2. Registers behave as described
-here in releases 1.2 and 2.0.
+its speed grades are the same layout and read 2. Release 2.1 is a new layout of
+the RTL with the flush rule of the Rosella-DLS specification (Block-row steps),
+and reads 2 as well. In releases 2.0 and 2.0.1 a cut to just over half the width
+can still abandon a flush step and set bit 3. Registers behave as described here
+in releases 1.2 to 2.1.
 
 A clearing write in release 1.1 clears the only bit there is, so firmware for
 release 1.1 clears all of STATUS in later releases as well. Firmware that

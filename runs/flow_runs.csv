@@ -68,3 +68,7 @@ date_utc,stage,setup_wns_ss_ps,setup_tns_ss_ps,setup_wns_ff_ps,hold_wns_ss_ps,ho
 2026-12-26T23:35,"signoff (run N5, 1.188 GHz)",128.9,0,,21.8,6.0,0,0,6019,59.4,41622,2033,signoff run signoff/rosella_dls.toml --record -j 4,"SIGNOFF PASS, 28 passed; IR 1.60%"
 2026-12-27T00:34,signoff release (run R10),56.6,0,,11.5,0.8,0,0,6019,59.4,41618,10100,"make release THREADS=8 (run R10, clean clone of commit ee91503)","release 2.0: run N4's netlist and DEF by sha256; SIGNOFF PASS with --release at 1.30 and 1.188 GHz (29 passed each); own checks, views, records, worst paths pass and fail on their bad inputs"
 2026-12-27T03:11,signoff release (run R11),56.4,0,,21.8,6.0,0,0,6019,59.4,41622,12585,"make release THREADS=8 (run R11, clean clone of commit 2169d89)","release 2.0.1: run N5's netlist and DEF by sha256; SIGNOFF PASS with --release at 1.30 and 1.188 GHz (29 passed each); own checks, views, records, worst paths pass and fail on their bad inputs"
+2026-12-27T14:39,8_global_route (run N6),13.3,0,199.2,27.0,8.5,0,,6120,59.5,41902,361,make gds THREADS=8 (commit db9953e),"new layout with the flush rule from lookahead line 16j+12; 74 leaf buffers moved to their sinks; 200 + 40 delay buffers in the tree's two passes"
+2026-12-27T15:15,9_final (run N6),29.3,0,209.9,18.0,5.1,0,0,6120,59.5,41902,3783,make gds THREADS=8 (commit db9953e),"stages 3,783 s, detailed routing 2,614 s to 0 markers; hold ECO: 15 drivers to RVT, no buffer; flow's report keeps 20 ps of extra hold on the stream inputs"
+2026-12-27T15:48,"signoff (run N6, 1.30 GHz)",29.3,0,,22.7,6.0,0,0,6034,59.5,41902,1890,signoff run signoff/rosella_dls_1300.toml --record -j 4,"SIGNOFF PASS, 28 passed; hold TT +13.5 ps; clock skew 34.0 ps; IR 1.65%; mutants 26 of 30, 14 of 20"
+2026-12-27T15:48,"signoff (run N6, 1.188 GHz)",101.8,0,,22.7,6.0,0,0,6034,59.5,41902,1896,signoff run signoff/rosella_dls.toml --record -j 4,"SIGNOFF PASS, 28 passed; IR 1.51%; mutants 26 of 30, 15 of 20 (one set aside)"

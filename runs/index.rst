@@ -306,6 +306,17 @@ markers. Area is standard-cell area, the SRAMs (5,267 um2) apart.
      - 6,019
      - 41,622
      - ``release_2.0.rst``, ``release_r11.txt``, ``worst_paths_n5.rst``
+   * - N6
+     - db9953e
+     - new layout with the flush rule from line 16j+12, in an empty build folder; SIGNOFF PASS at both grades
+     - +29.3
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 6,034
+     - 41,902
+     - ``flush_rule.rst``, ``worst_paths_n6.rst``
 
 The per-stage figures of the flow, with run times and commands, are in
 ``flow_runs.csv``. Run R4 gave the same synthesized netlist and DEF as run R3,
@@ -330,3 +341,6 @@ Run R10 is release 2.0's release run, which rebuilt run N4's layout from a
 fresh clone. Run N5 is run N4's routed database with the hold ECO of commit
 2169d89, built in a folder of its own from run N4's stages. Run R11 is release
 2.0.1's release run, which rebuilt run N5's layout from a fresh clone.
+Run N6 is a new layout of commit db9953e, which holds flush steps off from
+lookahead line 16j+12, built in an empty build folder and signed off at both
+grades (setup at 769.2 ps).

@@ -11,67 +11,65 @@ of one layout: 1.30 GHz and 1.188 GHz at SS, 0.63 V, 100 C.
 
 ![routed layout](runs/layout.png)
 
-The routed layout of run N5, release 2.0.1's layout: the SRAM row along the
+The routed layout of run N6, release 2.1's layout: the SRAM row along the
 north edge (block maximum, dilation, four iteration stages, and the
 upsampler's 256x128 at the east end), the monitor keep-out in the lower-left
 quadrant with its path to the south edge, the display path below the row. The
-picture is generated: flow/picture.tcl (`make picture-final`) on run N5's
+picture is generated: flow/picture.tcl (`make picture-final`) on run N6's
 final database, scaled to 520 pixels with 128 colours (ImageMagick `convert
 -resize 520x -colors 128`).
 
 ## Status
 
-Release 2.0 is released: a new layout of the RTL with release 1.2's change
-folded in, closed at 1.30 GHz (769.2 ps) and signed off at both grades. Its
-release run R10, `make release THREADS=8` of commit ee91503 in a fresh clone
-with an empty build folder and HOME, exited 0 in 10,100 s. It rebuilt run N4's
-netlist and DEF by sha256 (runs/layout_n4.sha256), and `signoff run --release`
-gave SIGNOFF PASS for `signoff/rosella_dls_1300.toml` (29 passed, setup +56.6 ps
-at SS at 769.2 ps) and for `signoff/rosella_dls.toml` (29 passed, setup
-+129.1 ps at 841.7 ps). Its own checks, views, records and worst paths passed,
-each failing on its bad input (runs/release_2.0.rst, runs/release_r10.txt).
+Release 2.1 is a new layout of the RTL, run N6 of commit db9953e, in which
+flush steps are held off from lookahead line 16j+12, so that every width cut to
+half the previous width or more keeps every frame exact (doc/plan.rst,
+Block-row steps). `signoff run --record` on run N6 gave SIGNOFF PASS for
+`signoff/rosella_dls_1300.toml` (28 passed, setup +29.3 ps at SS at 769.2 ps)
+and for `signoff/rosella_dls.toml` (28 passed, setup +101.8 ps at 841.7 ps).
+Its own checks, views, records and worst paths passed, each failing on its bad
+input (runs/flush_rule.rst). Its release run R12, `make release THREADS=8` of
+commit e4f8d38 in a fresh clone with an empty build folder and HOME, is the
+run that makes it a release; until R12 has passed, release 2.0.1 is the last
+release.
 
-Release 2.0.1 is released: release 2.0's layout with the hold ECO given a
-6 ps margin at SS and FF (commit 2169d89; run N5 in the working build, whose
-records runs/signoff.csv holds). Hold is +21.8, +14.9 and +6.0 ps at SS, TT and
-FF, where release 2.0 has +11.5, +6.3 and +0.8 ps. Its release run R11, `make
-release THREADS=8` of commit 2169d89 in a fresh clone with an empty build
-folder and HOME, exited 0 in 12,585 s, rebuilt run N5's netlist and DEF by
-sha256 (runs/layout_n5.sha256), and gave SIGNOFF PASS with the release bars for
-both configurations (29 passed each), with its own checks, views, records and
-worst paths passing (runs/release_2.0.rst, runs/release_r11.txt).
+Release 2.0 (run N4) is the first layout of the RTL with release 1.2's change
+folded in, closed at 1.30 GHz and signed off at both grades by its release run
+R10. Release 2.0.1 (run N5) is its layout with the hold ECO given a 6 ps margin
+at SS and FF, signed off by its release run R11 (runs/release_2.0.rst). In
+both, a flush step can be abandoned after a cut to just over half the width.
 
 ## Targets and results
 
-Both grades' figures are run N5's sign-off (`signoff run` of each
-configuration on the same layout) and `make own-checks` on it; release 1.2's
-are runs E1 and R9's. Release 2.0 (run N4) differs from N5 only in hold (+11.5,
-+6.3, +0.8 ps), by at most 0.2 ps in setup and skew, and by 4 hold buffers
-(runs/release_2.0.rst).
+Run N6's figures are its sign-off at each grade (`signoff run` of each
+configuration on the same layout), `make own-checks`, `make bench-k-grades`
+and `scripts/cell_kinds.tcl` on it. Release 2.0.1's are run N5's, as recorded
+in runs/release_2.0.rst.
 
-| target | limit | release 1.2 at 1.188 GHz (runs E1, R9) | N5 at 1.188 GHz | N5 at 1.30 GHz | source |
+| target | limit | N5 (release 2.0.1) at 1.30 GHz | N6 at 1.188 GHz | N6 at 1.30 GHz | source |
 | --- | --- | --- | --- | --- | --- |
 | throughput | 2 pixels a cycle | 2.0 | 2.0 | 2.0 | bench `workload` |
 | latency, display input to outputs | at most 20 cycles (17 in the bench and model) | 17 | 17 | 17 | bench, every run |
-| bench runs, bit-exact against the model | all | 12 of 12, 24 of 24 on the netlists | 12 of 12 at 842 ps, 24 of 24 on the netlists | 12 of 12 at 770 ps, 24 of 24 on the netlists | signoff `bench`, `gatesim` |
-| K = 3, 5, 6 | runs | not run on the patched RTL | pass | pass | `make bench-k-grades` |
+| bench runs, bit-exact against the model | all | 12 of 12 at 770 ps, 24 of 24 on the netlists | 12 of 12 at 842 ps, 24 of 24 on the netlists | 12 of 12 at 770 ps, 24 of 24 on the netlists | signoff `bench`, `gatesim` |
+| K = 3, 5, 6 | runs | pass | pass at 842 ps | pass at 770 ps | `make bench-k-grades` |
 | coverage, lines and branches | 90% | 99.6%, 99.5% | 99.6%, 99.5% | 99.6%, 99.5% | signoff `coverage` |
-| mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 15 of 20 | 26 of 30, 14 of 20 | 26 of 30, 14 of 20 | signoff `mutants` |
+| mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 (one set aside by its SRAM rule) | 26 of 30, 14 of 20 | signoff `mutants` |
+| size | about 48,000 cells (estimate) | 38,560 synthesized, 41,622 placed | 38,786 synthesized, 41,902 placed | 38,786 synthesized, 41,902 placed | signoff `size` figure synth_cells, the flow's `9_final` |
 | die area | 19,750 to 19,770 um2 | 19,759 um2 | 19,759 um2 | 19,759 um2 | signoff `goals` |
-| setup slack, SS, functional | at least 0 | +38.0 ps | +128.9 ps | +56.4 ps | signoff `slack` |
-| hold slack, SS, TT, FF, both modes | at least 0 | +15.1, +10.4, +5.4 ps | +21.8, +14.9, +6.0 ps | +21.8, +14.9, +6.0 ps | signoff `slack` |
-| clock-pin slew at TT | at most 60 ps | 48.1 ps | 36.7 ps | 36.7 ps | signoff `clocks` |
-| port-register skew | within 5% of the period | 20.6 ps | 14.1 ps on clk_pix (limit 42.1 ps) | 14.1 ps on clk_pix (limit 38.5 ps) | signoff `clocks` (doc/integration.rst); sign-off's port_skew figure, over every register in shift mode, is 23.7 ps |
-| clock skew | plan: 40 ps | 63.9 ps | 44.7 ps | 44.7 ps | signoff `clocks` |
-| static IR drop | at most 2% per rail | 1.51% | 1.60% | 1.74% | signoff `ir` |
-| total power (SRAMs from the specification's figures) | -- | 26.4 mW | 26.9 mW | 29.4 mW | signoff `power` |
+| setup slack, SS, functional | at least 0 | +56.4 ps | +101.8 ps | +29.3 ps | signoff `slack` |
+| hold slack, SS, TT, FF, both modes | at least 0 | +21.8, +14.9, +6.0 ps | +22.7, +13.5, +6.0 ps | +22.7, +13.5, +6.0 ps | signoff `slack` |
+| clock-pin slew at TT | at most 60 ps | 36.7 ps | 33.2 ps | 33.2 ps | signoff `clocks` |
+| port-register skew | within 5% of the period | 14.1 ps on clk_pix (limit 38.5 ps) | 17.0 ps on clk_pix (limit 42.1 ps) | 17.0 ps on clk_pix (limit 38.5 ps) | signoff `clocks` in the functional mode (doc/integration.rst); its shift-mode figure, over every register, is 17.4 ps |
+| clock skew | plan: 40 ps | 44.7 ps | 34.0 ps | 34.0 ps | signoff `clocks` |
+| static IR drop | at most 2% per rail | 1.74% | 1.51% | 1.65% | signoff `ir` |
+| total power (SRAMs from the specification's figures) | -- | 29.4 mW | 26.6 mW | 29.0 mW | signoff `power` |
 | DRC, LVS, routing, equivalence, crossings | clean | pass | pass | pass | signoff |
-| idle power | at most 15% of full load | 12.25% | 12.94% (2.10 of 16.24 mW) | 12.91% (2.29 of 17.75 mW) | `make check-power-grades` |
-| partial-load power | at most 60% of full load | 56.9% | 57.18% | 57.17% | `make check-power-grades` |
-| operand toggles in stages without a pixel | none | 0 in 369 operand flops | 0 in 13 units | 0 in 13 units | `make check-operands-grades` |
-| flops behind clock gates | at least 92% | 95.6% | 95.58% | 95.58% | `make check-gating` |
-| SLVT cells | at most 32% | 0.02% | 0.00% | 0.00% | `make check-gating` |
-| hold buffers | fewer than run R6's 2,090 | 2,090 | 1,848 | 1,848 | `scripts/cell_kinds.tcl` |
+| idle power | at most 15% of full load | 12.91% | 13.02% (2.06 of 15.80 mW) | 13.00% (2.25 of 17.28 mW) | `make check-power-grades` |
+| partial-load power | at most 60% of full load | 57.17% | 57.25% | 57.24% | `make check-power-grades` |
+| operand toggles in stages without a pixel | none | 0 in 13 units | 0 in 13 units | 0 in 13 units | `make check-operands-grades` |
+| flops behind clock gates | at least 92% | 95.58% | 95.58% | 95.58% | `make check-gating` |
+| SLVT cells | at most 32% | 0.00% | 0.00% | 0.00% | `make check-gating` |
+| hold buffers | fewer than run R6's 2,090 | 1,848 | 1,841 | 1,841 | `scripts/cell_kinds.tcl` |
 | scan shift, four-state, shift timing, floorplan | pass | pass | pass | pass | `make own-checks` |
 
 Every figure that touches an SRAM is an estimate, since the SRAM views are
@@ -150,26 +148,43 @@ specification's goal is 19,750 to 19,770 um2), kept from release 1.1
 | doc/ | specification, interface, verification, design review, integration |
 | runs/ | run table and run records |
 
+## ECO scripts
+
+| script | what it does | where it runs |
+|---|---|---|
+| flow/eco.tcl (stage 8_eco of `make gds`) | hold on the routed database: Vt swaps, then hold buffers for any endpoint below the 6 ps margin | every layout; in run N6 it swapped 15 drivers and added no buffer |
+| flow/eco_route.tcl, `make eco-route`, `make check-eco-route` | the metal-only route of a spare-cell change, holding every other wire | release 1.2 on release 1.1's layout, at commit 849b6e5 (then flow/eco1_route.tcl); outside the build and CI |
+| scripts/eco_cells.tcl | a cell or spare-cell ECO on a copy of a routed database | on copies of run R4's database at commit 2e93b1a (runs/eco_cells.rst); outside the build and CI |
+| release 1.2's patches (eco/*.patch, flow/eco1_map.tcl) | release 1.2's RTL, model, bench and constraint change as patches on a copy | commit 849b6e5, by `make release` there; folded into the sources at commit ea43211 |
+
+No ECO serves release 2.1, whose change is in the RTL.
+
 ## Open items
 
-- The clock tree meets the plan's local bound of 15 ps at FF but not at SS:
-  in run N4 its balance points spread 23.7 ps inside the widest unit at SS and
-  10.8 ps at FF (block: 32.0 and 11.4 ps). The balance is made at FF, where
-  hold is decided (runs/release_2.0.rst).
-- Release 2.0 (run N4) has +0.8 ps of hold at FF, on a scan input driven
-  directly by a flop; release 2.0.1 (run N5) keeps 6.0 ps by the ECO's margin.
-  A level above that times the block flat may read short paths inside it
-  shorter than the block's sign-off does; 6 ps is the margin left for that,
-  not a measured figure.
-- The ECO stage's fill puts 52 RVT fill and decap cells beside the swapped
-  inverters, and the flow's netlist build/flow/9_final.v lists them (the own
-  checks' and the views' netlists leave them out, as they leave out the LVT
-  fill); sign-off's equivalence, LVS and gate-level runs passed on it.
-- Idle power rose from release 1.1's 12.14% to 12.9% of full load: the tree's
-  second balance, its taps and the moved leaf buffers cost about 1.5 points at
-  global route (runs/release_2.0.rst). The specification's limit is 15%.
-- The division lanes' `seed10` to `estimate_sum11` path was the worst at global
-  route in runs N3 and N4 (+17.8 and +16.5 ps); it was not restructured.
+- Release 2.1 reads layout revision 2 in INFO 11:8, as releases 2.0 and 2.0.1
+  do, so firmware cannot tell them apart by INFO. Releases 2.0 and 2.0.1 can
+  abandon a flush step after a cut to just over half the width, which sets
+  STATUS bit 3 and loses rows of the wider frame.
+- A width change to less than half the previous width can make a flush step
+  meet a lookahead step, which sets the alignment flag and loses rows of that
+  frame (doc/plan.rst, Block-row steps). Software keeps each new width above
+  half the previous one.
+- Setup at 769.2 ps is +29.3 ps in run N6, against +56.4 ps in run N5. The
+  worst path runs from division lane 1's `shift12` to its stage-13 sums, and
+  it is launched 57.2 ps after its capture (324.7 against 267.5 ps at SS,
+  runs/worst_paths_n6.rst). The division lanes were not restructured.
+- Releases 2.0 and 2.0.1 (runs N4 and N5) miss the plan's global clock-skew
+  target of 40 ps at 44.5 and 44.7 ps; run N6 meets it at 34.0 ps.
+- The clock tree meets the plan's local bound of 15 ps at FF but not at SS: in
+  run N6 its balance points spread 23.7 ps inside the widest unit at SS and
+  12.7 ps at FF (block: 28.9 and 12.7 ps). The balance is made at FF, where
+  hold is decided.
+- The hold ECO keeps 6 ps at SS and FF. A level above that times the block
+  flat may read short paths inside it shorter than the block's sign-off does;
+  6 ps is the margin left for that, not a measured figure.
+- Idle power is 13.0% of full load in run N6 (limit 15%), against release
+  1.1's 12.14%: the tree's second balance, its taps and the moved leaf buffers
+  cost about 1.5 points (runs/release_2.0.rst).
 - Synthesis maps for delay whatever `ABC_PERIOD_PS` says, since the ABC script
   does not read the delay target (doc/design_review.rst, V4).
 - The locked bench prints, for any layout revision other than 1, a line that
@@ -178,8 +193,8 @@ specification's goal is 19,750 to 19,770 um2), kept from release 1.1
 - INFO's revision bits are recorded by `scripts/revision_bits.tcl` (tie cell,
   gate, nearest source of the other level); no check with a bad input holds
   them.
-- The stated limits E7 and E9 of release 1.2 stand in release 2.0's RTL: an
-  event waiting behind a change when a pixel reset begins is lost, and an event
+- The stated limits E7 and E9 of release 1.2 stand in the RTL: an event
+  waiting behind a change when a pixel reset begins is lost, and an event
   while a ring reset acts is dropped or set by the parity of the earlier
   changes (doc/design_review.rst).
 - The alignment toggle has no reset, so a four-state simulation that reads
@@ -187,15 +202,14 @@ specification's goal is 19,750 to 19,770 um2), kept from release 1.1
 - The monitor's supply limit (1 mA a rail) rests on a resistance calculation;
   sign-off's IR analysis does not include the monitor.
 - The metal-only route stage and the cell-adding ECO (`scripts/eco_cells.tcl`)
-  were not run on release 2.0's or 2.0.1's layout.
-- A width change to less than about half the previous width can make a flush
-  step meet a lookahead step, which sets the alignment flag and loses rows of
-  that frame (doc/plan.rst, Block-row steps).
+  were not run on a layout of release 2.0 or later.
 - Alignment events within about four ring cycles of each other are merged by
   the toggle crossing; STATUS 3:1 show every cause among them and STATUS counts
   no events (doc/integration.rst).
-- The mutants check passes at its bars exactly (26 of 30, 14 of 20); the
-  survivors are argued in doc/verification.rst.
+- The mutants check passes at its control bar exactly in the 1.30 GHz
+  configuration (14 of 20), and one above it in the 1.188 GHz configuration,
+  whose draw sets one mutant aside (15 of 20); the survivors are argued in
+  doc/verification.rst.
 - The SRAM figures (timing through the macros, their power and IR share) rest
   on typical-only abstract views and are estimates.
 - `make check-records` compares the generated figures as text, so a tool
