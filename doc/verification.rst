@@ -287,7 +287,8 @@ default draw) alone on commit db9953e, which holds the flush rule from lookahead
 line 16j+12. The mutant check catches 26 of 30 mutants over all modules and 15
 of 20 in control logic. Its draw sets one control mutant aside by its SRAM rule,
 the upsampler END accepted with no row open, which survived the draws on
-commit 8da946c (14 of 20) and on run R4's RTL (commit b62ca2f). Coverage is
+commit 8da946c (14 of 20) and on run R4's RTL (commit b62ca2f). The 1.30 GHz
+configuration's draw on run N6 keeps it and catches 14 of 20. Coverage is
 99.6% of lines and 99.5% of branches. No legal input can show any of the ten
 mutants below at an output with an outcome that the specification fixes. For
 three of them this is proven, and for the others it rests on an argument from
