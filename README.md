@@ -27,8 +27,8 @@ half the previous width or more keeps every frame exact (doc/plan.rst,
 Block-row steps). `signoff run --record` on run N6 gave SIGNOFF PASS for
 `signoff/rosella_dls_1300.toml` (28 passed, setup +29.3 ps at SS at 769.2 ps)
 and for `signoff/rosella_dls.toml` (28 passed, setup +101.8 ps at 841.7 ps).
-Its own checks, views, records and worst paths passed, each failing on its bad
-input (runs/flush_rule.rst). Its release run R12, `make release THREADS=8` of
+Its own checks and views passed, each failing on its bad input, and `make
+records` and `make worst-paths` wrote its records (runs/flush_rule.rst). Its release run R12, `make release THREADS=8` of
 commit e4f8d38 in a fresh clone with an empty build folder and HOME, is the
 run that makes it a release; until R12 has passed, release 2.0.1 is the last
 release.
