@@ -72,3 +72,4 @@ date_utc,stage,setup_wns_ss_ps,setup_tns_ss_ps,setup_wns_ff_ps,hold_wns_ss_ps,ho
 2026-12-27T15:15,9_final (run N6),29.3,0,209.9,18.0,5.1,0,0,6120,59.5,41902,3783,make gds THREADS=8 (commit db9953e),"stages 3,783 s, detailed routing 2,614 s to 0 markers; hold ECO: 15 drivers to RVT, no buffer; flow's report keeps 20 ps of extra hold on the stream inputs"
 2026-12-27T15:48,"signoff (run N6, 1.30 GHz)",29.3,0,,22.7,6.0,0,0,6034,59.5,41902,1890,signoff run signoff/rosella_dls_1300.toml --record -j 4,"SIGNOFF PASS, 28 passed; hold TT +13.5 ps; clock skew 34.0 ps; IR 1.65%; mutants 26 of 30, 14 of 20"
 2026-12-27T15:48,"signoff (run N6, 1.188 GHz)",101.8,0,,22.7,6.0,0,0,6034,59.5,41902,1896,signoff run signoff/rosella_dls.toml --record -j 4,"SIGNOFF PASS, 28 passed; IR 1.51%; mutants 26 of 30, 15 of 20 (one set aside)"
+2026-12-27T17:45,signoff release (run R12),29.3,0,,22.7,6.0,0,0,6034,59.5,41902,6841,"make release THREADS=8 (run R12, clean clone of commit e4f8d38)","release 2.1: run N6's netlist and DEF by sha256; SIGNOFF PASS with --release at 1.30 and 1.188 GHz (29 passed each); own checks, views, records, worst paths pass and fail on their bad inputs"

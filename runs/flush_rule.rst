@@ -1,5 +1,5 @@
-Flush rule from lookahead line 16j+12, run N6
-=============================================
+Flush rule from lookahead line 16j+12, runs N6 and R12
+======================================================
 
 Cause
 -----
@@ -95,6 +95,26 @@ check-views check-views-fails`` passed with its 11 bad inputs failing, ``make
 bench-k-grades`` passed at K = 3, 5 and 6 at 842 and 770 ps, and ``make
 records`` wrote doc/generated from the layout. ``make release`` is held to
 ``runs/layout_n6.sha256``.
+
+Release run R12
+---------------
+
+Run R12 is ``make release THREADS=8`` in a fresh clone of commit e4f8d38, with
+an empty build folder and an empty HOME (``runs/release_r12.txt``). It exited
+0 after 6,841 s, with detailed routing 2,340 s of it.
+
+* ``make check-layout``: ``1_synth.v`` and ``9_final.def`` equal run N6's by
+  sha256 (62a51fa7…, 50b64796…, ``runs/layout_n6.sha256``), and the check
+  failed on a moved cell.
+* ``signoff run --release`` of both configurations::
+
+      SIGNOFF PASS rosella_dls_1300: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+      SIGNOFF PASS rosella_dls: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+* The own checks at both grades, the views, ``check-records`` and the worst
+  paths passed, with 27 bad inputs failing as they must.
+
+Release 2.1 is commit e4f8d38 with run R12.
 
 Not run
 -------

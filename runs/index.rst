@@ -317,6 +317,17 @@ markers. Area is standard-cell area, the SRAMs (5,267 um2) apart.
      - 6,034
      - 41,902
      - ``flush_rule.rst``, ``worst_paths_n6.rst``
+   * - R12
+     - e4f8d38
+     - one clean ``make release``: run N6's layout by sha256, SIGNOFF PASS with the release bars at 1.30 and 1.188 GHz (release 2.1)
+     - +29.3
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 6,034
+     - 41,902
+     - ``flush_rule.rst``, ``release_r12.txt``
 
 The per-stage figures of the flow, with run times and commands, are in
 ``flow_runs.csv``. Run R4 gave the same synthesized netlist and DEF as run R3,
@@ -343,4 +354,5 @@ fresh clone. Run N5 is run N4's routed database with the hold ECO of commit
 2.0.1's release run, which rebuilt run N5's layout from a fresh clone.
 Run N6 is a new layout of commit db9953e, which holds flush steps off from
 lookahead line 16j+12, built in an empty build folder and signed off at both
-grades (setup at 769.2 ps).
+grades (setup at 769.2 ps). Run R12 is release 2.1's release run, which
+rebuilt run N6's layout from a fresh clone.

@@ -21,17 +21,17 @@ final database, scaled to 520 pixels with 128 colours (ImageMagick `convert
 
 ## Status
 
-Release 2.1 is a new layout of the RTL, run N6 of commit db9953e, in which
-flush steps are held off from lookahead line 16j+12, so that every width cut to
-half the previous width or more keeps every frame exact (doc/plan.rst,
-Block-row steps). `signoff run --record` on run N6 gave SIGNOFF PASS for
-`signoff/rosella_dls_1300.toml` (28 passed, setup +29.3 ps at SS at 769.2 ps)
-and for `signoff/rosella_dls.toml` (28 passed, setup +101.8 ps at 841.7 ps).
-Its own checks and views passed, each failing on its bad input, and `make
-records` and `make worst-paths` wrote its records (runs/flush_rule.rst). Its release run R12, `make release THREADS=8` of
-commit e4f8d38 in a fresh clone with an empty build folder and HOME, is the
-run that makes it a release; until R12 has passed, release 2.0.1 is the last
-release.
+Release 2.1 is released: a new layout of the RTL, run N6 of commit db9953e,
+in which flush steps are held off from lookahead line 16j+12, so that every
+width cut to half the previous width or more keeps every frame exact
+(doc/plan.rst, Block-row steps). Its release run R12, `make release THREADS=8`
+of commit e4f8d38 in a fresh clone with an empty build folder and HOME, exited
+0 in 6,841 s. It rebuilt run N6's netlist and DEF by sha256
+(runs/layout_n6.sha256), and `signoff run --release` gave SIGNOFF PASS for
+`signoff/rosella_dls_1300.toml` (29 passed, setup +29.3 ps at SS at 769.2 ps)
+and for `signoff/rosella_dls.toml` (29 passed, setup +101.8 ps at 841.7 ps).
+Its own checks, views, records and worst paths passed, each failing on its bad
+input (runs/flush_rule.rst, runs/release_r12.txt).
 
 Release 2.0 (run N4) is the first layout of the RTL with release 1.2's change
 folded in, closed at 1.30 GHz and signed off at both grades by its release run
@@ -86,6 +86,7 @@ check of its own for it.
 | 1.2 | 849b6e5 | R9, `make release` from a clean checkout: SIGNOFF PASS for 1.2 (30 passed) and for 1.1 (29 passed), exit 0 in 7,294 s (runs/release_1.2.rst) | metal-only ECO of release 1.1 (run E1): STATUS 3:1 give each alignment event's cause, a pixel reset sets STATUS at most once, INFO 11:8 read revision 1 | `git checkout 849b6e5 && make release THREADS=8`, in a clone of its own |
 | 2.0 | ee91503 | R10, `make release` from a clean clone: run N4's layout by sha256, SIGNOFF PASS at 1.30 GHz and at 1.188 GHz (29 passed each), exit 0 in 10,100 s (runs/release_2.0.rst, runs/release_r10.txt) | new layout of the RTL with release 1.2 folded in, closed at 1.30 GHz (769.2 ps) and signed off at 1.30 and 1.188 GHz | `git checkout ee91503 && make release THREADS=8` |
 | 2.0.1 | 2169d89 | R11, `make release` from a clean clone: run N5's layout by sha256, SIGNOFF PASS at 1.30 GHz and at 1.188 GHz (29 passed each), exit 0 in 12,585 s (runs/release_2.0.rst, runs/release_r11.txt) | release 2.0's layout with the hold ECO's 6 ps margin: 27 inverters to RVT, 4 hold buffers, hold at FF from +0.8 to +6.0 ps | `git checkout 2169d89 && make release THREADS=8` |
+| 2.1 | e4f8d38 | R12, `make release` from a clean clone: run N6's layout by sha256, SIGNOFF PASS at 1.30 GHz and at 1.188 GHz (29 passed each), exit 0 in 6,841 s (runs/flush_rule.rst, runs/release_r12.txt) | new layout of the RTL with flush steps held off from lookahead line 16j+12 | `git checkout e4f8d38 && make release THREADS=8` |
 
 ## Using it
 
