@@ -141,28 +141,29 @@ or later when earlier events still occupy the crossing. A ring word sampled at
 that edge is in the event's ring cycle, and a read sampled there returns STATUS
 without it.
 
-INFO 11:8 numbers the layout that the block was built from, and firmware tells
-the releases apart by it:
+INFO 11:8 gives the layout revision, by which firmware tells apart the register
+behaviours in the table below. Releases 2.0, 2.0.1 and 2.1 all read 2, so INFO
+does not show whether the flush rule of release 2.1 is in place.
 
-=========  ===========  ===========  ===============================================
-release    INFO 11:8    STATUS 3:1   behaviour at a pixel reset
-=========  ===========  ===========  ===============================================
-1.0, 1.1   0            read 0       an event in the crossing when the reset begins
-                                     sets the flag again in two of every three ring
-                                     cycles until the first snapshot is applied
-1.2        1            causes       an event in the crossing when the reset begins
-                                     sets STATUS once
-2.0        2            causes       as release 1.2
-2.1        2            causes       as release 1.2
-=========  ===========  ===========  ===============================================
+===========  ===========  ===========  ===============================================
+release      INFO 11:8    STATUS 3:1   behaviour at a pixel reset
+===========  ===========  ===========  ===============================================
+1.0, 1.1     0            read 0       an event in the crossing when the reset begins
+                                       sets the flag again in two of every three ring
+                                       cycles until the first snapshot is applied
+1.2          1            causes       an event in the crossing when the reset begins
+                                       sets STATUS once
+2.0, 2.0.1   2            causes       as release 1.2
+2.1          2            causes       as release 1.2
+===========  ===========  ===========  ===============================================
 
 Release 1.2 changed the layout of release 1.1 in metal alone to add the cause
 bits and the revision. Release 2.0 is a new layout of the RTL, in which the
 cause bits and the reset behaviour of release 1.2 are part of the RTL. Both of
-its speed grades are the same layout and read 2. Release 2.1 is a new layout of
-the RTL with the flush rule of the Rosella-DLS specification (Block-row steps),
-and reads 2 as well. In releases 2.0 and 2.0.1 a cut to just over half the width
-can still abandon a flush step and set bit 3. Registers behave as described here
+its speed grades are the same layout. Release 2.1 is a new layout of the RTL
+with the flush rule of the Rosella-DLS specification (Block-row steps). In
+releases 2.0 and 2.0.1 a cut to just over half the width can still abandon a
+flush step and set bit 3. Registers behave as described here
 in releases 1.2 to 2.1.
 
 A clearing write in release 1.1 clears the only bit there is, so firmware for

@@ -457,16 +457,15 @@ reads STATUS must give the toggle a value at time 0.
 The STATUS cause registers must hang on an ungated leaf of ``clk_ring``, as the
 flag does, since they load in any ring cycle that sees a change.
 
-The layout revision in INFO 11:8 numbers the layout, not the RTL. The RTL
-reads 2. The revision reads 0 on
-the layout of releases 1.0 to 1.1, 1 on release 1.2, which changed that layout
-in metal alone, and 2 on the layout of release 2.0, which serves both speed
-grades. A later metal-only change must be able to move each bit by a wire, so
-in release 2.0 every bit enters the read path from a TIELO or TIEHI cell of its
-own. A bit at 0 moves to 1 by a wire to a free spare inverter, whose input sits
-on its set's TIELO net, and a bit at 1 moves to 0 by a wire to a spare set's
-TIELO net. The spare grid keeps both within 15 um of every row site (Spare
-cells).
+The layout revision in INFO 11:8 changes with the register behaviour, not with
+each layout. The RTL reads 2. The revision reads 0 on the layout of releases
+1.0 to 1.1, 1 on release 1.2, which changed that layout in metal alone, and 2
+on the layouts of releases 2.0 to 2.1. A later metal-only change must be able
+to move each bit by a wire, so in the layouts of releases 2.0 to 2.1 every bit
+enters the read path from a TIELO or TIEHI cell of its own. A bit at 0 moves to
+1 by a wire to a free spare inverter, whose input sits on its set's TIELO net,
+and a bit at 1 moves to 0 by a wire to a spare set's TIELO net. The spare grid
+keeps both within 15 um of every row site (Spare cells).
 
 Resets
 ------

@@ -162,10 +162,11 @@ No ECO serves release 2.1, whose change is in the RTL.
 
 ## Open items
 
-- Release 2.1 reads layout revision 2 in INFO 11:8, as releases 2.0 and 2.0.1
-  do, so firmware cannot tell them apart by INFO. Releases 2.0 and 2.0.1 can
-  abandon a flush step after a cut to just over half the width, which sets
-  STATUS bit 3 and loses rows of the wider frame.
+- Releases 2.0, 2.0.1 and 2.1 all read layout revision 2 in INFO 11:8, which
+  tells register behaviours apart, not layouts; INFO does not show whether
+  release 2.1's flush rule is in place (doc/interface.rst, Registers). Releases
+  2.0 and 2.0.1 can abandon a flush step after a cut to just over half the
+  width, which sets STATUS bit 3 and loses rows of the wider frame.
 - A width change to less than half the previous width can make a flush step
   meet a lookahead step, which sets the alignment flag and loses rows of that
   frame (doc/plan.rst, Block-row steps). Software keeps each new width above
